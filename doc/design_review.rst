@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second round of cases
+was worked through the plan later, again by reading only. Each row gives the
+failing case, its severity, the fix now in the specification and the test or
+run that covers it. Bench runs are named as in the verification section.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tuner or audio reset cleared one FIFO end at once and the other two cycles later through a plain synchronizer of the pin. With both pointers at 5 the core could compute a fill of 11 and read entry 5 again, or miss a 5 ns pulse.
+     - serious
+     - The reset request that clears one end also clears the other, and each end is released by two flops of its own domain. The second round (R10) tightens the order of the clears.
+     - Bench runs ``reset_tuner`` and ``reset_audio``: short pulses in mid-traffic, checked by sample count, CRC-32 and blend words against the model.
+   * - R2
+     - The clock monitor's toggle flop was reset by ``tuner_rst_n``, so a reset pulse silenced it, the hold came after the domain had left reset, and the first sample was lost.
+     - serious
+     - The toggle flop is reset only by the core reset, through its own release. Separate restart figures are given for a clock restart, a ``tuner_rst_n`` release and a core reset.
+     - Bench run ``reset_tuner``: ``tuner_rst_n`` alone with the clock running and during a stop, each sending a sample at the first edge allowed.
+   * - R3
+     - ``audio_rst_n`` lost queued blend words without counting them, and the plan gave two rules for a word posted during an audio reset.
+     - serious
+     - One rule: delivered once and in order, overwrites counted, words posted during the reset request dropped and counted, a reset discards the queue without counting it word by word.
+     - Bench run ``reset_audio`` with three forced words queued, and the full-FIFO case.
+   * - R4
+     - At 64 ACS units a trellis step makes 64 decision bits a cycle against one 32-bit RAM write port.
+     - serious
+     - At 64 units only, the second decision word of each step goes to a register buffer (128 words since R13), and traceback reads both.
+     - Decoder-level runs at 8, 16, 32 and 64 units against the model, measuring cycles per step.
+   * - R5
+     - With the macro rows in the north the farthest SRAM capture registers lay 3.15 mm from the clock pin, and insertion came to 3.2 ns against 3.0 ns.
+     - serious
+     - Macro rows in the south half beside the clock pin, no sink beyond 2.2 mm, no clock gate on macro branches, paper budget 2.8 ns with the derate.
+     - Trial clock tree on the trial placement, insertion and skew at ss from the project's own script, and the same on every routed run.
+   * - R6
+     - No bench run could reach block sync and a PIDS frame within the time allowed (8 million cycles at the live sample rate).
+     - serious
+     - The host can inject samples ahead of the mixer, flow-controlled by ``host_in_ready``.
+     - Bench run ``workload``: block sync and one frame from 33 injected symbols, with its cycle count and run time.
+   * - R7
+     - A one-octant twiddle table needs 257 entries, and cos 0 = 1.0 has no Q1.15 code.
+     - minor
+     - The table holds k = 1 to 256; k = 0 and k = 512 are butterflies without a multiply.
+     - FFT unit tests against the model with tones on bins that use k = 256 and k = 768, and random input.
+   * - R8
+     - The partial-word counter had no crossing behind it.
+     - minor
+     - The word-in-progress flag, stable while the clock is stopped, is sampled by the core behind the clock-missing detection.
+     - Bench run ``clock_stop``, stopping the clock in mid-word.
+   * - R9
+     - The hold could discard whole samples still queued in the FIFO, and the ring's write wait was unbounded.
+     - minor
+     - The core reads every whole sample the FIFO shows before the hold, and a sample waits at most 8 cycles for the ring.
+     - Bench run ``clock_stop`` with a stop while the FFT's first stage reads the ring.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - A tuner or audio reset cleared both FIFO ends asynchronously while the far domain ran. The core could see its read pointer clear before an edge and the synchronized write pointer after it (0 against 5), and take a stale word, with only some of its flops updated. Zero-delay simulation clears both together and passes.
+     - serious
+     - The core learns of the request through two flops, stops FIFO access and clears its own end synchronously. Only then a core flop clears the far pointer, and the far domain stays in reset until that clear is released through its own two flops.
+     - Bench runs ``reset_tuner`` and ``reset_audio``; an assertion in the sample FIFO that the core never reads while its end is being cleared.
+   * - R11
+     - A core reset in the middle of an injection packet left the host holding payload words, which the parser then took as headers, writing configuration and misframing later packets. Results cut short did the same to the host.
+     - serious
+     - After a core reset the parser discards input until 256 consecutive zero words, and the output sends such a run before its first packet. A payload has at most 255 words and a header is never zero.
+     - Bench run ``reset_core``: core reset after half an ``INJECT`` packet whose payload resembles register writes, configuration read back unchanged.
+   * - R12
+     - A retune left station A's samples, lock, loops, quality history and half-collected PIDS frame in the core, so results after the clock stop mixed two stations.
+     - serious
+     - Once the FIFO has drained and the hold asserts, acquisition restarts: lock, loops, quality filter, hysteresis and PIDS state clear, loss of lock is reported, and the next FFT waits for a full new window.
+     - Bench run ``retune``.
+   * - R13
+     - The plan decoded 80 bits plus 6 tail bits at rate 1/3, but the broadcast sends PIDS tail-biting and punctured to rate 2/5 (200 coded bits). The model and the injected signal came from the same plan, so every test passed.
+     - serious
+     - 200 soft bits are depunctured to 240 and 80 tail-biting steps are decoded with 48 wrap-around steps, 128 steps in all. The 64-unit buffer of R4 grows to 128 words. The puncture pattern and interleaver are this design's own choice, because the standard was not available to check them against.
+     - Decoder unit runs at every ACS setting, and the ``workload`` run's PIDS frame.
+   * - R14
+     - A core reset alone cleared the audio output register asynchronously while ``audio_clk`` ran, so the blend could capture a torn quality word marked valid. STA times only clocked changes.
+     - serious
+     - For a core reset alone, the request reaches the audio domain through two flops and clears the audio FIFO end and ``blend_valid`` synchronously, leaving ``blend_quality``. The core's FIFO end waits in reset for the audio end's acknowledge.
+     - Bench run ``reset_core``: ``blend_quality`` unchanged and no word with ``blend_valid`` other than whole posted ones.
+   * - R15
+     - Tracker corrections landed about 101 samples after a live window but about 1,408 samples after an injected one, inside the next window, so the injected workload tested a different loop from the live one.
+     - serious
+     - Corrections from symbol n apply at sample index 0 of symbol n+2, in both cases, and the mixer holds its input at index 0 while a correction is still outstanding.
+     - Bench run ``workload``; mixer unit run with the stall rule.

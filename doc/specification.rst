@@ -1,0 +1,231 @@
+Putian-BSM specification
+========================
+
+Putian-BSM is the background-scan and digital-quality monitor of the receiver
+chip. While the main path plays one station, this block demodulates the FM IBOC
+signal on the scan tuner and reports what it finds to the host and to the audio
+blend. It is one flat level, ``bsm``, with top module ``bsm_top``, built on
+sky130hd with ten SRAM macros. What is seen at the ports is specified in the
+interface section. This section covers the architecture, the clocking, the
+memories and the floorplan, and the unit sections give each unit's behaviour.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   units/clocking
+   units/mixer
+   units/fft
+   units/tracker
+   units/quality
+   units/pids
+   units/host
+   units/implementation
+   design_review
+   verification
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+     - Mode
+   * - ``core_clk``
+     - chip PLL, shared with the host stream
+     - 11.997
+     - 0.36
+     - 0.05
+     - func
+   * - ``tuner_clk``
+     - forwarded by the scan tuner, stops up to 5 ms per retune
+     - 83.984
+     - 2.52
+     - 0.05
+     - func
+   * - ``audio_clk``
+     - audio PLL, stops when the audio path resets or changes rate
+     - 88.577
+     - 2.658
+     - 0.05
+     - func
+   * - ``scan_clk``
+     - tester
+     - 40.0
+     - 1.2
+     - 0.05
+     - shift
+
+The core clock is 112 times the sample rate of 744,187.5 Hz, and the tuner
+clock is 16 times it, so a sample arrives every 16 tuner clocks and every 112
+core cycles. In ``shift`` mode, ``scan_mode`` and ``scan_en`` are 1, a test
+clock mux at the root of each domain selects ``scan_clk``, and only
+``scan_clk`` is defined. In ``func`` both are 0. Setup is signed off at ss
+1.60 V 100 C with 5% OCV, hold at ss and ff.
+
+Data flow
+---------
+
+An OFDM symbol is 2,160 samples, a 112-sample guard and a 2,048-sample window,
+or 241,920 core cycles. Samples pass through these units in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - Unit (``bsm_``)
+     - Domain
+     - Job
+     - Planned cells
+   * - ``tuner_rx``
+     - tuner
+     - Deserializes I and Q and writes whole samples into the sample FIFO.
+     - 600
+   * - ``sample_fifo``, ``tuner_monitor``, ``front_end``, ``clock_reset``
+     - core
+     - 8 x 32 Gray-pointer FIFO, tuner clock monitor, source selection, counters and CRC-32, clock muxes and reset synchronizers.
+     - 600
+   * - ``mixer``
+     - core
+     - 32-bit NCO and iterative CORDIC (two micro-rotations a cycle), the symbol sample counter and correction schedule, twiddle fill after core reset.
+     - 2,000
+   * - ``input_ring``
+     - core
+     - Writes samples into the four ring banks and starts the FFT when a window is complete.
+     - 600
+   * - ``fft``
+     - core
+     - Radix-2 DIF, 2,048 points, one butterfly a cycle, four 16 x 16 multipliers, banked in-place store.
+     - 9,000
+   * - ``tracker``
+     - core
+     - Differential correlation of the reference subcarriers, frequency and timing loops, lock, block sync, system control word.
+     - 7,500
+   * - ``quality``
+     - core
+     - Pilot-derived Cd/No, blend flag with hysteresis, quality word per symbol.
+     - 2,000
+   * - ``pids``
+     - core
+     - Differential QPSK demapping to 3-bit soft bits, deinterleaving in registers, depuncturing.
+     - 3,500
+   * - ``viterbi``, ``crc12``
+     - core
+     - 64-state tail-biting Viterbi decoder with ``ACS_UNITS`` add-compare-select units, CRC-12.
+     - 7,000
+   * - ``host_rx``, ``config``, ``host_tx``
+     - core
+     - Packet parser, register file and readback, sample injection, result arbitration and packetizer.
+     - 4,500
+   * - ``blend_fifo``, ``blend_out``
+     - core, audio
+     - 8 x 16 Gray-pointer FIFO with holding register, audio-side output register.
+     - 700
+
+The FFT reads the ring in its first stage and writes the store, then works in
+place in the store for stages 2 to 11. With one butterfly a cycle, 11 x 1,024 =
+11,264 cycles plus the drain between stages must stay within 12,000 cycles,
+which leaves the rest of the symbol to the tracker, the quality unit and the
+PIDS decoder. Their reads of the store finish long before the next window is
+complete, so none of them competes with the butterfly.
+
+Tracker corrections apply at one sample index for live and injected samples
+alike: the frequency word and timing slip computed from symbol n take effect at
+sample index 0 of symbol n+2. Live, the correction is ready about 13,000 cycles
+after the window ends, far ahead of that sample. With injection the mixer holds
+its input at index 0 until the correction it waits for has arrived, so the loop
+is the same one.
+
+Acquisition restarts after core reset, after a tuner clock stop (once the FIFO
+has drained and the hold asserts), on a change of the sample source and on the
+host's restart command. A restart clears lock, the loops, the quality filter
+and hysteresis and the collected PIDS symbols, reports loss of lock if the
+block was locked, and makes the next FFT wait for a full new window.
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper, ``bsm_sram_512x32`` or ``bsm_sram_256x32``,
+which ties unused pins and holds the chip selects high in scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - Memory
+     - Macro
+     - Instances
+     - Use
+   * - input ring
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - ``u_ring_bank0`` to ``3``
+     - 2,048 samples, port 0 only. A new sample waits in a register for a free bank cycle, at most 8 cycles.
+   * - transform store
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - ``u_store_bank0`` to ``3``
+     - 2,048 bins in place. Port 1 reads for the butterfly, port 0 writes and post-FFT reads. Both operands of every butterfly lie in banks of different address parity.
+   * - twiddle table
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - ``u_twiddle_ram``
+     - cos and sin of k x 2 pi / 2048 for k = 1 to 256, filled by the mixer's CORDIC after every core reset.
+   * - survivor RAM
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - ``u_survivor_ram``
+     - 64 decisions a trellis step, two words a step, 128 steps.
+
+The macros register their inputs on the rising edge and give read data about
+0.4 ns after the following falling edge. Each read is therefore captured by a
+register beside the macro's output pins on the next rising edge, which leaves
+about 6 ns for the read. The Liberty views of these macros exist for the
+typical corner only, so every timing figure that involves them is an estimate,
+and a 10% derate is applied to them at every corner.
+
+Sizes and margins
+-----------------
+
+We derive the outline from the requirements' 46% starting utilization, counted
+as standard cells plus macros over the core area, as the sign-off command
+counts it.
+
+- Macro area: eight 683.1 x 416.54 um macros (2.276 mm2) and two 479.78 x
+  397.5 um macros (0.381 mm2), 2.658 mm2 in all.
+- Cell area: about 0.5 mm2 for 38,000 cells at the plan. With 3.16 mm2 of
+  cells and macros, 46% gives a core of about 6.9 mm2, or 3.2 mm by 2.14 mm at
+  1.5:1, wider than tall. The synthesized netlist's own area sets the final
+  figure (implementation section).
+- A row of four 512 x 32 macros with 60 um gaps is 2,912 um wide, which leaves
+  about 150 um on each side of a 3.2 mm core.
+- From south to north: a 180 um band for the clock root, resets and host
+  boundary registers, the ring row (417 um), a 200 um channel for the ring and
+  store access registers and the butterfly, the store row (417 um) and the
+  main band (about 930 um) with the twiddle and survivor RAMs and the tracker,
+  quality, PIDS and host logic.
+
+Clock tree and insertion budget
+-------------------------------
+
+``core_clk`` must reach every flop and all ten macros within 3.0 ns at every
+corner, so the slow corner binds. No ``core_clk`` sink may lie more than
+2.2 mm from the clock pin by Manhattan distance. The budget for such a sink at
+ss is 0.2 ns for the port buffer, 0.3 ns for the test clock mux, about 1.3 ns
+for a trunk of large buffers every 400 to 600 um on met3 and met4, 0.35 ns for
+a clock gate and 0.5 ns for the leaves: 2.65 ns, or 2.8 ns with the 5% derate.
+Macro branches carry no clock gate. ``tuner_clk`` and ``audio_clk`` have small
+domains beside their pins and must stay within 3.5 ns. Skew must stay within
+0.6 ns in every domain. The project's own script measures insertion, skew, the
+synchronizer distance (1.8 ns) and the spread of each Gray pointer's bits
+(6 ns).
+
+Power
+-----
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps, and
+the macros connect from met5 to their met4 supply pins. Signal routing uses met1
+to met4 only. The static IR drop must stay within 3% of the supply on each rail
+with 5 mW for each 512 x 32 macro and 3 mW for each 256 x 32 macro (46 mW of
+macros in all), fed from the block's met5 supply pins.

@@ -113,9 +113,9 @@ its own domain.
    * - Reset alone
      - Effect
    * - ``core_rst_n``
-     - The core restarts: registers return to their reset values, counters clear, acquisition restarts, the twiddle table is filled again (``STATUS.ready`` low for the fill), the host input parser resynchronizes (below) and the host output sends a resynchronization run before its first packet. The tuner domain and the core's end of the sample FIFO restart empty. The audio domain is not reset: the audio end of the blend FIFO is cleared synchronously to ``audio_clk``, ``blend_valid`` falls at an ``audio_clk`` edge and ``blend_quality`` keeps its value. Words already queued for the blend are discarded.
+     - The core restarts: registers return to their reset values, counters clear, acquisition restarts, the twiddle table is filled again (``STATUS.ready`` low for the fill), the host input parser resynchronizes (below) and the host output sends a resynchronization run before its first packet. The tuner domain and the core's end of the sample FIFO restart empty. The audio domain is not reset: the audio end of the blend FIFO is cleared synchronously to ``audio_clk``, ``blend_valid`` falls at an ``audio_clk`` edge and ``blend_quality`` keeps its value. Of the words already queued for the blend, at most 4 can still be delivered before the clear takes effect, whole and in order, and the rest are discarded without being counted.
    * - ``tuner_rst_n``
-     - The deserializer and the sample FIFO restart empty, through a handshake with the core so that the core never reads a stale or repeated entry. Whole samples already in the FIFO when the reset is seen by the core are discarded. A word completed at the tuner edge at which the reset asserts may be lost. Nothing else in the core changes.
+     - The deserializer and the sample FIFO restart empty, through a handshake with the core so that the core never reads a stale or repeated entry. The core first reads every whole sample that the FIFO shows, so only the word in progress is lost. Nothing else in the core changes.
    * - ``audio_rst_n``
      - The audio domain restarts: ``blend_valid`` falls at once and ``blend_quality`` clears. The blend FIFO and its holding register are emptied, without counting those words one by one. Words posted while the reset request is in force are dropped and counted in ``BLEND_DROPPED``.
 
@@ -206,7 +206,7 @@ Results leave as packets of the same header format on the host output stream.
    * - 2
      - ``EVENT``
      - 1
-     - Bits 31:28 event code (1 lock, 2 loss of lock, 3 block sync found), 27:0 event data (the symbol count at the event).
+     - Bits 31:28 event code (1 lock, 2 loss of lock, 3 block sync found, 4 block sync lost), 27:0 event data (given with each code in the tracker section).
    * - 3
      - ``CONTROL_WORD``
      - 1

@@ -1,0 +1,18 @@
+// Test clock mux at the root of a clock domain.
+module bsm_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  // A library cell keeps synthesis from merging the mux into clock logic
+  // and gives the constraints a fixed pin to name.
+  sky130_fd_sc_hd__mux2_4 u_cell (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (select_test),
+    .X  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,149 @@
+// Front end that picks tuner or injected samples for the mixer.
+module bsm_front_end (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // CONTROL
+  input  logic        source_host,     // 1: injected samples, 0: tuner
+  input  logic        twiddle_ready,
+  input  logic        partial_word,
+
+  // SAMPLE FIFO
+  input  logic        fifo_empty,
+  output logic        fifo_read,
+  input  logic        fifo_valid,
+  input  logic [31:0] fifo_data,
+
+  // INJECTION
+  input  logic        inject_valid,
+  output logic        inject_ready,
+  input  logic [31:0] inject_data,
+
+  // MIXER
+  output logic        fe_valid,
+  input  logic        fe_ready,
+  output logic [31:0] fe_data,
+
+  // COUNTERS
+  output logic [31:0] accepted_count,
+  output logic [15:0] partial_count,
+  output logic [15:0] dropped_count,
+  output logic [31:0] tuner_crc
+);
+
+  localparam logic [31:0] CRC_POLYNOMIAL = 32'hEDB8_8320;
+
+  // Reflected CRC-32, word bit 0 first, as a 32-bit parallel step.
+  function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] value;
+    value = crc;
+    for (int index = 0; index < 32; index++) begin
+      if (value[0] ^ word[index]) begin
+        value = (value >> 1) ^ CRC_POLYNOMIAL;
+      end else begin
+        value = value >> 1;
+      end
+    end
+    return value;
+  endfunction
+
+  logic running;
+  logic tuner_take;
+  logic read_take;
+  logic read_drop;
+  logic take_landing;
+  logic drop_landing;
+  logic inject_take;
+  logic output_free;
+
+  // READ DECISION
+  // A tuner read is routed when it is issued, and it is issued only while
+  // the output register is empty, so the sample always has a place to land.
+  assign tuner_take = !source_host && twiddle_ready;
+  assign output_free = !fe_valid || fe_ready;
+  assign fifo_read = running && !fifo_empty && !fifo_valid && (!tuner_take || !fe_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      read_take <= 1'b0;
+      read_drop <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      read_take <= fifo_read && tuner_take;
+      read_drop <= fifo_read && !source_host && !twiddle_ready;
+    end
+  end
+
+  assign take_landing = fifo_valid && read_take;
+  assign drop_landing = fifo_valid && read_drop;
+
+  // INJECTION
+  // Injected samples wait while the twiddle table fills, since the host
+  // stream is flow controlled. With the tuner selected they are taken and
+  // discarded. Injection also pauses in the cycle a FIFO read lands, so that
+  // the output register is never loaded twice.
+  assign inject_ready = running && !fifo_valid && (!source_host || (twiddle_ready && output_free));
+  assign inject_take = inject_valid && inject_ready && source_host;
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fe_valid <= 1'b0;
+    end else if (take_landing || inject_take) begin
+      fe_valid <= 1'b1;
+    end else if (fe_ready) begin
+      fe_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_landing) begin
+      fe_data <= fifo_data;
+    end else if (inject_take) begin
+      fe_data <= inject_data;
+    end
+  end
+
+  // COUNTERS
+  // Count events are registered first, which keeps the transfer logic out
+  // of the incrementers. The counts follow the transfers by one cycle.
+  logic accept_event;
+  logic drop_event;
+  logic partial_event;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_event <= 1'b0;
+      drop_event <= 1'b0;
+      partial_event <= 1'b0;
+    end else begin
+      accept_event <= take_landing;
+      drop_event <= drop_landing;
+      partial_event <= partial_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_count <= 32'd0;
+      partial_count <= 16'd0;
+      dropped_count <= 16'd0;
+      tuner_crc <= 32'hFFFF_FFFF;
+    end else begin
+      if (accept_event) begin
+        accepted_count <= accepted_count + 32'd1;
+      end
+      if (partial_event) begin
+        partial_count <= partial_count + 16'd1;
+      end
+      if (drop_event) begin
+        dropped_count <= dropped_count + 16'd1;
+      end
+      if (take_landing) begin
+        tuner_crc <= crc_step(tuner_crc, fifo_data);
+      end
+    end
+  end
+
+endmodule

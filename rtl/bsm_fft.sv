@@ -97,6 +97,34 @@ module bsm_fft (
     end
   end
 
+  // CLOCK GATES
+  // The datapath clock runs from the first issue until the last butterfly
+  // leaves the pipeline, and during the table fill. The port A side runs for
+  // the butterfly writes and for the readout with its reads in flight.
+  logic [DEPTH:1] pipe_valid;
+  logic [3:1]     bin_pending;
+  logic           datapath_active;
+  logic           store_port_active;
+  logic           datapath_clk;
+  logic           store_port_clk;
+
+  assign datapath_active = issuing | (|pipe_valid) | ~twiddle_ready;
+  assign store_port_active = pipe_valid[DEPTH] | (state == STATE_POST) | (|bin_pending);
+
+  bsm_clock_gate u_clock_gate_datapath (
+    .clk         (clk),
+    .enable      (datapath_active),
+    .test_enable (scan_mode),
+    .gated_clk   (datapath_clk)
+  );
+
+  bsm_clock_gate u_clock_gate_store_port (
+    .clk         (clk),
+    .enable      (store_port_active),
+    .test_enable (scan_mode),
+    .gated_clk   (store_port_clk)
+  );
+
   // ISSUE
   logic [10:0] issue_low;
   logic [10:0] issue_high;
@@ -129,7 +157,6 @@ module bsm_fft (
   assign twiddle_mode = (exponent == 10'd0) ? 2'd1 : (exponent == 10'd512) ? 2'd2 : 2'd0;
 
   // PIPELINE TAGS
-  logic [DEPTH:1] pipe_valid;
   logic [3:0]     pipe_stage [1:DEPTH];
   logic [9:0]     pipe_index [1:DEPTH];
   logic [1:0]     pipe_bank_low [1:3];
@@ -145,7 +172,7 @@ module bsm_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     pipe_stage[1] <= stage;
     pipe_index[1] <= index;
     for (int step = 2; step <= DEPTH; step++) begin
@@ -183,7 +210,7 @@ module bsm_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       read_addr[bank] <= (issue_bank_low == 2'(bank)) ? issue_low[10:2] : issue_high[10:2];
       if (read_en_delay[bank]) begin
@@ -215,7 +242,7 @@ module bsm_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     twiddle_addr <= twiddle_ready ? twiddle_address : twiddle_fill_addr;
     if (!twiddle_ready) begin
       twiddle_wdata <= twiddle_fill_data;
@@ -256,7 +283,7 @@ module bsm_fft (
   assign negate = pipe_region[3][1];
   assign picked_cos = swap ? table_sin : table_cos;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (pipe_stage[3] == 4'd0) begin
       operand_low <= ring_rd_low;
       operand_high <= ring_rd_high;
@@ -274,7 +301,7 @@ module bsm_fft (
   logic [31:0] result_bottom;
 
   bsm_fft_butterfly u_butterfly (
-    .clk           (clk),
+    .clk           (datapath_clk),
     .operand_low   (operand_low),
     .operand_high  (operand_high),
     .coef_cos      (coef_cos),
@@ -296,7 +323,7 @@ module bsm_fft (
   assign next_write_low = low_address(pipe_stage[DEPTH-1], pipe_index[DEPTH-1]);
   assign next_write_high = next_write_low | butterfly_bit(pipe_stage[DEPTH-1]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     write_low <= next_write_low[10:2];
     write_high <= next_write_high[10:2];
     write_bank_low <= store_bank(next_write_low);
@@ -307,7 +334,6 @@ module bsm_fft (
   logic        bin_request;
   logic [10:0] bin_address;
   logic [1:0]  bin_bank;
-  logic [3:1]  bin_pending;
   logic [1:0]  bin_pending_bank [1:3];
 
   assign bin_request = bin_rd_en & (state == STATE_POST);
@@ -344,7 +370,7 @@ module bsm_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_port_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
       if (pipe_valid[DEPTH] && write_bank_low == 2'(bank)) begin
         write_addr[bank] <= write_low;
@@ -428,7 +454,7 @@ module bsm_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_port_clk) begin
     bin_pending_bank[1] <= bin_bank;
     bin_pending_bank[2] <= bin_pending_bank[1];
     bin_pending_bank[3] <= bin_pending_bank[2];

@@ -11,6 +11,7 @@ module bsm_pids #(
   input  logic        bc_valid,
   input  logic [10:0] bc_index,
   input  logic [31:0] bc_data,                    // {re, im}
+  input  logic [31:0] bc_prev_data,               // same bin of the previous symbol, turned on a slip
   input  logic        bc_symbol_end,
   input  logic        bc_locked,
   input  logic        bc_block_sync,
@@ -33,7 +34,31 @@ module bsm_pids #(
   localparam logic [4:0]  QUANTIZE_LAST = 5'd20;
   localparam int          THRESHOLD_SHIFT = 4;
 
+  // CLOCK GATES
+  // The demapper's registers are clocked while bins arrive and the demap runs,
+  // the soft buffer only in its eight shift cycles per symbol.
+  logic demap_busy;
+  logic emit;
+  logic demapper_clk;
+  logic soft_buffer_clk;
+
+  bsm_clock_gate u_clock_gate_demapper (
+    .clk         (clk),
+    .enable      (bc_valid | bc_symbol_end | demap_busy),
+    .test_enable (scan_mode),
+    .gated_clk   (demapper_clk)
+  );
+
+  bsm_clock_gate u_clock_gate_soft_buffer (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_mode),
+    .gated_clk   (soft_buffer_clk)
+  );
+
   // CAPTURE
+  // The previous symbol's bin comes with the current one from the tracker,
+  // which turns it after a timing slip, so a slip leaves the phase step intact.
   logic [31:0] current_bin [4];
   logic [31:0] previous_bin [4];
   logic [3:0]  bin_hit;
@@ -44,10 +69,11 @@ module bsm_pids #(
     assign bin_hit[k] = bc_valid && (bc_index == PIDS_BIN[k]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (bin_hit[k]) begin
         current_bin[k] <= bc_data;
+        previous_bin[k] <= bc_prev_data;
       end
     end
   end
@@ -55,7 +81,6 @@ module bsm_pids #(
   // SYMBOL CONTROL
   // A symbol is demapped when it is locked and both it and the symbol before
   // brought all four bins. Any other symbol end empties the frame.
-  logic       demap_busy;
   logic       demap_finish;
   logic       symbol_end;
   logic       symbol_good;
@@ -100,12 +125,6 @@ module bsm_pids #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire) begin
-      previous_bin <= current_bin;
-    end
-  end
-
   // DEMAP SEQUENCE
   // Two passes over the eight components of the products current x conj(previous).
   // The first sums their magnitudes, the second quantizes each against that sum.
@@ -115,7 +134,6 @@ module bsm_pids #(
   logic [2:0] demap_component;                    // subcarrier * 2 + (0 re, 1 im)
   logic [4:0] demap_phase;
   logic [4:0] phase_last;
-  logic       emit;
 
   assign phase_last = demap_pass ? QUANTIZE_LAST : SUM_LAST;
   assign emit = demap_busy && demap_pass && (demap_phase == QUANTIZE_LAST);
@@ -187,7 +205,7 @@ module bsm_pids #(
   assign partial_sum = partial + first_addend + second_addend
                      + 19'(first_bit & first_negate) + 19'(second_bit & second_negate);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     if (demap_busy && !demap_phase[4]) begin
       product_high <= partial_sum[18:1];
       product_low <= {partial_sum[0], product_low[15:1]};
@@ -214,7 +232,7 @@ module bsm_pids #(
   assign reduced = {1'b0, remainder} - {2'b00, magnitude_sum};
   assign soft_value = negative ? {1'b1, level} : {1'b0, ~level};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     if (symbol_end && symbol_good) begin
       magnitude_sum <= 35'd1;
     end else if (demap_busy && !demap_pass && (demap_phase == SUM_LAST)) begin
@@ -222,7 +240,7 @@ module bsm_pids #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge demapper_clk) begin
     if (demap_busy && demap_pass) begin
       if (demap_phase == SUM_LAST) begin
         remainder <= {magnitude, THRESHOLD_SHIFT'(0)};
@@ -238,15 +256,14 @@ module bsm_pids #(
   // SOFT BUFFER
   // The last 25 symbols' soft values, newest in place 0. Component c of the
   // symbol at block position p sits in place 8 (31 - p) + 7 - c once the symbol
-  // at position 31 is in.
+  // at position 31 is in. Its gated clock runs only in cycles that emit a soft
+  // value, and the buffer moves at every edge of it.
   logic [2:0] soft_buffer [BUFFER_VALUES];
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      soft_buffer[0] <= soft_value;
-      for (int place = 1; place < BUFFER_VALUES; place++) begin
-        soft_buffer[place] <= soft_buffer[place-1];
-      end
+  always_ff @(posedge soft_buffer_clk) begin
+    soft_buffer[0] <= soft_value;
+    for (int place = 1; place < BUFFER_VALUES; place++) begin
+      soft_buffer[place] <= soft_buffer[place-1];
     end
   end
 

@@ -124,6 +124,18 @@ module bsm_viterbi #(
     end
   end
 
+  // CLOCK GATE
+  // Every data register of the decoder, survivor read capture included, is
+  // clocked only from the start of a decode until it returns to idle.
+  logic decoder_clk;
+
+  bsm_clock_gate u_clock_gate_decoder (
+    .clk         (clk),
+    .enable      (start | (mode != IDLE)),
+    .test_enable (scan_mode),
+    .gated_clk   (decoder_clk)
+  );
+
   // BRANCH METRICS
   // The soft values of a step are fetched one step ahead, and the eight branch
   // metrics are formed from them while the step before runs.
@@ -131,7 +143,7 @@ module bsm_viterbi #(
   logic [2:0]              fetched_erased;
   logic [BRANCH_WIDTH-1:0] branch_metric [8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (advance) begin
       fetched_values <= soft_values;
       fetched_erased <= soft_erased;
@@ -211,7 +223,7 @@ module bsm_viterbi #(
     assign metric_next[q] = last_cycle ? settled : shifted;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (mode == IDLE && start) begin
       for (int q = 0; q < STATES; q++) begin
         metric[q] <= '0;
@@ -226,7 +238,7 @@ module bsm_viterbi #(
   // DECISIONS
   logic [STATES-1:0] decision_word;               // bit s is the decision of state s
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (mode == RUN) begin
       for (int s = 0; s < STATES; s++) begin
         if (cycle == 3'((s % HALF) / BUTTERFLIES)) begin
@@ -280,14 +292,14 @@ module bsm_viterbi #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (mode == SEARCH) begin
       candidate_metric <= metric[count[5:0]];
       candidate_state <= count[5:0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decoder_clk) begin
     if (candidate_valid && (candidate_state == 6'd0 || best_difference[WIDTH-1])) begin
       best_metric <= candidate_metric;
       trace_state <= candidate_state;
@@ -356,7 +368,7 @@ module bsm_viterbi #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decoder_clk) begin
     read_data <= ram_rdata;
   end
 
@@ -381,13 +393,13 @@ module bsm_viterbi #(
     logic [6:0]  read_position;
     logic [31:0] buffer_word;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge decoder_clk) begin
       if (write_low) begin
         high_buffer[write_position] <= decision_word[63:32];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge decoder_clk) begin
       read_position <= issue_position;
       buffer_word <= high_buffer[read_position];
     end
@@ -398,7 +410,7 @@ module bsm_viterbi #(
   end else begin : g_high_ram
     logic [31:0] high_word;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge decoder_clk) begin
       if (write_low) begin
         high_word <= decision_word[63:32];
       end

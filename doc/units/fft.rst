@@ -217,6 +217,9 @@ table from the model:
    * - largest error of a bin
      - 4.7 LSB
 
+The mixer's table gives the same mean and rms errors, and a largest error within 0.2 LSB
+of these.
+
 A sample of magnitude above 32,767 (I and Q both near full scale) can saturate the
 difference path. The full-scale tone of magnitude 32,767 in the testbench gives its bin
 exactly and no other bin above 1 LSB.
@@ -251,6 +254,44 @@ Core reset clears every control register: the transform is idle, no window waits
 holding register is empty and the write position is 0. Pipeline, capture and data
 registers have no reset, and their contents are used only under a valid bit. The SRAMs
 keep their contents, but the table is refilled by the mixer after every core reset.
+
+Clock gating
+------------
+
+The engine works about 11,300 of the 241,920 cycles of a live symbol, and the readout a
+few hundred more, so two clock gates (``bsm_clock_gate``) at the top of their branches
+hold its data registers still for the rest. An enable in cycle c clocks its registers at
+the end of c, as a synchronous enable would. The state machine, ``pipe_valid``, the macro
+enables, the pending-read flags and the macro clocks stay on ``clk``, and ``scan_mode``
+opens both gates in scan shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_clock_gate_datapath``
+     - Pipeline tags, store read addresses and capture, twiddle address, write data and
+       capture, operands, the butterfly's four stages and the precomputed write addresses
+       (about 940 flops)
+     - ``issuing``, any bit of ``pipe_valid``, or ``twiddle_ready`` low
+   * - ``u_clock_gate_store_port``
+     - Port A address and write data, bin capture, bin bank tags and ``bin_rd_data``
+       (330 flops)
+     - ``pipe_valid[8]``, the readout state, or any bit of ``bin_pending``
+
+The datapath enable holds until the last butterfly has left the pipeline, also after
+``acq_restart``, so the issued butterflies still finish as described above. The port
+enable covers the reads in flight, so a bin requested in the cycle of ``post_done`` still
+returns. ``twiddle_ready`` opens the datapath gate during the table fill after reset. The
+registers keep their own enables, which the gates only coarsen.
+
+Both enables are shallow functions of registers (``twiddle_ready`` is the mixer's). In a
+trial synthesis at ss 1.60 V 100 C with ideal clocks, the datapath enable reaches its gate
+with 5.7 ns to spare, counting 4 ns of input delay on ``twiddle_ready``, and the port enable
+with 8.8 ns.
 
 SRAM wrappers
 -------------
@@ -426,13 +467,15 @@ Verification
 
 The model is ``bsm.fft`` (``transform`` for the bins, ``transform_store`` for the store by
 address, ``twiddle`` for the table decoding, and the bank and window mappings). It takes the
-twiddle table as an argument. ``ideal_twiddle_table`` gives rounded Q1.15 values for tests
-until the mixer's table is used.
+twiddle table as an argument, by default ``twiddle_table``, which is the table that the
+mixer's CORDIC writes (``bsm.mixer.twiddle_table``). ``ideal_twiddle_table`` gives cos and
+sin rounded to Q1.15 instead.
 
 The unit testbench (``tests/unit/fft/run.sh``) connects the ring and the transform with the
-SRAM models, fills the table through the fill port, sends eleven symbols at 8 to 14 cycles
-a sample and compares every bin read back with the model. It runs in the simulator and in
-Verilator, about 230,000 cycles, in a few seconds each.
+SRAM models, fills the mixer's table through the fill port, sends eleven symbols at 8 to 14
+cycles a sample and compares every bin read back with the model. It runs in the simulator
+and in Verilator, about 230,000 cycles, in a few seconds each. A second run in the
+simulator fills the rounded table, with the bins from the model to match.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +500,8 @@ Verilator, about 230,000 cycles, in a few seconds each.
      - the window is dropped
    * - alternating full scale, read from bin 2047 down
      - a read two cycles after the last write
+   * - ``post_done`` with the last request (symbol 6)
+     - a read in flight when the readout ends
 
 The testbench also checks that every store read comes at least two cycles after the last
 write of its address, that every bin arrives 4 cycles after its request, that requests

@@ -43,6 +43,10 @@ Ports
      - in
      - Bin broadcast. ``bc_data`` is ``{re[31:16], im[15:0]}``. Only the four PIDS bins are
        taken, the reference bins are ignored.
+   * - ``bc_prev_data[31:0]``
+     - in
+     - With ``bc_valid``: the same bin of the previous symbol as the tracker holds it, turned
+       after a timing slip, in the format of ``bc_data``.
    * - ``bc_symbol_end``, ``bc_locked``, ``bc_block_sync``, ``bc_block_pos[4:0]``
      - in
      - End of a symbol's broadcast. The three flags are read in the cycle of the pulse only.
@@ -107,11 +111,19 @@ Demapper
 --------
 
 Capture and validity
-  A bin whose index matches one of the four is stored as the current bin of its subcarrier.
-  At ``bc_symbol_end`` the symbol is demapped when ``bc_locked`` is 1 and both this symbol
-  and the previous one brought all four bins. Any other symbol end clears the count of
-  demapped symbols (``valid_symbols``). In both cases the current bins then become the
-  previous ones, valid if all four came.
+  A bin whose index matches one of the four is stored as the current bin of its subcarrier,
+  and ``bc_prev_data`` of the same cycle as its previous bin. At ``bc_symbol_end`` the symbol
+  is demapped when ``bc_locked`` is 1 and both this symbol and the previous one brought all
+  four bins. Any other symbol end clears the count of demapped symbols (``valid_symbols``).
+  In both cases the next symbol has a valid previous symbol if all four bins came.
+
+Previous bins
+  The unit keeps no copy of the previous symbol. A one-sample timing slip moves the FFT
+  window, which turns bin k by 2 pi k / 2,048, about 63 degrees on every PIDS subcarrier.
+  Against a copy of the previous broadcast, that turn would land in the phase step of the
+  first symbol after the slip and flip one bit of every dibit. The tracker turns its held
+  bins by the same angle before it broadcasts them (Tracker, Timing loop), so
+  ``bc_prev_data`` leaves the phase step intact.
 
 Products
   For each subcarrier the demapper forms ``d = current x conj(previous)`` exactly. Its
@@ -294,19 +306,55 @@ Reset, restart and loss of lock
    * - ``acq_restart``
      - As core reset, but ``pids_frame`` and ``pids_crc_ok`` are not cleared. A demap
        in progress stops, and a decode in progress stops with no ``pids_valid``. The next
-       symbol only provides the previous bins, so a frame needs its block's positions 6 to 31
+       symbol only serves as a previous symbol, so a frame needs its block's positions 6 to 31
        after the restart.
    * - ``bc_locked`` = 0 at a symbol end
-     - The symbol is not demapped and the count of demapped symbols returns to 0. Its bins
-       still serve as the previous bins of the next symbol.
+     - The symbol is not demapped and the count of demapped symbols returns to 0. It still
+       serves as the previous symbol of the next one.
    * - a PIDS bin missing
-     - As loss of lock for this symbol, and the next symbol has no previous bins, so it is not
-       demapped either.
+     - As loss of lock for this symbol, and the next symbol has no valid previous symbol, so
+       it is not demapped either.
 
 A frame is decoded at a symbol end with ``bc_locked``, ``bc_block_sync`` and
 ``bc_block_pos`` = 31 when this symbol is demapped and the 24 symbols before it were demapped
 without a break. A missing bin at position 5 still lets the block decode, one at position 6
 does not.
+
+Clock gating
+------------
+
+The demapper works about 330 cycles per symbol and the decoder once per block, so three
+clock gates (``bsm_clock_gate``) at the top of their branches hold most of the unit's
+registers still. Each enable is a register or a shallow function of registers, and
+``scan_mode`` opens every gate in scan shift. An enable in cycle c clocks its registers at
+the end of c, as a synchronous enable would. The control registers, the survivor RAM's
+clock and the CRC unit stay on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_clock_gate_soft_buffer``
+     - Soft buffer (600 flops)
+     - ``emit``, the last cycle of each component in the second pass, 8 cycles per demapped
+       symbol
+   * - ``u_clock_gate_demapper``
+     - Current and previous bins, serial product, magnitude sum, remainder, level and sign
+       (364 flops)
+     - ``bc_valid``, ``bc_symbol_end`` or ``demap_busy``
+   * - ``u_viterbi.u_clock_gate_decoder``
+     - Fetched soft values, branch and path metrics, decision word, best-state search,
+       traceback state, survivor read capture, and the second decision word or its buffer
+       (about 790 flops at 16 units, 4,900 at 64)
+     - ``start``, or the decoder is not idle (about 690 cycles per block at 16 units)
+
+The soft buffer has no enable of its own and moves at every edge of its clock. The other
+registers keep their enables, which the gates only coarsen. In a trial synthesis at ss
+1.60 V 100 C with ideal clocks, every enable reaches its gate with more than 6 ns to spare,
+with 4 ns of input delay on ``bc_valid`` and ``bc_symbol_end``.
 
 Timing and size
 ---------------
@@ -323,11 +371,17 @@ Verification
 ------------
 
 The testbench in ``tests/unit/pids`` runs the unit at 8, 16, 32 and 64 units against the
-model (``bsm.pids``), with a generator that builds the bins of 22 blocks from the model's
-transmitter. It compares every symbol's eight soft values, the 64 decisions of every trellis
-step as they are written, and every frame and CRC flag. It also checks the figures of the
-table above: the spacing of the trellis steps, the number of survivor RAM writes and both
-latencies.
+model (``bsm.pids``), with a generator that builds the bins of 23 blocks from the model's
+transmitter. It feeds ``bc_prev_data`` as the tracker does: the bins of the symbol before, 0
+after a restart, and turned at a slip. It compares every symbol's eight soft values, the 64
+decisions of every trellis step as they are written, and every frame and CRC flag. It also
+checks the figures of the table above: the spacing of the trellis steps, the number of
+survivor RAM writes and both latencies.
+
+The testbench changes the unit's inputs 1 ns after the clock edge. The gated clocks rise a
+few deltas after ``clk``, and in Verilator a register on a gated clock sees an input that
+the testbench changes at the edge itself. Inputs driven by registers of the design are not
+affected.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +405,7 @@ latencies.
    * - noise only (7 blocks)
      - Random soft values. One of them ends with two states tied for the best metric, and
        taking the higher state number would change the frame.
+   * - slip at 18
+     - Every bin turned by a one-sample slip from position 18 on, with turned previous bins.
+       The frame decodes without errors, where the unturned previous bins would give 4 hard
+       errors in the slip symbol.

@@ -1,4 +1,8 @@
+from functools import cache
+
 import numpy as np
+
+from bsm import mixer
 
 POINTS = 2048
 STAGES = 11
@@ -86,6 +90,12 @@ def unpack(word):
 
 
 # twiddle table
+
+
+@cache
+def twiddle_table():
+    """The table as the mixer's CORDIC writes it into the twiddle RAM after reset."""
+    return tuple(mixer.twiddle_table())
 
 
 def ideal_twiddle_table():
@@ -191,14 +201,19 @@ _tables_cache = {}
 
 
 def _stage_tables(table):
+    if table is None:
+        table = twiddle_table()
     key = tuple(tuple(entry) for entry in table)
     if key not in _tables_cache:
         _tables_cache[key] = StageTables(key)
     return _tables_cache[key]
 
 
-def transform_store(samples, table):
-    """Run the eleven stages on 2,048 (re, im) samples; returns the store (re, im) by address."""
+def transform_store(samples, table=None):
+    """Run the eleven stages on 2,048 (re, im) samples; returns the store (re, im) by address.
+
+    The table defaults to the one that the mixer writes.
+    """
     samples = np.asarray(samples, dtype=np.int64).reshape(POINTS, 2)
     re = samples[:, 0].copy()
     im = samples[:, 1].copy()
@@ -212,13 +227,13 @@ def transform_store(samples, table):
 BIT_REVERSED = np.array([bit_reverse(k) for k in range(POINTS)], dtype=np.int64)
 
 
-def transform(samples, table):
+def transform(samples, table=None):
     """Bins in natural order as an array of shape (2048, 2): bin k = store address bitrev(k)."""
     re, im = transform_store(samples, table)
     return np.stack([re[BIT_REVERSED], im[BIT_REVERSED]], axis=1)
 
 
-def transform_words(samples, table):
+def transform_words(samples, table=None):
     return [pack(re, im) for re, im in transform(samples, table)]
 
 

@@ -256,22 +256,30 @@ class Receiver:
         self.restart()
 
     def restart(self):
-        self.previous = None
+        self.previous_valid = False
         self.buffer = [None] * CODED_BITS
         self.valid_symbols = 0
 
-    def symbol(self, bins, locked, block_sync, block_pos):
-        """bins maps a bin index to its 32-bit word. Returns (softs, result),
+    def symbol(self, bins, previous_bins, locked, block_sync, block_pos):
+        """bins maps a bin index to its 32-bit word (bc_data) and previous_bins
+        maps it to the word broadcast with it (bc_prev_data), the same bin of
+        the previous symbol as the tracker holds it. Returns (softs, result),
         where softs is the list of eight soft values when the symbol was
         demapped and result is (frame, crc_ok, record) when a frame was
-        decoded."""
+        decoded.
+
+        A symbol is demapped only when the symbol before it also brought all
+        four bins to this unit, but the previous values themselves are the
+        tracker's, which it turns after a timing slip."""
         current = None
+        previous = None
         if all(b in bins for b in PIDS_BINS):
             current = [split_bin(bins[b]) for b in PIDS_BINS]
+            previous = [split_bin(previous_bins[b]) for b in PIDS_BINS]
         softs = None
         result = None
-        if locked and current is not None and self.previous is not None:
-            softs = demap(current, self.previous)
+        if locked and current is not None and self.previous_valid:
+            softs = demap(current, previous)
             for soft in softs:
                 self.buffer = [soft] + self.buffer[:-1]
             decode = block_sync and block_pos == BLOCK_SYMBOLS - 1 and self.valid_symbols >= FRAME_SYMBOLS - 1
@@ -281,5 +289,5 @@ class Receiver:
                 result = (frame, crc_ok(frame), record)
         else:
             self.valid_symbols = 0
-        self.previous = current
+        self.previous_valid = current is not None
         return softs, result

@@ -1,3 +1,4 @@
+import argparse
 import sys
 from pathlib import Path
 
@@ -62,11 +63,22 @@ def write_words(path, words):
     path.write_text("".join(f"{word:08x}\n" for word in words))
 
 
+TABLES = {
+    "cordic": fft.twiddle_table,
+    "ideal": fft.ideal_twiddle_table,
+}
+
+
 def main():
-    out = Path(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out", type=Path)
+    parser.add_argument("--table", choices=sorted(TABLES), default="cordic",
+                        help="twiddle table filled into the RAM: the mixer's (cordic) or rounded exact values")
+    args = parser.parse_args()
+    out = args.out
     out.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(SEED)
-    table = fft.ideal_twiddle_table()
+    table = TABLES[args.table]()
 
     windows = []
     expected = []
@@ -79,7 +91,7 @@ def main():
     write_words(out / "window.hex", windows)
     write_words(out / "expected.hex", expected)
     (out / "fft_cycles.txt").write_text(f"{fft.started_to_done_cycles()}\n")
-    print(f"{len(CASES)} windows written to {out}")
+    print(f"{len(CASES)} windows with the {args.table} table written to {out}")
 
 
 if __name__ == "__main__":

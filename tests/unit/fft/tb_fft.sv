@@ -22,6 +22,7 @@ module tb_fft;
   int      gap_max [SYMBOLS] = '{8, 11, 8, 8, 8, 8, 14, 8, 9, 8, 8};
   int      read_gap [SYMBOLS] = '{0, 3, 0, 1, 0, 0, 2, 0, 0, 0, 0};
   bit      read_down [SYMBOLS] = '{0, 0, 1, 0, 0, 0, 0, 0, 1, 0, 0};   // bin 2047 was written last
+  bit      post_last [SYMBOLS] = '{0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0};   // post_done with the last request
   action_t action [SYMBOLS] = '{PLAIN, PLAIN, PLAIN, PLAIN, RESTART_RUN, HOLD_POST, PLAIN, RESTART_POST,
                                 RESTART_PENDING, PLAIN, PLAIN};
 
@@ -222,7 +223,8 @@ module tb_fft;
   // TRACKER SIDE
   // Reads `count` bins and compares them with the model. With `restart` set, acq_restart
   // follows the last request at once, and the reads still in flight must never return.
-  task automatic read_bins(input int symbol, input int count, input bit restart);
+  // With `post` set, post_done comes with the last request, which must still return.
+  task automatic read_bins(input int symbol, input int count, input bit restart, input bit post);
     int requested [$];
     int requested_bin [$];
     bit issued = 1'b0;
@@ -237,17 +239,20 @@ module tb_fft;
           bin_rd_index = read_down[symbol] ? 11'(POINTS - 1 - k) : 11'(k);
           requested.push_back(cycle);
           requested_bin.push_back(int'(bin_rd_index));
+          post_done = post && (k == count - 1);
           pause = (read_gap[symbol] > 0) ? $urandom_range(0, read_gap[symbol]) : 0;
           if (pause > 0) begin
             @(posedge clk);
             #1;
             bin_rd_en = 1'b0;
+            post_done = 1'b0;
             repeat (pause - 1) @(posedge clk);
           end
         end
         @(posedge clk);
         #1;
         bin_rd_en = 1'b0;
+        post_done = 1'b0;
         if (restart) begin
           acq_restart = 1'b1;
           window_queue.delete();
@@ -314,11 +319,17 @@ module tb_fft;
       end
 
       if (action[symbol] == RESTART_POST) begin
-        read_bins(symbol, 300, 1'b1);
+        read_bins(symbol, 300, 1'b1, 1'b0);
         continue;
       end
-      read_bins(symbol, POINTS, 1'b0);
+      read_bins(symbol, POINTS, 1'b0, post_last[symbol]);
       compared_symbols++;
+      if (post_last[symbol]) begin
+        if (symbol == SYMBOLS - 1) begin
+          final_symbol_done = 1;
+        end
+        continue;
+      end
 
       // Hold the store until the next window waits, then release it or restart.
       if (action[symbol] == HOLD_POST || action[symbol] == RESTART_PENDING) begin

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
-from bsm import pids  # noqa: E402
+from bsm import pids, tracker  # noqa: E402
 
 SEED = 5
 
@@ -44,15 +44,21 @@ BLOCKS = [
 BLOCKS += [dict(name="noise only", amplitude=0, noise=3000, expect="wrong")] * 6
 BLOCKS += [dict(name="noise only, tie", amplitude=0, noise=3000, expect="tie")]
 
+# A timing slip at position 18 turns every bin from there on. The tracker turns
+# the previous bins to match, so the symbol keeps its soft values.
+BLOCKS += [dict(name="slip at 18", amplitude=3000, noise=0, slip=18, expect="right")]
+
 
 def word(re, im):
     return ((re & 0xFFFF) << 16) | (im & 0xFFFF)
 
 
-def receive(phases, amplitude, noise, rng):
+def receive(phases, amplitude, noise, rng, shift=0):
+    """Bins of one symbol. A window that has moved `shift` samples later turns bin k
+    by 2 pi k shift / 2048."""
     bins = {}
     for index, phase in zip(pids.PIDS_BINS, phases):
-        z = amplitude * cmath.exp(1j * math.pi * phase / 4)
+        z = amplitude * cmath.exp(1j * math.pi * phase / 4 + 2j * math.pi * index * shift / tracker.POINTS)
         re = z.real + rng.gauss(0, noise)
         im = z.imag + rng.gauss(0, noise)
         re = max(-32768, min(32767, int(round(re))))
@@ -71,10 +77,31 @@ def main(out):
     decisions = []
     summary = []
 
-    def add_symbol(bins, locked, sync, position, restart=False, abort=False):
+    # The tracker's view: the bins it holds from the symbol before, whether or not
+    # the PIDS unit saw them and none after a restart, and how far the window has
+    # moved in samples.
+    held = {}
+    window_shift = 0
+
+    def previous_words(slipped):
+        words = {}
+        for index in pids.PIDS_BINS:
+            if index not in held:
+                words[index] = 0
+            elif slipped:
+                turned = tracker.rotate_previous(pids.split_bin(held[index]), index, tracker.SLIP_LONGER)
+                words[index] = tracker.pack(*turned)
+            else:
+                words[index] = held[index]
+        return words
+
+    def add_symbol(bins, locked, sync, position, restart=False, abort=False, slipped=False, true_bins=None):
         if restart:
             receiver.restart()
-        softs, result = receiver.symbol(bins, locked, sync, position)
+            held.clear()
+        previous = previous_words(slipped)
+        held.update(true_bins or bins)
+        softs, result = receiver.symbol(bins, previous, locked, sync, position)
         control = position << POSITION_SHIFT
         control |= sync << SYNC_BIT
         control |= locked << LOCKED_BIT
@@ -97,10 +124,12 @@ def main(out):
                 decisions.append(step_word >> 32)
         elif abort:
             raise ValueError("abort without a decode")
-        words = [control] + [bins.get(index, 0) for index in pids.PIDS_BINS] + [soft_word]
+        words = [control] + [bins.get(index, 0) for index in pids.PIDS_BINS]
+        words += [previous[index] for index in pids.PIDS_BINS] + [soft_word]
         symbols.append(words)
         if abort:
             receiver.restart()
+            held.clear()
         return softs, result
 
     add_symbol(receive(transmitter.phases, 3000, 0, rng), True, False, pids.BLOCK_SYMBOLS - 1)
@@ -111,18 +140,29 @@ def main(out):
         decoded = None
         sent = pids.interleave(pids.puncture(pids.encode(frame)))
         hard_errors = 0
+        unturned_errors = None
         for position, phases in enumerate(transmitter.block(frame)):
-            bins = receive(phases, block["amplitude"], block["noise"], rng)
+            slipped = block.get("slip") == position
+            if slipped:
+                window_shift += 1
+            bins = receive(phases, block["amplitude"], block["noise"], rng, window_shift)
+            true_bins = dict(bins)
             if block.get("missing") == position:
                 del bins[pids.PIDS_BINS[2]]
             locked = block.get("unlocked") != position
             sync = not block.get("unsynced", False)
             restart = block.get("restart") == position
             abort = block.get("abort", False) and position == pids.BLOCK_SYMBOLS - 1
-            softs, result = add_symbol(bins, locked, sync, position, restart, abort)
+            unturned = dict(held) if slipped else None
+            softs, result = add_symbol(bins, locked, sync, position, restart, abort, slipped, true_bins)
             if softs is not None and position >= pids.FIRST_POSITION:
                 bits = sent[position - pids.FIRST_POSITION]
                 hard_errors += sum((soft >= 4) != bit for soft, bit in zip(softs, bits))
+                if unturned is not None:
+                    # What the symbol would have given against the previous bins as received.
+                    wrong = pids.demap([pids.split_bin(bins[b]) for b in pids.PIDS_BINS],
+                                       [pids.split_bin(unturned[b]) for b in pids.PIDS_BINS])
+                    unturned_errors = sum((soft >= 4) != bit for soft, bit in zip(wrong, bits))
             if result is not None:
                 decoded = result
         if decoded is None:
@@ -141,12 +181,16 @@ def main(out):
                 "crc bad": right and not decoded[1],
                 "tie": tie_matters,
             }.get(block["expect"], False)
-            outcome = "%d hard errors, frame %s, crc %s%s%s" % (
+            if block.get("slip") is not None:
+                # The case shows something only if the unturned bins would have failed.
+                shown = shown and bool(unturned_errors)
+            outcome = "%d hard errors, frame %s, crc %s%s%s%s" % (
                 hard_errors,
                 "right" if decoded[0] == frame else "wrong",
                 "good" if decoded[1] else "bad",
                 ", aborted" if block.get("abort") else "",
-                ", %d ties for the best state" % ties if ties else "")
+                ", %d ties for the best state" % ties if ties else "",
+                ", %d at the slip without the turn" % unturned_errors if unturned_errors is not None else "")
         summary.append("%-20s %s" % (block["name"], outcome))
         if not shown:
             raise SystemExit("block '%s' no longer shows '%s': %s" % (block["name"], block["expect"], outcome))

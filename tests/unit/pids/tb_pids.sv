@@ -8,7 +8,7 @@ module tb_pids #(
   localparam int  CYCLES = 64 / ACS_UNITS;
   localparam int  MAX_SYMBOLS = 1024;
   localparam int  MAX_FRAMES = 64;
-  localparam int  SYMBOL_WORDS = 6;
+  localparam int  SYMBOL_WORDS = 10;               // control, 4 bins, 4 previous bins, soft values
   localparam int  STEPS = 128;
   localparam int  DEMAP_GAP = 330;
   localparam int  DECODE_GAP = 360 + 130 * CYCLES + 200;
@@ -25,6 +25,9 @@ module tb_pids #(
   localparam int ABORT_BIT = 12;
   localparam int SOFT_BIT = 13;
   localparam int DECODE_BIT = 14;
+  localparam int BIN_WORD = 1;
+  localparam int PREVIOUS_WORD = 5;
+  localparam int SOFT_WORD = 9;
 
   localparam logic [10:0] PIDS_BIN [4] = '{11'd357, 11'd358, 11'd1690, 11'd1691};
 
@@ -43,6 +46,7 @@ module tb_pids #(
   logic        bc_valid = 1'b0;
   logic [10:0] bc_index = '0;
   logic [31:0] bc_data = '0;
+  logic [31:0] bc_prev_data = '0;
   logic        bc_symbol_end = 1'b0;
   logic        bc_locked = 1'b0;
   logic        bc_block_sync = 1'b0;
@@ -63,6 +67,7 @@ module tb_pids #(
     .bc_valid      (bc_valid),
     .bc_index      (bc_index),
     .bc_data       (bc_data),
+    .bc_prev_data  (bc_prev_data),
     .bc_symbol_end (bc_symbol_end),
     .bc_locked     (bc_locked),
     .bc_block_sync (bc_block_sync),
@@ -198,6 +203,14 @@ module tb_pids #(
   end
 
   // DRIVER
+  // Inputs change 1 ns after the rising edge. The unit's gated clocks rise a few
+  // deltas after clk, and Verilator lets them see an input that the testbench
+  // changes at the edge itself.
+  task automatic next_edge();
+    @(posedge clk);
+    #1;
+  endtask
+
   task automatic broadcast(input int symbol);
     logic [31:0] control;
     int          bin_list [$];
@@ -221,22 +234,24 @@ module tb_pids #(
       if (k < 0 || control[PRESENT_SHIFT+k]) begin
         bc_valid <= 1'b1;
         bc_index <= 11'(bin_list[i]);
-        bc_data <= (k < 0) ? $urandom : symbol_words[SYMBOL_WORDS*symbol+1+k];
-        @(posedge clk);
+        bc_data <= (k < 0) ? $urandom : symbol_words[SYMBOL_WORDS*symbol+BIN_WORD+k];
+        bc_prev_data <= (k < 0) ? $urandom : symbol_words[SYMBOL_WORDS*symbol+PREVIOUS_WORD+k];
+        next_edge();
         bc_valid <= 1'b0;
         bc_index <= 11'($urandom);
         bc_data <= $urandom;
+        bc_prev_data <= $urandom;
       end
-      repeat ($urandom_range(0, 2)) @(posedge clk);
+      repeat ($urandom_range(0, 2)) next_edge();
     end
     if (control[SOFT_BIT]) begin
-      soft_expected.push_back(symbol_words[SYMBOL_WORDS*symbol+5][23:0]);
+      soft_expected.push_back(symbol_words[SYMBOL_WORDS*symbol+SOFT_WORD][23:0]);
     end
     bc_symbol_end <= 1'b1;
     bc_locked <= control[LOCKED_BIT];
     bc_block_sync <= control[SYNC_BIT];
     bc_block_pos <= control[POSITION_SHIFT +: 5];
-    @(posedge clk);
+    next_edge();
     bc_symbol_end <= 1'b0;
     bc_locked <= 1'($urandom);
     bc_block_sync <= 1'($urandom);
@@ -245,9 +260,9 @@ module tb_pids #(
 
   task automatic restart_pulse();
     acq_restart <= 1'b1;
-    @(posedge clk);
+    next_edge();
     acq_restart <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (3) next_edge();
   endtask
 
   initial begin
@@ -262,9 +277,9 @@ module tb_pids #(
     symbol_count = int'(counts[0]);
     decode_count = int'(counts[1]);
 
-    repeat (4) @(posedge clk);
+    repeat (4) next_edge();
     rst_n <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) next_edge();
 
     for (int symbol = 0; symbol < symbol_count; symbol++) begin
       logic [31:0] control;
@@ -274,16 +289,16 @@ module tb_pids #(
       end
       broadcast(symbol);
       if (control[DECODE_BIT] && control[ABORT_BIT]) begin
-        repeat (ABORT_DELAY) @(posedge clk);
+        repeat (ABORT_DELAY) next_edge();
         restart_pulse();
-        repeat (DECODE_GAP - ABORT_DELAY) @(posedge clk);
+        repeat (DECODE_GAP - ABORT_DELAY) next_edge();
       end else if (control[DECODE_BIT]) begin
-        repeat (DECODE_GAP) @(posedge clk);
+        repeat (DECODE_GAP) next_edge();
       end else begin
-        repeat (DEMAP_GAP) @(posedge clk);
+        repeat (DEMAP_GAP) next_edge();
       end
     end
-    repeat (100) @(posedge clk);
+    repeat (100) next_edge();
 
     if (decode_index != decode_count) begin
       $error("%0d decodes started, model %0d", decode_index, decode_count);

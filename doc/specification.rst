@@ -21,6 +21,7 @@ memories and the floorplan, and the unit sections give each unit's behaviour.
    units/pids
    units/host
    units/implementation
+   units/checks
    design_review
    verification
 

@@ -1,0 +1,94 @@
+# The tools behind each step. A Makefile at the top of the project includes this file and runs make
+# from the project's root.
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIMULATE := tools/simulate
+SIGNOFF := signoff
+
+THREADS := 4
+export TMPDIR ?= /tmp
+
+TOP := bsm_top
+BUILD := build/bsm
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VIEWS := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+PNR_RUN := $(PNR) -threads $(THREADS) -no_splash -exit
+
+# Runs a step with its log in the build folder, and shows the log's end if the step fails.
+define logged
+	@mkdir -p $(dir $(2))
+	@echo "$(1) > $(2)"
+	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+.PHONY: views synth floorplan pdn scan stitch place cts-trial check-place check-floorplan equiv
+
+# SRAM VIEWS
+views: $(VIEWS)
+$(VIEWS): flow/sram_views.py
+	python3 flow/sram_views.py $(BUILD)/views
+
+# SYNTHESIS
+synth: $(BUILD)/synth/synth.v
+$(BUILD)/synth/synth.v: $(RTL) $(wildcard design.json) constraints/bsm_func.sdc tools/synth.tcl $(VIEWS)
+	$(call logged,$(SYNTH) tools/synth.tcl $(BUILD)/synth $(BUILD)/views $(TOP) constraints/bsm_func.sdc $(RTL),$(BUILD)/synth.log)
+	@grep -h 'FLOW-040' $(BUILD)/synth.log || true
+
+# PLACE AND ROUTE
+STAGE_INPUTS := flow/setup.tcl constraints/bsm_func.sdc
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(BUILD)/synth/synth.v flow/floorplan.tcl $(STAGE_INPUTS)
+	$(call logged,$(PNR_RUN) flow/floorplan.tcl,$(BUILD)/floorplan.log)
+
+pdn: $(BUILD)/pdn.odb
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(STAGE_INPUTS)
+	$(call logged,$(PNR_RUN) flow/pdn.tcl,$(BUILD)/pdn.log)
+
+scan: $(BUILD)/scan.odb
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan.tcl $(STAGE_INPUTS)
+	$(call logged,env SCAN_STEP=swap $(PNR_RUN) flow/scan.tcl,$(BUILD)/scan.log)
+
+stitch: $(BUILD)/stitch.odb
+$(BUILD)/stitch.odb: $(BUILD)/scan.odb flow/scan.tcl $(STAGE_INPUTS)
+	$(call logged,env SCAN_STEP=stitch $(PNR_RUN) flow/scan.tcl,$(BUILD)/stitch.log)
+
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb: $(BUILD)/stitch.odb flow/place.tcl $(STAGE_INPUTS)
+	$(call logged,$(PNR_RUN) flow/place.tcl,$(BUILD)/place.log)
+	@cat $(BUILD)/place_slack.txt
+
+$(BUILD)/place.def: $(BUILD)/place.odb
+
+cts-trial: $(BUILD)/cts_trial.odb
+$(BUILD)/cts_trial.odb: $(BUILD)/place.odb flow/cts_trial.tcl flow/clock_report.tcl $(STAGE_INPUTS)
+	$(call logged,$(PNR_RUN) flow/cts_trial.tcl,$(BUILD)/cts_trial.log)
+	@cat $(BUILD)/cts_trial_clocks.txt $(BUILD)/cts_trial_slack.txt
+
+# CHECKS
+check-place: $(BUILD)/place.odb flow/check_place.tcl constraints/bsm_shift.sdc
+	$(call logged,env CHECK_MODE=func $(PNR_RUN) flow/check_place.tcl,$(BUILD)/check_place_func.log)
+	$(call logged,env CHECK_MODE=shift $(PNR_RUN) flow/check_place.tcl,$(BUILD)/check_place_shift.log)
+	@grep -h "^check_place" $(BUILD)/check_place_func.log $(BUILD)/check_place_shift.log
+
+check-floorplan: $(BUILD)/place.odb flow/check_floorplan.py
+	python3 flow/check_floorplan.py $(BUILD)/place.def --floorplan $(BUILD)/floorplan.def \
+	    --chains $(BUILD)/scan_chains.txt --settings flow
+	sh tests/flow/run.sh
+
+# EQUIVALENCE
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real build
+# folder with its inputs one level below.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+equiv: $(BUILD)/synth/synth.v tools/equiv.yaml
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call logged,$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL),$(BUILD)/equiv_ref.log)
+	cp $(BUILD)/synth/synth.v $(EQUIV_DIR)/in/synth.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp $(LIBERTY) $(EQUIV_DIR)/in/
+	sed 's/@THREADS@/$(THREADS)/' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > ../equiv.log 2>&1; status=$$?; tail -5 ../equiv.log; exit $$status

@@ -1,0 +1,491 @@
+Implementation
+==============
+
+The block is laid out flat on sky130hd, with ten SRAM macros in two rows in the
+south half and the logic around them. The flow runs in stages, each of which
+reads the database of the stage before and writes its own (``build/bsm/STAGE.odb``
+and a DEF of the same name), so that a changed stage can be rerun alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Stage
+     - Script
+     - Work
+   * - synthesis
+     - ``tools/synth.tcl``
+     - Slow-corner mapping, registers kept by name and polarity
+   * - floorplan
+     - ``flow/floorplan.tcl``
+     - Outline, rows, macros, keep-outs, pins, clock muxes, taps
+   * - pdn
+     - ``flow/pdn.tcl``
+     - Power grid and macro connections
+   * - scan
+     - ``flow/scan.tcl``
+     - Every flop swapped for its scan twin
+   * - stitch
+     - ``flow/scan.tcl``
+     - First global placement, chains stitched by location
+   * - place
+     - ``flow/place.tcl``
+     - Port buffers, timing-driven global placement, repair, legalization
+   * - cts_trial
+     - ``flow/cts_trial.tcl``
+     - Trial clock tree and its report (``flow/clock_report.tcl``)
+
+The SRAM views that the flow reads are copies of the kit's, made by
+``flow/sram_views.py`` in ``build/bsm/views``. The Liberty copy drops the
+kit's 0.04 ns slew limit on address and mask inputs, which no cell meets at ss
+and which stops the repair, and the constraints hold these pins to 0.75 ns
+instead. The LEF copy gives every input ``ANTENNAGATEAREA 0.06``, so that
+antenna repair protects the nets into the macros.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization counts standard cells and macros over the core. The core is sized
+from the synthesized netlist at 46% and 1.5 times as wide as it is tall, then
+rounded to whole sites (0.46 um) and rows (2.72 um). For the current netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 0.336 mm2 (32,912 cells)
+   * - Macros, 8 x 683.10 x 416.54 um and 2 x 479.78 x 397.50 um
+     - 2.658 mm2
+   * - Core at 46%
+     - 6.51 mm2, 3124.78 x 2083.52 um
+   * - Margin to the die
+     - 10.12 um (22 sites) east and west, 10.88 um (4 rows) north and south
+   * - Die
+     - 3145.02 x 2105.28 um
+
+The figures follow the netlist, so they move a little with every synthesis.
+Scan flops, port buffers and repair bring the placed utilization to about 48%.
+
+Rows and bands
+~~~~~~~~~~~~~~
+
+From south to north, in core coordinates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Band
+     - Height (um)
+     - Content
+   * - South band
+     - 180.6
+     - ``core_clk`` pin and its mux, the tree's roots, clock gates, reset synchronizers, host boundary registers
+   * - Ring row
+     - 416.5
+     - ``u_ring_bank0`` to ``3``
+   * - Channel
+     - 204.5
+     - Ring access, the FFT's read capture and butterfly; tuner domain and sample FIFO at the west end, audio domain and blend FIFO at the east end
+   * - Store row
+     - 416.5
+     - ``u_store_bank0`` to ``3``
+   * - Main band
+     - 865.4
+     - Twiddle and survivor RAMs, tracker, quality, PIDS and host logic
+
+Each macro's top edge lies 0.8 um above a multiple of 6.9 um in die
+coordinates, where the router reaches the SRAM pins cleanly, so the rows start
+a little above the nominal 180 um and 200 um. The ring row's top edge is at
+608.0 um and the store row's at 1229.0 um.
+
+Macro positions
+~~~~~~~~~~~~~~~
+
+Every macro has pins on all four edges, so none is placed flush with the core
+edge. The outer banks stand 30 um in from the core edge, which leaves a tapped
+row piece (wider than 14 um) and room to reach the side pins. The four banks of
+a row then leave three gaps of (3124.78 - 2 x 30 - 4 x 683.10) / 3 = 110.8 um,
+above the 60 um minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 12 22
+
+   * - Macro
+     - x (um)
+     - y (um)
+     - Orient.
+     - Facing
+   * - ``u_ring_bank0``, ``1``
+     - 40.02, 833.98
+     - 191.46
+     - R180
+     - port 0 north, clocks east
+   * - ``u_ring_bank2``, ``3``
+     - 1627.94, 2421.90
+     - 191.46
+     - MX
+     - port 0 north, clocks west
+   * - ``u_store_bank0``, ``1``
+     - 40.02, 833.98
+     - 812.46
+     - R180
+     - port 1 south, clocks east
+   * - ``u_store_bank2``, ``3``
+     - 1627.94, 2421.90
+     - 812.46
+     - MX
+     - port 1 south, clocks west
+   * - ``u_twiddle_ram``
+     - 1332.62
+     - 1349.00
+     - R0
+     - centred on the store row
+   * - ``u_survivor_ram``
+     - 1912.22
+     - 1349.00
+     - R0
+     - 100 um east of the twiddle RAM
+
+The positions are the lower left corners in die coordinates. The script finds
+each macro by the name of its wrapper instance, wherever it sits in the
+hierarchy, and stops if one is missing. The twiddle and survivor RAMs sit
+120 um above the store row, which leaves room for the logic on the store
+banks' port 0.
+
+Keep-outs
+~~~~~~~~~
+
+- Rows are cut 5 um around every macro (the halo), and row pieces narrower
+  than 14 um are dropped, since they would get no tap.
+- Soft placement blockages cover the mouths of the six gaps between banks,
+  40 um into each gap and 10 um out of it, so that the placer leaves room for
+  the wires that enter the gaps.
+- The main band's rows are cut back to 2.2 mm (Manhattan distance) from the
+  ``core_clk`` pin, less 10 um for a cell's width. Its north-west and
+  north-east corners hold no cells, which keeps every ``core_clk`` sink within
+  the reach that the insertion budget below assumes.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - middle of the edge (met2)
+   * - ``scan_*``
+     - south
+     - within 160 um of the middle
+   * - ``host_in_*``
+     - south
+     - west half, 200 um clear of the middle and the corner
+   * - ``host_out_*``
+     - south
+     - east half, 200 um clear of the middle and the corner
+   * - ``tuner_*``
+     - west
+     - the channel's height, 20 um clear of the rows (met3)
+   * - ``audio_*``, ``blend_*``
+     - east
+     - the channel's height, 20 um clear of the rows (met3)
+
+Every clock pin drives a ``clkbuf_8`` port buffer beside it, and each test
+clock mux stands next to its functional clock pin, both fixed before
+placement, so that the tree starts at the pin.
+
+Power grid
+~~~~~~~~~~
+
+The cells' rails are met1 (0.48 um), tied to met4 straps running north and
+south (1.6 um wide, 40.48 um apart) and met5 straps running east and west
+(1.6 um wide, 40.8 um apart). The met5 straps are the block's supply pins
+``VPWR`` and ``VGND``. The SRAMs bring ``vccd1`` and ``vssd1`` up on met4
+along their two side edges, and the met5 straps that cross a macro connect to
+them, so every macro has about ten connections a supply. The core grid keeps
+5 um away from the macros on met4. Signals are routed on met1 to met4 only.
+
+Scan
+----
+
+After the floorplan every flop is replaced by its scan twin (``dfrtp`` by
+``sdfrtp`` and so on, at the same drive). Synthesis is kept from using scan,
+enable and latch cells itself, so that every register has a twin. ``scan_en``
+drives every scan enable, and the repair builds its buffer tree.
+
+After a first global placement the flops are stitched into 16 chains, from
+``scan_in[i]`` to the gate ``u_scan_out_gate[i]`` in the RTL, which holds
+``scan_out[i]`` low outside scan mode. Chains are shared out among the clock
+domains in proportion to their flops, one at least each, so that no chain
+crosses domains and no lockup latch is needed. Within a domain, the chains
+take strips of the die from west to east, and each strip is walked in rows of
+40 um, alternating direction. The two flops of a synchronizer stay together
+in a chain, first stage first, so that no chain ends on a first stage and a
+first stage feeds its second stage alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 0 to 13
+     - core
+     - 497 to 516
+   * - 14
+     - audio
+     - 36
+   * - 15
+     - tuner
+     - 310
+
+The chains and their order are written to ``build/bsm/scan_chains.txt``.
+
+Clock tree
+----------
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+``core_clk`` has to reach every sink within 3.0 ns at ss, and the farthest
+sink lies 2.2 mm from the pin. The plan's budget for that sink, from the ss
+Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ns
+   * - Port buffer and wire to the mux
+     - 0.2
+   * - Test clock mux (``mux2_4``)
+     - 0.3
+   * - Trunk, ``clkbuf_16`` every 400 to 600 um
+     - 1.3
+   * - Clock gate (``sdlclkp_4``)
+     - 0.35
+   * - Leaves
+     - 0.5
+   * - Total, and with the 5% late derate
+     - 2.65, 2.8
+
+Trial tree
+~~~~~~~~~~
+
+The stock tree builder splits in twos. On this block it took nine levels of
+buffers to reach the core's 7,149 sinks, for an insertion delay of 4.1 ns at
+ss, so the trial builds the core tree by script instead:
+
+- Sinks are split in halves across their longer side until a group has at
+  most 32 sinks. Each group gets a ``clkbuf_16`` leaf at its centre.
+- Leaves are grouped by eight under branch buffers in the same way, and the
+  branches by four under root buffers that stand beside the mux. The mux is
+  slow on its own (0.54 ns on a falling edge), so it drives a single hub
+  buffer, which drives the roots.
+- The five clock gates stand beside the mux and take the clock from the hub.
+  Root buffers beside each gate drive the leaves of its branch, so that a gated
+  sink and a free one are each four cells from the mux.
+- Branches and leaves that arrive early get smaller buffers, and leaves still
+  early by more than 0.2 ns get clock delay cells in front of them, as long as
+  every sink keeps a slew of 0.3 ns at ss and stays behind the latest.
+
+This gives 369 tree buffers and 380 delay cells for the core.
+
+The tuner and audio domains are small and lie beside their pins, and the stock
+builder serves them.
+
+Measured at ss with the 5% late derate and estimated wires, after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+     - Limit
+   * - ``core_clk``
+     - 7,149
+     - 2.93
+     - 3.11
+     - 3.24
+     - 0.31
+     - 3.0, skew 0.6
+   * - ``tuner_clk``
+     - 310
+     - 2.54
+     - 2.56
+     - 2.57
+     - 0.03
+     - 3.5, skew 0.6
+   * - ``audio_clk``
+     - 36
+     - 1.75
+     - 1.76
+     - 1.76
+     - 0.01
+     - 3.5, skew 0.6
+
+The core tree misses its 3.0 ns by 0.24 ns, so the tree is not settled yet.
+The latest sink is a store bank's ``clk1``, on a falling edge: port buffer
+0.22 ns, mux 0.54 ns, hub 0.35 ns, root buffer 0.50 ns, branch buffer 0.73 ns
+and leaf 0.65 ns (32 sinks, 0.37 pF). The buffer stages run at 0.5 to 0.75 ns
+against the 0.4 to 0.5 ns of the plan, because the wires from the roots to the
+branches and across sparse leaves load the buffers far more than the budget
+assumed, and the hub adds a stage that the budget has no room for. The clock
+gates add a level on their branches, which the delay cells then impose on the
+free ones.
+
+Setup at ss after the trial tree, with no repair after it, is -1.41 ns (TNS
+-2.5 ns) on ``core_clk``. It was -0.09 ns (TNS -0.17 ns) after placement with
+ideal clocks.
+
+Constraints
+-----------
+
+There are two modes, each with its own file: ``constraints/bsm_func.sdc`` and
+``constraints/bsm_shift.sdc``. Both are read flat and name only ports, library
+cells, and cells and pins found by their instance names. Each file sets, in
+this order: clocks, the mode's case analysis, derates, the boundary (driving
+cell ``sky130_fd_sc_hd__buf_4`` on every input, 20 fF on every output, a 0.75 ns
+transition limit), port delays by interface, and the exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 18 18 30
+
+   * - Mode
+     - Clock
+     - Period (ns)
+     - Uncertainty (ns)
+     - Case analysis
+   * - func
+     - ``core_clk``
+     - 11.997
+     - 0.36 setup, 0.05 hold
+     - ``scan_mode`` 0, ``scan_en`` 0, ``scan_in`` 0
+   * - func
+     - ``tuner_clk``
+     - 83.984
+     - 2.52, 0.05
+     -
+   * - func
+     - ``audio_clk``
+     - 88.577
+     - 2.658, 0.05
+     -
+   * - shift
+     - ``scan_clk``
+     - 40.0
+     - 1.2, 0.05
+     - ``scan_mode`` 1, ``scan_en`` 1, resets 1, functional inputs 0
+
+Cells and nets are derated by 5% early and late, and the SRAMs by 10%, because
+they have a typical view only.
+
+.. list-table:: Port delays
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - Ports
+     - Mode
+     - Delay (ns)
+     - Reference
+   * - ``tuner_i``, ``tuner_q``, ``tuner_sync``
+     - func
+     - 6.0 to 38.0
+     - ``tuner_clk`` at the pin
+   * - ``host_in_*``, ``host_out_ready``, ``host_out_*``, ``host_in_ready``
+     - func
+     - 0.0 to 4.8
+     - mean arrival of ``core_clk`` at the registers
+   * - ``blend_quality``, ``blend_valid``
+     - func
+     - 0.0 to 40.0
+     - mean arrival of ``audio_clk``
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 0.0 to 10.0
+     - mean arrival of ``scan_clk``
+
+The mean arrival comes from the sign-off helper, which gives the plain clock
+before the tree is built and a reference pin after it. The flow therefore reads
+the constraints again once the tree stands, with ``::clock_tree_built`` set.
+
+Exceptions
+~~~~~~~~~~
+
+The three functional clocks are asynchronous, but they are not put in clock
+groups and no false path is set between them: in OpenSTA either removes the
+bound of a ``set_max_delay`` on the same path, which a trial showed. Each
+crossing is instead bounded by ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``, and a crossing that no exception covers is timed as
+a synchronous path and shows up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Paths
+     - Bound (ns)
+     - Reason
+   * - From ``core_rst_n``, ``tuner_rst_n``, ``audio_rst_n``
+     - 6.0
+     - Asynchronous pins that reach only reset synchronizers and the pins' own data synchronizers
+   * - To the first flop (``first``) of every ``bsm_sync2`` instance
+     - 6.0
+     - Gray pointer bits, the monitor's toggle and word flag, the blend handshake; bits of a pointer arrive within one bound of each other
+   * - To the clear pins of every ``bsm_reset_sync`` flop (``u_reset_*``)
+     - 6.0
+     - Reset requests assert these asynchronously, from pins and from core flops
+   * - From sample FIFO words to ``core_clk``, from blend FIFO words to ``audio_clk``
+     - 6.0
+     - Words are written a cycle before the synchronized pointer lets the reader take them
+   * - First to second flop of every synchronizer
+     - 1.8
+     - The second flop stands next to the first, leaving a metastable value nearly the whole period
+   * - To the functional outputs, shift mode
+     - 6.0
+     - They follow the chains' flops but carry no scan data
+
+The hold check is removed on the 6 ns paths only. The 1.8 ns bound replaces the
+period on a path within one domain and keeps its hold check. The assertion of
+a reset through a synchronizer's clear pin is not timed (the timer's clear arcs
+are off), while its release is timed from the synchronizer's clock as recovery
+and removal.
+
+Checks
+------
+
+Three checks hold the placed design to these rules:
+
+- ``flow/check_place.tcl`` runs in the router, once a mode. It fails on a query
+  of the constraints that finds nothing, on an endpoint that neither mode
+  times, on a macro that is not fixed, lies outside the core, off the 5 nm grid
+  or over another macro (or on a macro count other than ten), and on a supply
+  pin that is unconnected or a grid that is not whole.
+- ``flow/check_floorplan.py`` reads the placed DEF, the floorplan DEF and the
+  chain list. It checks the starting utilization (46% within 1 point), the
+  placed utilization (at most 60%), the aspect ratio, macro orientation, gaps
+  and edge distances, the ring row below the store row and the twiddle RAM
+  above its centre, cells in halos, the soft blockages, the 2.2 mm reach of
+  ``core_clk`` flops, the side of every pin, the 16 chains from ``scan_in`` to
+  ``scan_out`` (one domain each, not ending on a first stage, every scan flop
+  on a chain) and the routing layers, and the supply pins on met5.
+  ``tests/flow/run.sh`` runs it on ``tests/flow/misplaced_macros.def``, a
+  floorplan with a flipped store bank, two RAMs 40 um apart and a tuner pin
+  on the south edge, which it must reject.
+- Sign-off's early run judges the constraints and taps on the placed DEF.

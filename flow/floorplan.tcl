@@ -1,0 +1,239 @@
+source flow/setup.tcl
+read_layout_views
+read_verilog build/bsm/synth/synth.v
+link_design bsm_top
+read_sdc constraints/bsm_func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# OUTLINE
+# Standard cells and macros fill 46% of a core that is 1.5 times as wide as it is tall.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.46
+set aspect 1.5
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set site_width 0.46
+set row_height 2.72
+set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+
+# The margin is a whole number of sites and rows, so that rows and tracks share the die origin.
+set margin_x [expr {22 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+set_layout_rules
+
+# MACROS
+proc find_macro {name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])$name\[./\]" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] macros found for $name"
+    }
+    return [lindex $found 0]
+}
+
+# A macro's top edge sits 0.8 um above a multiple of 6.9 um, where the router reaches the SRAM pins cleanly.
+proc align_top {top} {
+    expr {ceil(($top - 0.8) / 6.9) * 6.9 + 0.8}
+}
+
+proc put_macro {name x y orientation} {
+    set inst [find_macro $name]
+    set x [expr {$::core_x0 + round(($x - $::core_x0) / $::site_width) * $::site_width}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    return $inst
+}
+
+set bank_width 683.1
+set bank_height 416.54
+set ram_width 479.78
+set ram_height 397.5
+set core_center [expr {($core_x0 + $core_x1) / 2}]
+
+# Banks stand 30 um in from the core edge, which leaves tapped rows and room to reach their side pins.
+set edge_space 30.0
+set bank_gap [expr {($core_width - 2 * $edge_space - 4 * $bank_width) / 3}]
+if {$bank_gap < 60.0} {
+    error "floorplan: banks $bank_gap um apart, 60 um needed"
+}
+
+# South band for the clock root, the reset synchronizers and the host boundary registers
+set south_band 180.0
+set channel 200.0
+set main_gap 120.0
+
+set ring_top [align_top [expr {$core_y0 + $south_band + $bank_height}]]
+set ring_y [expr {$ring_top - $bank_height}]
+set store_top [align_top [expr {$ring_top + $channel + $bank_height}]]
+set store_y [expr {$store_top - $bank_height}]
+
+# Port 0 of the ring and port 1 of the store face the channel, and every clock pin faces the centre line.
+set macros {}
+for {set bank 0} {$bank < 4} {incr bank} {
+    set x [expr {$core_x0 + $edge_space + $bank * ($bank_width + $bank_gap)}]
+    set orientation [expr {$bank < 2 ? "R180" : "MX"}]
+    lappend macros [put_macro u_ring_bank$bank $x $ring_y $orientation]
+    lappend macros [put_macro u_store_bank$bank $x $store_y $orientation]
+}
+
+set ram_top [align_top [expr {$store_top + $main_gap + $ram_height}]]
+set ram_y [expr {$ram_top - $ram_height}]
+set twiddle_x [expr {$core_center - $ram_width / 2}]
+lappend macros [put_macro u_twiddle_ram $twiddle_x $ram_y R0]
+lappend macros [put_macro u_survivor_ram [expr {$twiddle_x + $ram_width + 100.0}] $ram_y R0]
+
+# ROW TRIM
+# Every core_clk sink lies within 2.2 mm of the clock pin (Manhattan distance), which keeps the tree's
+# insertion delay within its budget. Rows of the main band are cut back to that distance, less 10 um for
+# the width of a cell, so that its north-west and north-east corners hold no cells.
+set reach 2200.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_top [um [$box yMax]]
+    if {$row_top <= $store_top} continue
+    set half_width [expr {floor(($reach - $row_top - 10.0) / $site_width) * $site_width}]
+    set row_x0 [um [$box xMin]]
+    set x0 [expr {max($row_x0, $row_x0 + ceil(($core_center - $half_width - $row_x0) / $site_width) * $site_width)}]
+    set x1 [expr {min([um [$box xMax]], $row_x0 + floor(($core_center + $half_width - $row_x0) / $site_width) * $site_width)}]
+    if {$x0 == [um [$box xMin]] && $x1 == [um [$box xMax]]} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set sites [expr {int(round(($x1 - $x0) / $site_width))}]
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site [dbu $x0] $y $orient HORIZONTAL $sites [dbu $site_width]
+    }
+}
+
+# KEEP-OUTS
+# A 5 um halo without rows around every macro
+set halo 5.0
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# Soft blockages over the mouths of the gaps between banks keep the placer from crowding the wires that
+# enter them.
+set mouth_depth 40.0
+set mouth_out 10.0
+foreach row_y [list $ring_y $store_y] {
+    for {set bank 0} {$bank < 3} {incr bank} {
+        set x0 [expr {$core_x0 + $edge_space + $bank * ($bank_width + $bank_gap) + $bank_width + $halo}]
+        set x1 [expr {$x0 + $bank_gap - 2 * $halo}]
+        set top [expr {$row_y + $bank_height}]
+        foreach {y0 y1} [list [expr {$row_y - $mouth_out}] [expr {$row_y + $mouth_depth}] \
+                             [expr {$top - $mouth_depth}] [expr {$top + $mouth_out}]] {
+            set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+            $blockage setSoft
+        }
+    }
+}
+
+# PINS
+set channel_y0 [expr {$ring_top + 20.0}]
+set channel_y1 [expr {$store_y - 20.0}]
+place_pin -pin_name core_clk -layer met2 -location [list $core_center 0] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer met2 -location [list [expr {$core_center + 4.6}] 0] -force_to_die_boundary
+
+set tuner_pins [get_ports {tuner_*}]
+set audio_pins [get_ports {audio_* blend_*}]
+set scan_pins [get_ports {scan_*}]
+set host_in_pins [get_ports {host_in_*}]
+set host_out_pins [get_ports {host_out_*}]
+set_io_pin_constraint -pin_names $tuner_pins -region left:$channel_y0-$channel_y1
+set_io_pin_constraint -pin_names $audio_pins -region right:$channel_y0-$channel_y1
+set_io_pin_constraint -pin_names $scan_pins \
+    -region bottom:[expr {$core_center - 160}]-[expr {$core_center + 160}]
+set_io_pin_constraint -pin_names $host_in_pins \
+    -region bottom:[expr {$core_x0 + 200}]-[expr {$core_center - 200}]
+set_io_pin_constraint -pin_names $host_out_pins \
+    -region bottom:[expr {$core_center + 200}]-[expr {$core_x1 - 200}]
+place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 50 -min_distance 4
+
+# TAPS
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
+
+# CLOCK ROOTS
+# Each clock pin gets a port buffer, and each test clock mux stands next to its functional clock pin, so
+# that the tree starts at the pin.
+proc overlapping {inst} {
+    set box [$inst getBBox]
+    foreach other [$::block getInsts] {
+        if {$other eq $inst || ![$other isPlaced] || [[$other getMaster] isBlock]} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+            [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            return $other
+        }
+    }
+    return ""
+}
+
+proc place_beside_pin {inst port} {
+    set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {min(max($x, $::core_x0 + 10.0), $::core_x1 - 20.0)}]
+    set y [expr {min(max($y, $::core_y0 + 10.0), $::core_y1 - 20.0)}]
+    foreach row [$::block getRows] {
+        set row_box [$row getBBox]
+        if {[um [$row_box yMin]] <= $y && $y < [um [$row_box yMax]] && [um [$row_box xMin]] <= $x && $x < [um [$row_box xMax]]} {
+            set x [expr {[um [$row_box xMin]] + floor(($x - [um [$row_box xMin]]) / $::site_width) * $::site_width}]
+            $inst setOrient [$row getOrient]
+            $inst setLocation [dbu $x] [$row_box yMin]
+            while {[set blocking [overlapping $inst]] ne ""} {
+                $inst setLocation [[$blocking getBBox] xMax] [$row_box yMin]
+            }
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "floorplan: no row beside $port"
+}
+
+foreach port {core_clk tuner_clk audio_clk scan_clk} {
+    set buffer [insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -buffer_name ${port}_port -net_name ${port}_buffered]
+    set buffer [$block findInst [get_full_name $buffer]]
+    place_beside_pin $buffer $port
+    if {$port eq "scan_clk"} continue
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { place_beside_pin [$iterm getInst] $port }
+    }
+}
+
+write_stage floorplan

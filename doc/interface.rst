@@ -221,9 +221,14 @@ Results leave as packets of the same header format on the host output stream.
      - The quality report of each symbol (layout in the quality section of the specification).
 
 Result sources meet on the output stream. When two are ready in one cycle, the
-lower type number goes first. Each source holds one packet. A result that
-arrives while its source still holds an unsent packet is dropped and counted in
+lower type number goes first. Each source holds one packet until its last word
+has been issued towards the output, which has a two-word queue and the output
+register behind the issue stage, so that up to three words of a packet can
+wait for ``host_out_ready`` after its source is free again. A result that
+arrives while its source still holds a packet is dropped and counted in
 ``RESULTS_DROPPED``, except ``READ_DATA``, whose ``READ`` waits instead.
+Results of a kind that ``CONTROL`` disables are discarded without being
+counted.
 
 Registers
 ---------
@@ -275,7 +280,7 @@ maximum and are cleared only by core reset.
    * - 0x0012
      - ``SAMPLES_DROPPED``
      - RO
-     - Tuner samples dropped while the core initializes (``STATUS.ready`` low).
+     - Tuner samples dropped while the core initializes (``STATUS.ready`` low), or left waiting for the mixer when ``CONTROL.source`` changes to 1.
    * - 0x0013
      - ``SAMPLE_CRC``
      - RO

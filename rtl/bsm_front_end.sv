@@ -55,13 +55,17 @@ module bsm_front_end (
   logic drop_landing;
   logic inject_take;
   logic output_free;
+  logic output_valid;
+  logic held_host;
+  logic held_stale;
+  logic handshake;
 
   // READ DECISION
   // A tuner read is routed when it is issued, and it is issued only while
   // the output register is empty, so the sample always has a place to land.
   assign tuner_take = !source_host && twiddle_ready;
-  assign output_free = !fe_valid || fe_ready;
-  assign fifo_read = running && !fifo_empty && !fifo_valid && (!tuner_take || !fe_valid);
+  assign output_free = !output_valid || fe_ready;
+  assign fifo_read = running && !fifo_empty && !fifo_valid && (!tuner_take || !output_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,13 +91,22 @@ module bsm_front_end (
   assign inject_take = inject_valid && inject_ready && source_host;
 
   // OUTPUT REGISTER
+  // A sample of the source that was just deselected is never offered to the
+  // mixer, because the mixer restarts in the cycle after the source changes
+  // and would take it as the first sample of the new source.
+  assign held_stale = output_valid && (held_host != source_host);
+  assign fe_valid = output_valid && !held_stale;
+  assign handshake = fe_valid && fe_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fe_valid <= 1'b0;
+      output_valid <= 1'b0;
+      held_host <= 1'b0;
     end else if (take_landing || inject_take) begin
-      fe_valid <= 1'b1;
-    end else if (fe_ready) begin
-      fe_valid <= 1'b0;
+      output_valid <= 1'b1;
+      held_host <= inject_take;
+    end else if (handshake || held_stale) begin
+      output_valid <= 1'b0;
     end
   end
 
@@ -107,10 +120,13 @@ module bsm_front_end (
 
   // COUNTERS
   // Count events are registered first, which keeps the transfer logic out
-  // of the incrementers. The counts follow the transfers by one cycle.
-  logic accept_event;
-  logic drop_event;
-  logic partial_event;
+  // of the incrementers. A tuner sample counts as accepted when the mixer
+  // takes it, and as dropped when it lands during initialization or is left
+  // behind by a source change.
+  logic        accept_event;
+  logic [31:0] accept_word;
+  logic        drop_event;
+  logic        partial_event;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,9 +134,15 @@ module bsm_front_end (
       drop_event <= 1'b0;
       partial_event <= 1'b0;
     end else begin
-      accept_event <= take_landing;
-      drop_event <= drop_landing;
+      accept_event <= handshake && !held_host;
+      drop_event <= drop_landing || (held_stale && !held_host);
       partial_event <= partial_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handshake) begin
+      accept_word <= fe_data;
     end
   end
 
@@ -140,8 +162,8 @@ module bsm_front_end (
       if (drop_event) begin
         dropped_count <= dropped_count + 16'd1;
       end
-      if (take_landing) begin
-        tuner_crc <= crc_step(tuner_crc, fifo_data);
+      if (accept_event) begin
+        tuner_crc <= crc_step(tuner_crc, accept_word);
       end
     end
   end

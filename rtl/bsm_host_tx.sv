@@ -305,7 +305,8 @@ module bsm_host_tx (
       host_out_data <= 32'd0;
     end else if (out_load) begin
       host_out_valid <= from_queue | pipe_valid;
-      host_out_data <= from_queue ? queue_head : pipe_word;
+      if (from_queue | pipe_valid)
+        host_out_data <= from_queue ? queue_head : pipe_word;
     end
   end
 

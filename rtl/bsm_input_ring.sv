@@ -95,7 +95,7 @@ module bsm_input_ring (
   end
 
   // A window that still waits for the store loses sample 0 to the next write.
-  window_intact: assert property (@(posedge clk) !(window_pending === 1'b1 && hold_write === 1'b1));
+  window_intact: assert property (@(posedge clk) disable iff (!rst_n) !(window_pending === 1'b1 && hold_write === 1'b1));
 
   // BANK REQUESTS
   // Bank number is {position[10], position[0]}, so samples j and j + 1024 share an

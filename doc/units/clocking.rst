@@ -134,7 +134,10 @@ than one or two samples. A read is routed when it is issued.
   core is in reset.
 
 The output register (``fe_valid``, ``fe_data``) holds a sample until
-``fe_ready``. Every counter follows its event by one cycle, because the events
+``fe_ready``. A sample of the source that has just been deselected is not
+offered to the mixer and is dropped, because the mixer restarts in the cycle
+after the source changes and would otherwise take it as the first sample of
+the new source. A tuner sample dropped so is counted in ``SAMPLES_DROPPED``. Every counter follows its event by one cycle, because the events
 are registered ahead of the incrementers. The counters and the CRC cover tuner
 samples only, are read by the host through the configuration registers and
 are cleared only by core reset.
@@ -150,7 +153,7 @@ are cleared only by core reset.
    * - ``accepted_count``
      - 32
      - ``SAMPLES_ACCEPTED``
-     - Tuner samples loaded into the output register for the mixer
+     - Tuner samples taken by the mixer
    * - ``partial_count``
      - 16
      - ``PARTIAL_WORDS``
@@ -158,7 +161,7 @@ are cleared only by core reset.
    * - ``dropped_count``
      - 16
      - ``SAMPLES_DROPPED``
-     - Tuner samples dropped while ``twiddle_ready`` is 0
+     - Tuner samples dropped while ``twiddle_ready`` is 0, or left in the output register by a change of source
    * - ``tuner_crc``
      - 32
      - ``SAMPLE_CRC``

@@ -42,17 +42,39 @@ def front_end(events, source_host=False, twiddle_ready=False):
     Events are tuples in the core's order:
     ("tuner", word)          a whole tuner sample read from the FIFO
     ("inject", word)         an injected sample taken by the front end
+    ("stale",)               the sample just taken was still waiting for the
+                             mixer when the source changed, and is dropped
     ("partial",)             a partial word discarded at a clock stop
     ("source", host)         the host's source bit
     ("twiddle_ready", ready) the mixer's twiddle table state
     ("core_reset",)          counters and CRC cleared, twiddle table lost
 
-    The counters and the CRC cover tuner samples only. Injected samples are
-    taken only once the twiddle table is ready, so they are never dropped.
+    The counters and the CRC cover tuner samples only, and count a tuner
+    sample as accepted when the mixer takes it. Injected samples are taken
+    only once the twiddle table is ready, so they are never dropped then.
     """
     result = FrontEndResult()
+    waiting = None
+
+    def commit():
+        nonlocal waiting
+        if waiting is None:
+            return
+        kind, word = waiting
+        waiting = None
+        if kind == "tuner":
+            result.accepted = (result.accepted + 1) & 0xFFFFFFFF
+            result.crc = crc32_step(result.crc, word)
+        result.output.append(word)
+
     for event in events:
         kind = event[0]
+        if kind == "stale":
+            if waiting is not None and waiting[0] == "tuner":
+                result.dropped = (result.dropped + 1) & 0xFFFF
+            waiting = None
+            continue
+        commit()
         if kind == "core_reset":
             result = FrontEndResult(output=result.output)
             twiddle_ready = False
@@ -68,17 +90,16 @@ def front_end(events, source_host=False, twiddle_ready=False):
             if not twiddle_ready:
                 result.dropped = (result.dropped + 1) & 0xFFFF
                 continue
-            result.accepted = (result.accepted + 1) & 0xFFFFFFFF
-            result.crc = crc32_step(result.crc, event[1])
-            result.output.append(event[1])
+            waiting = ("tuner", event[1])
         elif kind == "inject":
             if not source_host:
                 continue
             if not twiddle_ready:
                 raise ValueError("injected sample taken before the twiddle table was ready")
-            result.output.append(event[1])
+            waiting = ("inject", event[1])
         else:
             raise ValueError(f"unknown front-end event {event!r}")
+    commit()
     return result
 
 

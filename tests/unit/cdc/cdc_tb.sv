@@ -565,11 +565,16 @@ module cdc_tb;
     log_event($sformatf("twiddle_ready %0d", ready));
   endtask
 
-  // Change the source between tuner samples, with no sample in flight.
+  // Change the source between tuner samples, with no sample in flight. A
+  // sample still waiting for the mixer is dropped by the change.
   task automatic set_source(input logic host);
     wait_mid_word();
     @(posedge core_clk);
     #1.0;
+    if (fe_valid) begin
+      void'(expected_samples.pop_back());
+      log_event("stale");
+    end
     source_host = host;
     log_event($sformatf("source %0d", host));
   endtask

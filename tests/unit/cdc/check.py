@@ -30,6 +30,8 @@ def parse(lines):
             front_events.append(("partial",))
         elif kind == "twiddle_ready":
             front_events.append(("twiddle_ready", arguments[0] == "1"))
+        elif kind == "stale":
+            front_events.append(("stale",))
         elif kind == "source":
             front_events.append(("source", arguments[0] == "1"))
         elif kind == "core_reset":

@@ -1,0 +1,81 @@
+#!/bin/sh
+set -e
+cd "$(dirname "$0")/../.."
+: "${PDK_ROOT:=/opt/pdk}"
+: "${TMPDIR:=/tmp}"
+export TMPDIR
+
+BUILD=build/bench
+SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+mkdir -p "$BUILD/kit"
+
+# The kit's SRAM models print every access unless VERBOSE is 0, which the testbench may not
+# override inside the design, so the build uses copies with that default changed.
+for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
+  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$SRAM/$macro.v" > "$BUILD/kit/$macro.v"
+done
+
+if [ $# -gt 0 ]; then
+  RUNS=$(printf "%s\n" "$@")
+else
+  RUNS="+test=workload
++test=clock_stop +seed=1
++test=clock_stop +seed=2
++test=ring_stop
++test=reset_core
++test=reset_tuner +seed=1
++test=reset_tuner +seed=2
++test=reset_audio
++test=host
++test=retune"
+fi
+
+# FILE LIST, also for the four-state simulator
+{
+  echo tb/bsm_tb.sv
+  ls rtl/bsm_*.sv
+  echo "$BUILD/kit/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+  echo "$BUILD/kit/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+  echo "$CELLS/primitives.v"
+  echo "$CELLS/sky130_fd_sc_hd.v"
+} > "$BUILD/bench.f"
+
+# BUILD
+start=$(date +%s)
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 \
+  --top-module bsm_tb -Mdir "$BUILD/obj" -o bsm_tb -f "$BUILD/bench.f" > "$BUILD/build.log" 2>&1 || {
+  tail -40 "$BUILD/build.log"
+  echo "bench build failed"
+  exit 1
+}
+echo "build: $(($(date +%s) - start)) s"
+
+# RUNS
+PERIOD_NS=11.997
+rm -f "$BUILD/failed"
+total_start=$(date +%s.%N)
+echo "$RUNS" | while read -r run; do
+  [ -n "$run" ] || continue
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$BUILD/$(echo "$name" | tr '=,' '_-').log"
+  run_start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$BUILD/obj/bsm_tb" $run "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+  run_end=$(date +%s.%N)
+  seconds=$(awk "BEGIN { print $run_end - $run_start }")
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    verdict="BENCH FAIL"
+    echo "$name" >> "$BUILD/failed"
+  fi
+  figure=$(grep '^FIGURE fft_cycles' "$log" || true)
+  printf '%-28s %6.2f s  %s  %s\n' "$name" "$seconds" "$verdict" "$figure"
+done
+total_end=$(date +%s.%N)
+printf 'all runs: %.2f s\n' "$(awk "BEGIN { print $total_end - $total_start }")"
+if [ -f "$BUILD/failed" ]; then
+  rm -f "$BUILD/failed"
+  exit 1
+fi

@@ -1,0 +1,41 @@
+include tools/tools.mk
+
+.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-early clean
+
+all: test
+
+# TESTS
+UNITS := fft mixer pids cdc tracker host
+
+unit:
+	@for unit in $(UNITS); do echo "== unit $$unit"; sh tests/unit/$$unit/run.sh || exit 1; done
+
+cases:
+	python3 tests/gen_cases.py
+
+bench: cases
+	sh tests/bench/run.sh
+
+test: unit bench
+
+# Our own checks, each shown failing on a bad input
+selftests:
+	sh tests/flow/run.sh
+	$(MAKE) -f tests/scan/Makefile selftest
+	$(MAKE) -f tests/xcheck/Makefile selftest
+
+# SIGN-OFF COMMAND
+signoff-bench:
+	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+
+signoff-early: $(BUILD)/place.def
+	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+# The flow runs through placement, with its checks, equivalence and the early sign-off run.
+ci-flow: place check-place check-floorplan equiv signoff-early
+
+ci: unit selftests signoff-bench ci-flow
+
+clean:
+	rm -rf build/*

@@ -21,6 +21,7 @@ test: unit bench
 # Our own checks, each shown failing on a bad input
 selftests:
 	sh tests/flow/run.sh
+	sh tests/unit/cdc/fault.sh
 	$(MAKE) -f tests/scan/Makefile selftest
 	$(MAKE) -f tests/xcheck/Makefile selftest
 

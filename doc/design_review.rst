@@ -81,7 +81,7 @@ Second round
      - A tuner or audio reset cleared both FIFO ends asynchronously while the far domain ran. The core could see its read pointer clear before an edge and the synchronized write pointer after it (0 against 5), and take a stale word, with only some of its flops updated. Zero-delay simulation clears both together and passes.
      - serious
      - The core learns of the request through two flops, stops FIFO access and clears its own end synchronously. Only then a core flop clears the far pointer, and the far domain stays in reset until that clear is released through its own two flops.
-     - Bench runs ``reset_tuner`` and ``reset_audio``; an assertion in the sample FIFO that the core never reads while its end is being cleared.
+     - Bench runs ``reset_tuner`` and ``reset_audio``; an assertion in both FIFOs that a running reader never sees a fill above 8 (``read_fill_bounded``), which fails on the old clearing order in the unit bench's fault case.
    * - R11
      - A core reset in the middle of an injection packet left the host holding payload words, which the parser then took as headers, writing configuration and misframing later packets. Results cut short did the same to the host.
      - serious

@@ -135,4 +135,9 @@ module bsm_blend_fifo (
     end
   end
 
+  // A running reader must never see the write pointer jump, as it would if
+  // the core end were cleared while the audio end is still reading.
+  read_fill_bounded: assert property (@(posedge read_clk) disable iff (!read_rst_n || read_stop)
+    4'(gray_to_binary(write_gray_audio) - gray_to_binary(read_gray)) <= 4'd8);
+
 endmodule

@@ -104,4 +104,9 @@ module bsm_sample_fifo (
     end
   end
 
+  // A running reader must never see the write pointer jump, as it would if
+  // the far end were cleared while this end is not being cleared.
+  read_fill_bounded: assert property (@(posedge read_clk) disable iff (!read_rst_n || read_clear)
+    4'(gray_to_binary(write_gray_core) - gray_to_binary(read_gray)) <= 4'd8);
+
 endmodule

@@ -4,8 +4,8 @@ First synthesis and the choice of ACS_UNITS
 The first synthesis of the whole design ran at ss 1.60 V 100 C with the
 planned 16 add-compare-select units, registers kept by name, and every unit
 kept as its own module so that each could be counted. The same RTL was then
-synthesized flat at 32 and 64 units. Runs were made on commit 88f2174 (the
-clock gates in) with the project's synthesis script.
+synthesized flat at 16, 32 and 64 units. The per-unit run was made on commit
+88f2174 (the clock gates in) with the project's synthesis script.
 
 Cells per unit
 --------------
@@ -61,6 +61,8 @@ reference bins it holds.
 ACS_UNITS
 ---------
 
+The three settings were then synthesized flat from one RTL (commit 3e6a492).
+
 .. list-table::
    :header-rows: 1
 
@@ -69,25 +71,23 @@ ACS_UNITS
      - Registers
      - Distance from 38,000
    * - 16
-     - 32,919
-     - 7,478
-     - 5,081
+     - 32,056
+     - 7,508
+     - 5,944
    * - 32
-     - 32,912
-     - 7,475
-     - 5,088
+     - 32,732
+     - 7,508
+     - 5,268
    * - 64
-     - 47,075
-     - 11,578
-     - 9,075
+     - 47,168
+     - 11,611
+     - 9,168
 
 At 64 units every state has its own add-compare-select unit and the second
 decision word of each step goes to a 128-word register buffer, which adds
-about 14,000 cells. Between 16 and 32 units the difference is within the
-variation of the mapping. We chose 32 units: it comes as near 38,000 as 16 does,
-decodes a frame in 431 cycles instead of 687, and keeps the survivor RAM's
-single write port fully used (one 32-bit word every cycle). The choice is in
-``rtl/bsm_top.sv``.
+about 15,000 cells. We chose 32 units, the setting nearest 38,000. It also
+decodes a frame in 431 cycles instead of 687 and keeps the survivor RAM's
+single write port busy every cycle. The choice is in ``rtl/bsm_top.sv``.
 
 Estimated timing at this stage is by ideal clocks and fan-out wires only, and
 was not used to judge the RTL. Placed timing is in the placement record.

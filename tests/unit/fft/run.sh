@@ -38,9 +38,11 @@ tests/unit/fft/tb_fft.sv
 LIST
 
 # LINT
+# An assertion disabled by the asynchronous reset counts as a synchronous use
+# of the reset in the linter, so that one warning is left out.
 printf '`verilator_config\nlint_off -file "*/models/*"\nlint_off -file "%s/*"\n' "$CELLS" > "$OUT/lint.vlt"
 for top in bsm_input_ring bsm_fft; do
-  verilator --lint-only -Wall --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module "$top" "$OUT/lint.vlt" \
+  verilator --lint-only -Wall -Wno-SYNCASYNCNET --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= --top-module "$top" "$OUT/lint.vlt" \
     -f "$OUT/kit.f" -f "$OUT/rtl.f"
 done
 

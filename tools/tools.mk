@@ -61,10 +61,12 @@ $(BUILD)/place.odb: $(BUILD)/stitch.odb flow/place.tcl $(STAGE_INPUTS)
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 
-cts-trial: $(BUILD)/cts_trial.odb
-$(BUILD)/cts_trial.odb: $(BUILD)/place.odb flow/cts_trial.tcl flow/clock_report.tcl $(STAGE_INPUTS)
+cts-trial: $(foreach corner,ss tt ff,$(BUILD)/cts_trial_clocks_$(corner).txt)
+	@cat $(BUILD)/cts_trial_clocks_ss.txt $(BUILD)/cts_trial_slack.txt
+$(BUILD)/cts_trial.odb: $(BUILD)/place.odb flow/cts_trial.tcl $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/cts_trial.tcl,$(BUILD)/cts_trial.log)
-	@cat $(BUILD)/cts_trial_clocks.txt $(BUILD)/cts_trial_slack.txt
+$(BUILD)/cts_trial_clocks_%.txt: $(BUILD)/cts_trial.odb flow/clock_report.tcl constraints/bsm_func.sdc
+	$(call logged,env CLOCK_CORNER=$* $(PNR_RUN) flow/clock_report.tcl,$(BUILD)/cts_trial_clocks_$*.log)
 
 # CHECKS
 check-place: $(BUILD)/place.odb flow/check_place.tcl constraints/bsm_shift.sdc
@@ -92,3 +94,51 @@ equiv: $(BUILD)/synth/synth.v tools/equiv.yaml
 	cp $(LIBERTY) $(EQUIV_DIR)/in/
 	sed 's/@THREADS@/$(THREADS)/' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > ../equiv.log 2>&1; status=$$?; tail -5 ../equiv.log; exit $$status
+
+# ROUTING
+# The stages below start from the clock tree's database.
+TREE_STAGE := cts_trial
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF := $(BUILD)/final.v $(BUILD)/bsm_top.lef $(BUILD)/bsm_func.sdc $(BUILD)/bsm_shift.sdc \
+    $(foreach corner,$(CORNERS),$(BUILD)/bsm_top_$(corner).lib $(BUILD)/bsm_top_$(corner).spef)
+
+.PHONY: repair route gds handoff signoff
+
+repair: $(BUILD)/repair.odb
+$(BUILD)/repair.odb: $(BUILD)/$(TREE_STAGE).odb flow/repair.tcl flow/modes.tcl constraints/bsm_shift.sdc $(STAGE_INPUTS)
+	$(call logged,env TREE_STAGE=$(TREE_STAGE) $(PNR_RUN) flow/repair.tcl,$(BUILD)/repair.log)
+	@cat $(BUILD)/repair_corners.txt
+
+route: $(BUILD)/final.def
+$(BUILD)/final.def: $(BUILD)/repair.odb flow/route.tcl flow/modes.tcl constraints/bsm_shift.sdc $(STAGE_INPUTS)
+	$(call logged,$(PNR_RUN) flow/route.tcl,$(BUILD)/route.log)
+	@grep -h "^route:" $(BUILD)/route.log
+	@cat $(BUILD)/final_corners.txt
+$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/bsm_top.lef: $(BUILD)/final.def
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py $(VIEWS)
+	python3 flow/stream.py $(BUILD)/final.def $(BUILD)/final.gds --views $(BUILD)/views \
+	    --picture $(BUILD)/layout.png --width 600
+
+# HAND-OFF VIEWS
+# Each corner's parasitics and timing model come from a session of its own.
+handoff: $(HANDOFF)
+$(BUILD)/bsm_top_%.lib $(BUILD)/bsm_top_%.spef: $(BUILD)/final.odb flow/views.tcl constraints/bsm_func.sdc
+	$(call logged,env VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl,$(BUILD)/views_$*.log)
+$(BUILD)/bsm_%.sdc: constraints/bsm_%.sdc
+	cp $< $@
+
+# SIGN-OFF
+# Every check runs, and the target fails if any of them failed.
+signoff: $(BUILD)/final.gds handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/bsm.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	sh tests/scan/run.sh $(BUILD)/final.v || status=1; \
+	sh tests/xcheck/run.sh $(BUILD)/final.v || status=1; \
+	for corner in ss tt ff; do \
+	    env CLOCK_CORNER=$$corner CLOCK_STAGE=final $(PNR_RUN) flow/clock_report.tcl \
+	        > $(BUILD)/final_clocks_$$corner.log 2>&1 && head -8 $(BUILD)/final_clocks_$$corner.txt \
+	        || { tail -20 $(BUILD)/final_clocks_$$corner.log; status=1; }; \
+	done; \
+	exit $$status

@@ -5,12 +5,22 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK LAYERS
+# Every clock net above the leaves is routed on met3 and met4, whose resistance is a sixth of met1's,
+# and is estimated there. The range is not kept in the database, so the routing stage must set it too:
+# a trunk routed half on met2 took 0.47 ns more to reach its far leaves.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_wire_rc -clock -layers {met3 met4}
+
 # CORE CLOCK TREE
-# The core tree is built by hand in few levels of large buffers, because the stock builder splits in
-# twos and took nine levels (4.1 ns at ss) to reach 8,000 sinks. Sinks are split in halves across their
-# longer side until each group is small enough, and each group gets a buffer at its centre: leaves of at
-# most 32 sinks and branches of 8 leaves. Roots beside the clock mux drive 4 branches each, and one hub
-# buffer after the mux drives the roots.
+# The core tree is built by script, because the stock builder splits in twos and went eight to nine
+# levels deep here. Sinks are grouped into leaves, each a clkinv_8 or clkinv_16 at the centre of its
+# group. Leaves are grouped into trunks: a clkinv_16 beside the mux that drives its own wire out to
+# its leaves, up to 2 mm long. Trunks hang at most five to a clkbuf_16 hub beside the mux. The hubs of the free sinks hang on
+# a root clkbuf_16, and those of a gated branch on its clock gate, which the floorplan puts beside the
+# mux too. Every sink is thus four cells below the mux, and a gate takes the place of the root. Trunk
+# and leaf are inverters because a clkinv_16 drives a long wire in about half the time of a clkbuf_16,
+# and the pair keeps the polarity.
 proc clock_root_net {port} {
     set net [[$::block findBTerm $port] getNet]
     for {set depth 0} {$depth < 4} {incr depth} {
@@ -26,208 +36,274 @@ proc clock_root_net {port} {
     error "clock tree: no mux behind $port"
 }
 
-proc point {x y members} { dict create x $x y $y members $members }
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    error "clock tree: [$inst getName] has no output"
+}
 
-proc split_points {points size} {
-    if {[llength $points] <= $size} { return [list $points] }
+proc um {value} { expr {double($value) / $::dbu} }
+
+proc pin_load {master pin} {
+    get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance
+}
+
+proc point {x y load members} { dict create x $x y $y load $load members $members }
+
+proc total {points key} { tcl::mathop::+ 0 {*}[lmap p $points { dict get $p $key }] }
+
+proc centre {points} {
+    list [expr {[total $points x] / double([llength $points])}] [expr {[total $points y] / double([llength $points])}]
+}
+
+proc span {points} {
     set xs [lmap p $points { dict get $p x }]
     set ys [lmap p $points { dict get $p y }]
-    set key [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "x" : "y"}]
-    set sorted [lsort -real -command [list compare_by $key] $points]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_points [lrange $sorted 0 $half-1] $size] [split_points [lrange $sorted $half end] $size]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Load of a group in pF: its pins, the wire among them and, for a cell that stands away from the group,
+# the wire out to it. The wire terms were fitted to the estimates of a first tree's nets.
+proc group_load {points from} {
+    lassign [span $points] width height
+    set width [um $width]
+    set height [um $height]
+    set wire [expr {1e-4 * ($width + $height) + 1.1e-4 * sqrt([llength $points] * $width * $height)}]
+    if {[llength $from]} {
+        lassign [centre $points] x y
+        lassign $from from_x from_y
+        set wire [expr {$wire + 2e-4 * [um [expr {abs($x - $from_x) + abs($y - $from_y)}]]}]
+    }
+    expr {[total $points load] + $wire}
 }
 
 proc compare_by {key a b} {
     expr {[dict get $a $key] < [dict get $b $key] ? -1 : [dict get $a $key] > [dict get $b $key] ? 1 : 0}
 }
 
-proc add_buffer {name x y} {
-    set inst [odb::dbInst_create $::block [$::db findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+# Points are halved across their longer side until a group holds at most max_count points, spans at
+# most max_span (width plus height, in um) and loads its cell with at most max_load.
+proc split_points {points max_load max_count max_span from} {
+    lassign [span $points] width height
+    if {[llength $points] == 1 || ([llength $points] <= $max_count && [um [expr {$width + $height}]] <= $max_span &&
+                                   [group_load $points $from] <= $max_load)} {
+        return [list $points]
+    }
+    set sorted [lsort -command [list compare_by [expr {$width > $height ? "x" : "y"}]] $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_points [lrange $sorted 0 $half-1] $max_load $max_count $max_span $from] \
+           [split_points [lrange $sorted $half end] $max_load $max_count $max_span $from]
+}
+
+# A cell whose place falls in a macro or its halo goes to the nearest edge of the halo.
+proc clear_of_macros {x y} {
+    set halo [expr {6.0 * $::dbu}]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
+                        [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
+        lassign [lindex [lsort -real -stride 2 -index 0 $moves] 1] x y
+    }
+    list $x $y
+}
+
+proc add_cell {name master x y} {
+    set master [$::db findMaster sky130_fd_sc_hd__$master]
+    set inst [odb::dbInst_create $::block $master $name]
+    set core [$::block getCoreArea]
+    lassign [clear_of_macros $x $y] x y
+    set x [expr {min(max(round($x - [$master getWidth] / 2), [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(round($y - [$master getHeight] / 2), [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $::block $name]
     $net setSigType CLOCK
-    [$inst findITerm X] connect $net
+    [output_of $inst] connect $net
     return $inst
 }
 
-proc build_tree {prefix root_net levels {skip {}} {joins {}}} {
-    set points {}
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] root_x root_y
-            continue
-        }
-        if {[$iterm getInst] in $skip} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-        lappend points [point $x $y [list $iterm]]
+proc move_members {points net} {
+    foreach member [concat {*}[lmap p $points { dict get $p members }]] {
+        $member disconnect
+        $member connect $net
     }
-    set count 0
-    foreach {level size} $levels {
-        if {[dict exists $joins $level]} {
-            foreach iterm [dict get $joins $level] {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend points [point $x $y [list $iterm]]
-            }
-        }
-        set groups [split_points $points $size]
-        set next {}
-        set index 0
-        foreach group $groups {
-            if {$level eq "root"} {
-                set x $root_x
-                set y $root_y
-            } else {
-                set x [expr {[tcl::mathop::+ {*}[lmap p $group { dict get $p x }]] / double([llength $group])}]
-                set y [expr {[tcl::mathop::+ {*}[lmap p $group { dict get $p y }]] / double([llength $group])}]
-            }
-            set buffer [add_buffer ${prefix}_${level}_$index $x $y]
-            set net [[$buffer findITerm X] getNet]
-            foreach p $group {
-                foreach member [dict get $p members] { $member disconnect; $member connect $net }
-            }
-            lappend next [point $x $y [list [$buffer findITerm A]]]
-            incr index
-            incr count
-        }
-        set points $next
-    }
-    foreach p $points {
-        foreach member [dict get $p members] { $member connect $root_net }
-    }
-    puts "clock tree $prefix: $count buffers"
 }
 
-# The clock gates stand beside the mux and take the clock from the hub. Root buffers beside each gate
-# drive the leaves of its own part of the tree, so that gated and free sinks are four cells from the
-# mux: hub, gate, root and leaf against hub, root, branch and leaf.
+# One level of the tree: a cell for each group, at the group's centre or, if given, at the head of the
+# branch. Cells lists each master with the most it may drive, smallest first, and the last bounds the
+# group. The new points stand where their groups are.
+proc build_level {points prefix level cells max_count max_span {head {}}} {
+    set next {}
+    set index 0
+    foreach group [split_points $points [lindex $cells end] $max_count $max_span $head] {
+        set load [group_load $group $head]
+        foreach {master limit} $cells {
+            if {$load <= $limit} break
+        }
+        lassign [centre $group] x y
+        set at [expr {[llength $head] ? $head : [list $x $y]}]
+        set cell [add_cell ${prefix}_${level}_$index $master {*}$at]
+        move_members $group [[output_of $cell] getNet]
+        lappend next [point $x $y [pin_load sky130_fd_sc_hd__$master A] [list [$cell findITerm A]]]
+        incr index
+    }
+    puts "clock tree $prefix: $index $level cells"
+    return $next
+}
+
+proc branch_sinks {net skip} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] in $skip} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set load [pin_load [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+        lappend points [point $x $y $load [list $iterm]]
+    }
+    return $points
+}
+
+# Leaf loads keep the slew at the sinks near 0.15 ns at ss. A trunk drives at most 0.6 pF: heavier
+# trunks meant fewer wires through the gaps, but slower edges at the leaves, and at 0.7 pF the sinks'
+# slew passed 0.15 ns at tt.
+proc build_branch {prefix net skip head} {
+    set points [build_level [branch_sinks $net $skip] $prefix leaf {clkinv_8 0.07 clkinv_16 0.12} 48 200]
+    set points [build_level $points $prefix trunk {clkinv_16 0.6} 12 1e9 $head]
+    build_level $points $prefix hub {clkbuf_16 1e9} 5 1e9 $head
+}
+
 set root_net [clock_root_net core_clk]
 set gates {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend gates $inst }
     if {[$iterm isOutputSignal]} { lassign [$inst getLocation] mux_x mux_y }
-}
-build_tree clock_core $root_net {leaf 32 branch 8 root 4} $gates
-set index 0
-foreach gate $gates {
-    $gate setLocation $mux_x $mux_y
-    $gate setPlacementStatus PLACED
-    build_tree clock_core_gate$index [[$gate findITerm GCLK] getNet] {leaf 32 root 4}
-    incr index
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
 
-# The mux is slow on its own, so it drives the hub alone.
-set hub [add_buffer clock_core_hub $mux_x $mux_y]
-foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect [[$hub findITerm X] getNet]
+set hubs [build_branch clock_core $root_net $gates [list $mux_x $mux_y]]
+move_members [build_level $hubs clock_core root {clkbuf_16 1e9} 1000 1e9 [list $mux_x $mux_y]] $root_net
+
+foreach gate $gates {
+    regexp {u_clock_gate_([a-z_]+)} [$gate getName] -> branch
+    set net [[$gate findITerm GCLK] getNet]
+    move_members [build_branch clock_$branch $net {} [$gate getLocation]] $net
 }
-[$hub findITerm A] connect $root_net
 global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A leaf whose sinks see more than 0.18 ns at ss becomes a clkinv_16: one at the end of a long trunk,
+# or the one that legalization took 360 um from the survivor RAM's clk1, which lies beyond the rows.
+set resized 0
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_[a-z_]+_leaf_[0-9]+$} [$inst getName]]} continue
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max_rise] > 0.18} {
+            $inst swapMaster [$db findMaster sky130_fd_sc_hd__clkinv_16]
+            incr resized
+            break
+        }
+    }
+}
+puts "clock tree: $resized leaves made larger"
 
 # SKEW
-# Leaves and branches that run early get smaller buffers, whose weaker drive slows them, as long as their
-# sinks stay behind the latest and keep a slew of 0.3 ns at ss (about 150 ps at tt).
-proc subtree_sinks {buffer} {
+# Branches that end near the mux run early. A cell whose sinks run early by more than margin gets a
+# delay cell in front of it, beside it: the slowest that keeps its sinks behind the latest, and up to
+# three in a row. No cell of the tree is made smaller for skew, because a weaker driver slows the more
+# once the router's wires replace the estimates.
+proc subtree_sinks {inst} {
     set pins {}
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match clock_core_* [$inst getName]]} {
-            lappend pins {*}[subtree_sinks $inst]
+        set load [$iterm getInst]
+        if {[string match clock_* [$load getName]]} {
+            lappend pins {*}[subtree_sinks $load]
         } else {
-            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
         }
     }
     return $pins
 }
 
-proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }] }
-proc slowest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }] }
-
-proc balance {level sizes} {
-    set target [latest [all_registers -clock [get_clocks core_clk] -clock_pins]]
-    set resized 0
-    foreach buffer [$::block getInsts] {
-        if {![string match clock_core*_${level}_* [$buffer getName]]} continue
-        set pins [subtree_sinks $buffer]
-        foreach size $sizes {
-            set before [$buffer getMaster]
-            $buffer swapMaster [$::db findMaster sky130_fd_sc_hd__clkbuf_$size]
-            if {[latest $pins] > $target - 0.05 || [slowest $pins] > 0.3} {
-                $buffer swapMaster $before
-                break
-            }
-            incr resized
-        }
+proc level_cells {level} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[regexp "^clock_\[a-z0-9_\]+_${level}_\[0-9\]+\$" [$inst getName]]} { lappend found $inst }
     }
-    puts "clock tree: $resized $level buffers made smaller"
+    return $found
 }
 
-# A leaf still early by more than 0.2 ns gets clock delay cells in front of it, the slowest first that
-# keeps it behind the latest, up to three.
+proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }] }
+
 proc delay_early {level margin} {
     set target [latest [all_registers -clock [get_clocks core_clk] -clock_pins]]
     set added 0
-    foreach buffer [$::block getInsts] {
-        if {![string match clock_core*_${level}_* [$buffer getName]]} continue
-        set pins [subtree_sinks $buffer]
+    foreach cell [level_cells $level] {
+        set pins [subtree_sinks $cell]
         for {set step 0} {$step < 3 && [latest $pins] < $target - $margin} {incr step} {
-            lassign [$buffer getLocation] x y
-            set delay [add_buffer [string map {_leaf_ _delay_} [$buffer getName]]_$step $x $y]
-            set input [[$buffer findITerm A] getNet]
-            [$buffer findITerm A] disconnect
+            set index 0
+            while {[$::block findInst [$cell getName]_delay_$index] ne "NULL"} { incr index }
+            lassign [$cell getLocation] x y
+            set delay [add_cell [$cell getName]_delay_$index clkbuf_1 $x $y]
+            set input [[$cell findITerm A] getNet]
+            [$cell findITerm A] disconnect
             [$delay findITerm A] connect $input
-            [$buffer findITerm A] connect [[$delay findITerm X] getNet]
+            [$cell findITerm A] connect [[$delay findITerm X] getNet]
+            estimate_parasitics -placement
             set fits 0
-            foreach cell {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s15_1 clkbuf_1} {
-                $delay swapMaster [$::db findMaster sky130_fd_sc_hd__$cell]
-                estimate_parasitics -placement
-                if {[latest $pins] <= $target - 0.05} {
+            foreach master {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} {
+                $delay swapMaster [$::db findMaster sky130_fd_sc_hd__$master]
+                if {[latest $pins] <= $target - 0.02} {
                     set fits 1
                     break
                 }
             }
             if {!$fits} {
-                [$buffer findITerm A] disconnect
+                [$cell findITerm A] disconnect
                 set net [[$delay findITerm X] getNet]
                 odb::dbInst_destroy $delay
                 odb::dbNet_destroy $net
-                [$buffer findITerm A] connect $input
+                [$cell findITerm A] connect $input
+                estimate_parasitics -placement
                 break
             }
             incr added
         }
     }
-    puts "clock tree: $added delay cells before early ${level}s"
+    puts "clock tree: $added delay cells at the $level level"
 }
 
-read_sdc constraints/bsm_func.sdc
-set_propagated_clock [all_clocks]
-detailed_placement
-estimate_parasitics -placement
-balance branch {8 4}
+# A delay cell loads its parent less than the cell it feeds, which speeds up its siblings, so the
+# leaves take a second round.
+delay_early trunk 0.2
+delay_early leaf 0.2
 delay_early leaf 0.2
 detailed_placement
 estimate_parasitics -placement
-balance leaf {8 4 2}
 
 # TUNER AND AUDIO TREES
 # Small domains beside their pins take the stock builder.
-set_wire_rc -clock -layer met4
 clock_tree_synthesis -clk_nets [list [[clock_root_net tuner_clk] getName] [[clock_root_net audio_clk] getName]] \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_size 20 -sink_clustering_max_diameter 60
 detailed_placement
-estimate_parasitics -placement
-repair_clock_tree -max_skew 0.3 -no_timing -rounds 4
-detailed_placement
+
+# Later repair must neither resize nor rebuild the core tree, which was balanced by hand.
+set_dont_touch [get_cells clock_*]
+set_dont_touch [get_nets clock_*]
 
 # Port budgets now count from the mean arrival of the tree.
 set ::clock_tree_built 1
@@ -236,8 +312,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPORT
-set clock_report_file build/bsm/cts_trial_clocks.txt
-source flow/clock_report.tcl
 report_group_slack cts_trial
 report_checks -path_delay max -group_path_count 5 > build/bsm/cts_trial_paths.rpt
 write_stage cts_trial

@@ -207,7 +207,7 @@ proc place_beside_pin {inst port} {
     set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set x [expr {min(max($x, $::core_x0 + 10.0), $::core_x1 - 20.0)}]
+    set x [expr {min(max($x, $::core_x0 + 10.0), $::core_x1 - 40.0)}]
     set y [expr {min(max($y, $::core_y0 + 10.0), $::core_y1 - 20.0)}]
     foreach row [$::block getRows] {
         set row_box [$row getBBox]
@@ -232,8 +232,23 @@ foreach port {core_clk tuner_clk audio_clk scan_clk} {
     place_beside_pin $buffer $port
     if {$port eq "scan_clk"} continue
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} { place_beside_pin [$iterm getInst] $port }
+        if {[$iterm isOutputSignal]} continue
+        place_beside_pin [$iterm getInst] $port
+        if {$port eq "core_clk"} { set core_mux [$iterm getInst] }
     }
 }
+
+# The core clock gates head their own branches of the tree, so they stand beside the core mux as well.
+# A soft blockage keeps room around them for the root, hub and trunk cells of the tree, about 140
+# cells and 3,800 um2.
+foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} { place_beside_pin $inst core_clk }
+}
+set root_width 160.0
+set root_height 50.0
+set blockage [odb::dbBlockage_create $block [dbu [expr {$core_center - $root_width / 2}]] [dbu $core_y0] \
+    [dbu [expr {$core_center + $root_width / 2}]] [dbu [expr {$core_y0 + $root_height}]]]
+$blockage setSoft
 
 write_stage floorplan

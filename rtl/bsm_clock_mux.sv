@@ -7,8 +7,9 @@ module bsm_clock_mux (
 );
 
   // A library cell keeps synthesis from merging the mux into clock logic
-  // and gives the constraints a fixed pin to name.
-  sky130_fd_sc_hd__mux2_4 u_cell (
+  // and gives the constraints a fixed pin to name. The _8 drive takes the
+  // heads of the core tree about 0.1 ns sooner at ss than the _4 does.
+  sky130_fd_sc_hd__mux2_8 u_cell (
     .A0 (clk_func),
     .A1 (clk_test),
     .S  (select_test),

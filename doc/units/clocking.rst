@@ -45,7 +45,7 @@ Clocks and modes
 ----------------
 
 Each functional clock passes through a test clock mux (``bsm_clock_mux``, a
-``sky130_fd_sc_hd__mux2_4``) at the root of its domain. The mux is a library
+``sky130_fd_sc_hd__mux2_8``) at the root of its domain. The mux is a library
 cell so that synthesis keeps it and the constraints can name its pins. In
 scan shift mode ``scan_mode`` selects ``scan_clk`` for all three domains. In
 functional mode ``scan_mode`` is 0 and never changes, so the muxes and the
@@ -807,7 +807,7 @@ at ss in this netlist. The deepest logic is the front end's CRC step and
    * - ``bsm_clock_reset``
      - 92
      - 32
-     - Three ``mux2_4`` clock muxes kept
+     - Three ``mux2_8`` clock muxes kept
    * - ``bsm_tuner_rx``
      - 48
      - 35

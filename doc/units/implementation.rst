@@ -33,7 +33,8 @@ and a DEF of the same name), so that a changed stage can be rerun alone:
      - Port buffers, timing-driven global placement, repair, legalization
    * - cts_trial
      - ``flow/cts_trial.tcl``
-     - Trial clock tree and its report (``flow/clock_report.tcl``)
+     - Core clock tree by script, tuner and audio trees, and the clock report
+       at ss, tt and ff (``flow/clock_report.tcl``)
 
 The SRAM views that the flow reads are copies of the kit's, made by
 ``flow/sram_views.py`` in ``build/bsm/views``. The Liberty copy drops the
@@ -167,6 +168,9 @@ Keep-outs
 - Soft placement blockages cover the mouths of the six gaps between banks,
   40 um into each gap and 10 um out of it, so that the placer leaves room for
   the wires that enter the gaps.
+- A soft blockage 160 um wide and 50 um deep at the ``core_clk`` pin keeps
+  room for the clock tree's root, hubs and trunks, about 140 cells and
+  3,800 um2.
 - The main band's rows are cut back to 2.2 mm (Manhattan distance) from the
   ``core_clk`` pin, less 10 um for a cell's width. Its north-west and
   north-east corners hold no cells, which keeps every ``core_clk`` sink within
@@ -203,7 +207,9 @@ Pins
 
 Every clock pin drives a ``clkbuf_8`` port buffer beside it, and each test
 clock mux stands next to its functional clock pin, both fixed before
-placement, so that the tree starts at the pin.
+placement, so that the tree starts at the pin. The five ``core_clk`` clock
+gates are fixed beside the core mux in the same way, because each heads its
+own branch of the tree.
 
 Power grid
 ~~~~~~~~~~
@@ -269,7 +275,7 @@ Liberty:
      - ns
    * - Port buffer and wire to the mux
      - 0.2
-   * - Test clock mux (``mux2_4``)
+   * - Test clock mux (``mux2_8``)
      - 0.3
    * - Trunk, ``clkbuf_16`` every 400 to 600 um
      - 1.3
@@ -280,78 +286,294 @@ Liberty:
    * - Total, and with the 5% late derate
      - 2.65, 2.8
 
-Trial tree
-~~~~~~~~~~
+Core tree
+~~~~~~~~~
 
-The stock tree builder splits in twos. On this block it took nine levels of
-buffers to reach the core's 7,149 sinks, for an insertion delay of 4.1 ns at
-ss, so the trial builds the core tree by script instead:
+The stock tree builder splits in twos. On this block it went eight to nine
+levels deep below the mux and up to fourteen behind the clock gates, and its
+latest sink came 5.4 ns after the clock at ss, so ``flow/cts_trial.tcl`` builds
+the core tree by script in four levels below the test clock mux. Every cell above the leaves stands
+beside the mux, and the only long wires are those of the trunks.
 
-- Sinks are split in halves across their longer side until a group has at
-  most 32 sinks. Each group gets a ``clkbuf_16`` leaf at its centre.
-- Leaves are grouped by eight under branch buffers in the same way, and the
-  branches by four under root buffers that stand beside the mux. The mux is
-  slow on its own (0.54 ns on a falling edge), so it drives a single hub
-  buffer, which drives the roots.
-- The five clock gates stand beside the mux and take the clock from the hub.
-  Root buffers beside each gate drive the leaves of its branch, so that a gated
-  sink and a free one are each four cells from the mux.
-- Branches and leaves that arrive early get smaller buffers, and leaves still
-  early by more than 0.2 ns get clock delay cells in front of them, as long as
-  every sink keeps a slew of 0.3 ns at ss and stays behind the latest.
+.. list-table::
+   :header-rows: 1
+   :widths: 11 20 16 35 9 9
 
-This gives 369 tree buffers and 380 delay cells for the core.
+   * - Level
+     - Cell
+     - Place
+     - Drives
+     - Free
+     - Gated
+   * - Root
+     - ``clkbuf_16``, or the clock gate
+     - beside the mux
+     - the hubs of its branch
+     - 1
+     - 5
+   * - Hub
+     - ``clkbuf_16``
+     - beside the mux
+     - at most 5 trunks
+     - 16
+     - 9
+   * - Trunk
+     - ``clkinv_16``
+     - beside the mux
+     - its own wire on met3 and met4 to at most 12 leaves, 0.6 pF at most
+     - 51
+     - 38
+   * - Leaf
+     - ``clkinv_8`` up to 0.07 pF, ``clkinv_16`` up to 0.12 pF
+     - centre of its sinks
+     - at most 48 sinks within 200 um (width plus height)
+     - 251
+     - 163
+
+On top of these 529 cells the balancing below adds 81 delay cells.
+
+- The mux drives only the root and the five clock gates. The gates stand
+  beside the mux from the floorplan on, so that the placer keeps their enable
+  logic near them. A gate takes the place of the root on its branch, so gated
+  and free sinks are both four cells below the mux, and no branch waits for
+  the gate's delay.
+- Groups are formed by halving the points across their longer side until the
+  count, the span and the estimated load fit. The load counts the pins and the
+  wire, 0.1 fF per um of width plus height and 0.11 fF per um of the square
+  root of pins times area, plus 0.2 fF per um from the mux to the group for a
+  trunk. These terms were fitted to the estimates of a first tree's nets.
+- Trunk and leaf are inverters, two to a path. At ss a ``clkinv_16`` drives
+  0.5 pF in 0.43 ns, where a ``clkbuf_16`` needs 0.77 ns. In trials against
+  trees of ``clkbuf_16`` of the same shape this took 0.12 to 0.16 ns off the
+  latest sink, and 0.2 to 0.3 ns in the router's estimate.
+- A trunk drives at most 0.6 pF. Trunks of 0.9 pF needed a third fewer wires
+  through the gaps between the banks, but the slow edges at their leaves took
+  the sinks' slew past 0.15 ns at tt.
+- Every clock net above the leaves is routed on met3 and met4. The range is
+  not kept in the database, so the routing stage must set it too
+  (``set_routing_layers -clock met3-met4``).
+- Macro clock pins are sinks like the flops, at 6.9 fF each, and macro branches
+  carry no gate. The survivor RAM's ``clk1`` lies 2.54 mm from the clock pin
+  and the outer store banks' ``clk1`` 2.32 mm, beyond the 2.2 mm reach,
+  because of the way those macros are turned. No row reaches the survivor
+  RAM's ``clk1``, so its leaf stands 360 um away.
 
 The tuner and audio domains are small and lie beside their pins, and the stock
 builder serves them.
 
-Measured at ss with the 5% late derate and estimated wires, after placement:
+Balancing
+~~~~~~~~~
+
+Branches that end near the mux run early, and the script evens them out on
+the estimated arrivals at ss:
+
+- A leaf whose sinks see more than 0.18 ns of slew becomes a ``clkinv_16``
+  (22 leaves), which keeps every clock pin under 150 ps at tt.
+- A trunk whose sinks all run more than 0.2 ns early gets a delay cell in
+  front of it, beside the mux, the slowest that keeps its sinks behind the
+  latest. Leaves then get the same, in two rounds, because a delay cell loads
+  its parent less than the inverter it feeds and so speeds up its siblings.
+- No cell is made smaller to slow it down. In a trial, trunks made smaller for
+  skew raised the router's estimate of the latest sink by 0.13 ns.
+- The tree's cells and nets are then set ``dont_touch``, so that later repair
+  keeps the balance.
+
+Budget per stage
+~~~~~~~~~~~~~~~~
+
+The latest sink is a flop of the Viterbi decoder, behind its clock gate, at
+the end of a 1.8 mm trunk. At ss with the 5% derate and estimated wires (the
+plan's stages are before the derate, its total after):
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Stage
+     - Plan (ns)
+     - Measured (ns)
+   * - Port buffer
+     - 0.2
+     - 0.21
+   * - Test clock mux (``mux2_8``)
+     - 0.3
+     - 0.37
+   * - Clock gate (the root on free branches, 0.43)
+     - 0.35
+     - 0.42
+   * - Hub, trunk and 1.8 mm of wire
+     - 1.3
+     - 1.09
+   * - Leaf
+     - 0.5
+     - 0.32
+   * - Total
+     - 2.8
+     - 2.45
+
+Measured tree
+~~~~~~~~~~~~~
+
+Late arrivals with the 5% derate and estimated wires, over every register and
+macro clock pin (``build/bsm/cts_trial_clocks_CORNER.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
      - Sinks
      - Min (ns)
      - Mean (ns)
      - Max (ns)
      - Skew (ns)
-     - Limit
-   * - ``core_clk``
-     - 7,149
-     - 2.93
-     - 3.11
-     - 3.24
-     - 0.31
-     - 3.0, skew 0.6
-   * - ``tuner_clk``
+     - Slew (ns)
+   * - ss
+     - ``core_clk``
+     - 7,182
+     - 2.11
+     - 2.32
+     - 2.45
+     - 0.34
+     - 0.19
+   * - ss
+     - ``tuner_clk``
      - 310
-     - 2.54
-     - 2.56
-     - 2.57
-     - 0.03
-     - 3.5, skew 0.6
-   * - ``audio_clk``
+     - 2.33
+     - 2.34
+     - 2.35
+     - 0.02
+     - 0.16
+   * - ss
+     - ``audio_clk``
      - 36
-     - 1.75
-     - 1.76
-     - 1.76
+     - 1.80
+     - 1.81
+     - 1.81
      - 0.01
-     - 3.5, skew 0.6
+     - 0.07
+   * - tt
+     - ``core_clk``
+     - 7,182
+     - 1.20
+     - 1.34
+     - 1.44
+     - 0.25
+     - 0.14
+   * - tt
+     - ``tuner_clk``
+     - 310
+     - 1.33
+     - 1.33
+     - 1.34
+     - 0.01
+     - 0.10
+   * - tt
+     - ``audio_clk``
+     - 36
+     - 1.02
+     - 1.02
+     - 1.02
+     - 0.01
+     - 0.04
+   * - ff
+     - ``core_clk``
+     - 7,182
+     - 0.83
+     - 0.94
+     - 1.03
+     - 0.21
+     - 0.11
+   * - ff
+     - ``tuner_clk``
+     - 310
+     - 0.91
+     - 0.91
+     - 0.91
+     - 0.01
+     - 0.08
+   * - ff
+     - ``audio_clk``
+     - 36
+     - 0.69
+     - 0.70
+     - 0.70
+     - 0.01
+     - 0.03
 
-The core tree misses its 3.0 ns by 0.24 ns, so the tree is not settled yet.
-The latest sink is a store bank's ``clk1``, on a falling edge: port buffer
-0.22 ns, mux 0.54 ns, hub 0.35 ns, root buffer 0.50 ns, branch buffer 0.73 ns
-and leaf 0.65 ns (32 sinks, 0.37 pF). The buffer stages run at 0.5 to 0.75 ns
-against the 0.4 to 0.5 ns of the plan, because the wires from the roots to the
-branches and across sparse leaves load the buffers far more than the budget
-assumed, and the hub adds a stage that the budget has no room for. The clock
-gates add a level on their branches, which the delay cells then impose on the
-free ones.
+At ss every synchronizer's first-to-second delay is 0.69 to 0.74 ns against
+its 1.8 ns bound (at least 0.39 ns of slack), with the two flops 6 to 17 um apart,
+and the bits of each Gray pointer arrive within 0.40 to 0.57 ns of each other
+against 6 ns.
 
-Setup at ss after the trial tree, with no repair after it, is -1.41 ns (TNS
--2.5 ns) on ``core_clk``. It was -0.09 ns (TNS -0.17 ns) after placement with
-ideal clocks.
+With the tree's propagated clocks and no repair after it, the worst slack of
+``core_clk`` is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - ss
+     - 0.006
+     - 0.407
+   * - tt
+     - 2.911
+     - 0.101
+   * - ff
+     - 3.626
+     - 0.045
+
+No group fails setup or hold at any corner. The smallest hold slack is on the
+asynchronous group at ff (0.034 ns).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Both trees on the same netlist and placement, at ss with estimated wires. The
+router's estimate comes from a global route with the clock nets above the
+leaves on met3 and met4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous tree
+     - Designed tree
+   * - Insertion min, mean, max (ns)
+     - 2.92, 3.16, 3.30
+     - 2.11, 2.32, 2.45
+   * - Skew (ns)
+     - 0.38
+     - 0.34
+   * - Slowest clock pin, ss and tt (ns)
+     - 0.86, 0.60
+     - 0.19, 0.14
+   * - Setup, ``core_clk`` at ss (ns)
+     - -0.150
+     - 0.006
+   * - Hold, ``core_clk`` at ff (ns)
+     - -0.017
+     - 0.045
+   * - Cells (tree and delay)
+     - 402 and 397
+     - 529 and 81
+   * - Router's estimate, max and skew (ns)
+     - 4.03, 0.88
+     - 2.70, 0.58
+
+The previous tree on its own placement (``mux2_4``, gates moved beside the mux
+after placement) gave 2.93, 3.11 and 3.24 ns and a setup slack of -1.41 ns.
+
+After routing
+~~~~~~~~~~~~~
+
+The router's estimate of a long trunk wire runs about 1.6 times the placement
+estimate, and the trunks do not all grow alike, so the skew grows from 0.34 ns
+to 0.58 ns and the latest sink from 2.45 to 2.70 ns. A routed and extracted
+tree must therefore be measured again, and evened out again with delay cells
+if its skew passes 0.6 ns. ``flow/clock_report.tcl`` reads a later stage's
+extracted parasitics where that stage wrote them (``CLOCK_STAGE=route``).
 
 Constraints
 -----------

@@ -171,7 +171,10 @@ the core is in reset.
 
 Packets take effect in stream order. A ``READ`` returns the values written by
 every earlier ``WRITE``. A write to ``CONTROL`` that changes ``source``, or sets
-``restart``, restarts acquisition in the cycle after the write.
+``restart``, restarts acquisition in the cycle after the write. Samples taken
+before the restart that have not yet entered the mixer's CORDIC are dropped,
+so the first sample of the new acquisition is the first one taken after the
+write.
 
 Resynchronization after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +283,7 @@ maximum and are cleared only by core reset.
    * - 0x0012
      - ``SAMPLES_DROPPED``
      - RO
-     - Tuner samples dropped while the core initializes (``STATUS.ready`` low), or left waiting for the mixer when ``CONTROL.source`` changes to 1.
+     - Tuner samples dropped while the core initializes (``STATUS.ready`` low), or left waiting for the mixer when ``CONTROL.source`` changes or acquisition restarts.
    * - 0x0013
      - ``SAMPLE_CRC``
      - RO

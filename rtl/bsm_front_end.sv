@@ -5,6 +5,7 @@ module bsm_front_end (
 
   // CONTROL
   input  logic        source_host,     // 1: injected samples, 0: tuner
+  input  logic        acq_restart,
   input  logic        twiddle_ready,
   input  logic        partial_word,
 
@@ -23,6 +24,7 @@ module bsm_front_end (
   output logic        fe_valid,
   input  logic        fe_ready,
   output logic [31:0] fe_data,
+  output logic        busy,            // a sample read or waiting for the mixer
 
   // COUNTERS
   output logic [31:0] accepted_count,
@@ -91,12 +93,13 @@ module bsm_front_end (
   assign inject_take = inject_valid && inject_ready && source_host;
 
   // OUTPUT REGISTER
-  // A sample of the source that was just deselected is never offered to the
-  // mixer, because the mixer restarts in the cycle after the source changes
-  // and would take it as the first sample of the new source.
-  assign held_stale = output_valid && (held_host != source_host);
+  // A sample still waiting when acquisition restarts, or when its source has
+  // just been deselected, belongs to the old acquisition. It is never offered
+  // to the mixer, which would take it as the first sample of the new one.
+  assign held_stale = output_valid && ((held_host != source_host) || acq_restart);
   assign fe_valid = output_valid && !held_stale;
   assign handshake = fe_valid && fe_ready;
+  assign busy = output_valid || fifo_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

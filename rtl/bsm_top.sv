@@ -44,6 +44,7 @@ module bsm_top #(
   logic core_reset_n;
   logic tuner_hold;
   logic sample_empty;
+  logic front_end_busy;
   logic sample_clear;
   logic blend_write_reset_n;
   logic blend_open;
@@ -119,6 +120,7 @@ module bsm_top #(
 
   // TUNER CLOCK MONITOR
   logic tuner_restart;
+  logic acq_restart;
   logic partial_word;
 
   bsm_tuner_monitor u_tuner_monitor (
@@ -127,7 +129,7 @@ module bsm_top #(
     .word_active  (tuner_word_active),
     .core_clk     (core_clk_root),
     .core_rst_n   (core_reset_n),
-    .fifo_empty   (sample_empty),
+    .fifo_empty   (sample_empty & !front_end_busy),
     .hold         (tuner_hold),
     .acq_restart  (tuner_restart),
     .partial_word (partial_word)
@@ -182,6 +184,7 @@ module bsm_top #(
     .clk            (core_clk_root),
     .rst_n          (core_reset_n),
     .source_host    (source),
+    .acq_restart    (acq_restart),
     .twiddle_ready  (twiddle_ready),
     .partial_word   (partial_word),
     .fifo_empty     (sample_empty),
@@ -194,6 +197,7 @@ module bsm_top #(
     .fe_valid       (fe_valid),
     .fe_ready       (fe_ready),
     .fe_data        (fe_data),
+    .busy           (front_end_busy),
     .accepted_count (samples_accepted),
     .partial_count  (partial_count),
     .dropped_count  (dropped_count),
@@ -206,7 +210,6 @@ module bsm_top #(
   logic        mix_first;
   logic        mix_last;
   logic [31:0] nco_offset;
-  logic        acq_restart;
   logic        corr_valid;
   logic [31:0] corr_freq;
   logic [1:0]  corr_slip;

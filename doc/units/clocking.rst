@@ -134,10 +134,14 @@ than one or two samples. A read is routed when it is issued.
   core is in reset.
 
 The output register (``fe_valid``, ``fe_data``) holds a sample until
-``fe_ready``. A sample of the source that has just been deselected is not
-offered to the mixer and is dropped, because the mixer restarts in the cycle
-after the source changes and would otherwise take it as the first sample of
-the new source. A tuner sample dropped so is counted in ``SAMPLES_DROPPED``. Every counter follows its event by one cycle, because the events
+``fe_ready``. A sample still waiting there when acquisition restarts, or when
+its source has just been deselected, belongs to the old acquisition. It is not
+offered to the mixer and is dropped, because the mixer would otherwise take it
+as the first sample of the new acquisition. A tuner sample dropped so is
+counted in ``SAMPLES_DROPPED``. After a tuner clock stop the monitor restarts
+acquisition only once the FIFO is empty and the front end holds no sample
+(``busy`` low), so every whole sample received before the stop reaches the
+mixer and is counted as accepted. Every counter follows its event by one cycle, because the events
 are registered ahead of the incrementers. The counters and the CRC cover tuner
 samples only, are read by the host through the configuration registers and
 are cleared only by core reset.
@@ -161,7 +165,7 @@ are cleared only by core reset.
    * - ``dropped_count``
      - 16
      - ``SAMPLES_DROPPED``
-     - Tuner samples dropped while ``twiddle_ready`` is 0, or left in the output register by a change of source
+     - Tuner samples dropped while ``twiddle_ready`` is 0, or left in the output register by a change of source or a restart
    * - ``tuner_crc``
      - 32
      - ``SAMPLE_CRC``

@@ -63,6 +63,7 @@ module cdc_tb;
   logic        fifo_valid;
   logic [31:0] fifo_data;
   logic        acq_restart;
+  logic        front_end_busy;
   logic        partial_word;
   logic [31:0] accepted_count;
   logic [15:0] partial_count;
@@ -133,7 +134,7 @@ module cdc_tb;
     .word_active  (rx_word_active),
     .core_clk     (core_clk_root),
     .core_rst_n   (core_reset_n),
-    .fifo_empty   (sample_empty),
+    .fifo_empty   (sample_empty & !front_end_busy),
     .hold         (tuner_hold),
     .acq_restart  (acq_restart),
     .partial_word (partial_word)
@@ -143,6 +144,7 @@ module cdc_tb;
     .clk            (core_clk_root),
     .rst_n          (core_reset_n),
     .source_host    (source_host),
+    .acq_restart    (acq_restart),
     .twiddle_ready  (twiddle_ready),
     .partial_word   (partial_word),
     .fifo_empty     (sample_empty),
@@ -155,6 +157,7 @@ module cdc_tb;
     .fe_valid       (fe_valid),
     .fe_ready       (fe_ready),
     .fe_data        (fe_data),
+    .busy           (front_end_busy),
     .accepted_count (accepted_count),
     .partial_count  (partial_count),
     .dropped_count  (dropped_count),
@@ -410,7 +413,13 @@ module cdc_tb;
   // HOST INJECTION STAND-IN
   bit injecting = 1'b0;
 
+  // A sample still waiting in the front end when acquisition restarts is
+  // dropped, and a sample taken in that cycle replaces it.
   always @(posedge core_clk) begin
+    if (acq_restart && u_front_end.output_valid) begin
+      void'(expected_samples.pop_back());
+      log_event("stale");
+    end
     if (inject_valid && inject_ready) begin
       log_event($sformatf("inject %08x", inject_data));
       if (source_host && twiddle_ready) begin

@@ -51,7 +51,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -92,7 +92,9 @@
       "+test=reset_tuner +seed=2",
       "+test=reset_audio",
       "+test=host",
-      "+test=retune"
+      "+test=retune",
+      "+test=scan_mode",
+      "+test=restart_order"
     ]
   },
   "spec": "doc/specification.rst",

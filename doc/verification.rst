@@ -6,8 +6,8 @@ only and checks what comes out against the interface section and the reference
 model. It was written from the specification, not from the RTL. Each unit also
 has its own testbench, described in its unit section. The top-level bench
 adds what only the whole block shows: the three clock domains running at their
-own periods, resets and clock stops in mid-traffic, and the receiver chain from
-injected samples to decoded results.
+own periods, resets and clock stops in mid-traffic, scan mode, and the receiver
+chain from injected samples to decoded results.
 
 Testbench
 ---------
@@ -16,9 +16,14 @@ The bench is one module with these parts.
 
 - Clocks. ``core_clk`` runs at ``+period_ns`` (11.997 ns by default),
   ``tuner_clk`` at 83.984 ns and ``audio_clk`` at 88.577 ns, at unrelated
-  phases. ``scan_clk``, ``scan_mode``, ``scan_en`` and ``scan_in`` stay at 0.
-  A clock that is stopped finishes its current half period and then holds its
-  level, so a stop lands at a random phase of the word and of the core clock.
+  phases. ``scan_mode`` and ``scan_en`` stay at 0 except in the scan mode
+  run, and ``scan_in`` carries random bits in every run. A clock that is
+  stopped finishes its current half period and then holds its level, so a
+  stop lands at a random phase of the word and of the core clock.
+- Scan mode. While ``scan_mode`` is 1 the bench holds ``core_clk``,
+  ``tuner_clk`` and ``audio_clk`` low at the pins and runs ``scan_clk`` as a
+  copy of its own core clock at 40 ns. The host driver, the tuner serializer
+  and the monitors then follow ``scan_clk``, which clocks every domain.
 - Tuner serializer. It sends 32-bit sample words from
   ``tests/cases/tuner_samples.hex``, I and Q MSB first with ``tuner_sync`` on
   the MSB. Each of the three pins changes at its own random time 6 ns to 38 ns
@@ -38,15 +43,20 @@ The bench is one module with these parts.
   decodes the packets, checks each header's length and reserved bits, and
   sorts the payloads by type. It checks that valid and data hold while a word
   is stalled, and that ``host_in_ready`` and ``host_out_valid`` are low
-  during core reset. A packet cut by a core reset is counted and dropped.
+  during core reset. After every core reset release ``host_in_ready`` must
+  stay low for two ``core_clk`` edges, the reset synchronizer's, and in scan
+  mode it must rise by the second edge. A packet cut by a core reset is
+  counted and dropped.
 - Blend monitor. Every ``audio_clk`` cycle with ``blend_valid`` high is one
   delivered word. ``blend_quality`` may change only together with
   ``blend_valid`` or through ``audio_rst_n``, which finds a torn word.
   ``blend_valid`` must be low during audio reset.
 - Unknown outputs. From the first reset on, every output is checked at every
   falling edge of ``core_clk`` (host ports, ``scan_out``) and ``audio_clk``
-  (blend ports). The first unknown value of each output is reported and all
-  are counted. This check only bites in a four-state simulator.
+  (blend ports). ``scan_out`` must be 0 outside scan mode and is not checked
+  in it, because the stitched chains end there. The first unknown value of
+  each output is reported and all are counted. This check only bites in a
+  four-state simulator.
 - Watchdog. A run that is still going after 20 ms of simulated time fails.
 
 The bench drives its core-domain inputs 1 ns after the rising edge of
@@ -74,8 +84,10 @@ the expected results into ``tests/cases/``, which the bench reads with
   primary sidebands carry random QPSK. Symbol 0 is the differential
   reference, so symbols 1 to 32 hold block 0. The signal can be shifted in
   frequency, delayed by a fraction of a sample per symbol, and given white
-  noise. It is scaled so that the largest I or Q value is half of full scale,
-  and the scaling is checked against clipping.
+  noise. The PIDS subcarriers can be sent weaker than the rest, symbol by
+  symbol, and chosen references of a symbol can be sent with the wrong sign.
+  The signal is scaled so that the largest I or Q value is half of full
+  scale, and the scaling is checked against clipping.
 - ``bsm.top`` is the receiver chain. It passes accepted samples through the
   mixer, keeps the 2,048-sample window, runs the FFT with the twiddle table
   that the mixer's CORDIC computes, and hands the broadcast bins to the
@@ -91,9 +103,9 @@ the expected results into ``tests/cases/``, which the bench reads with
    * - Case
      - Content
    * - ``workload``
-     - 34 symbols, block 0 and the first symbol of block 1, control word 0xE240_0C4C (block 0, service mode 1, sideband extension 2), PIDS data 0x1_2345_6789_ABCD_EF0, +20 Hz offset against ``NCO_OFFSET`` 0, 20 dB SNR, a delay that drifts from -0.8 to +0.8 samples (one shorter symbol after symbol 8, one longer after symbol 17), ``THRESHOLDS`` 0x007C_0070. Lock at symbol 4, block sync at symbol 32, one PIDS frame with a good CRC.
+     - 65 symbols (blocks 0 and 1) and 64 samples of the next, +20 Hz offset against ``NCO_OFFSET`` 0, 20 dB SNR, a delay that drifts from -0.8 samples by 1.6 samples every 33 symbols (slips after symbols 8, 17, 34 and 51), ``THRESHOLDS`` 0x007C_0070. Block 0: control word 0xE240_0C4C (block 0, service mode 1, sideband extension 2), PIDS data 0x1_2345_6789_ABCD_EF0 with a good CRC. Block 1: control word 0xE242_0C67, whose check bit 0 is inverted, PIDS data 0xF_EDCB_A987_6543_210F with CRC bit 0 inverted, sent on PIDS subcarriers at 0.07 of the reference amplitude (21 of the 200 coded bits demap wrong), and symbol 45 with the ten upper references 375 to 546 inverted. Lock at symbol 4, block sync at symbol 32, symbols 45 and 46 bad while locked, the block 1 word reported and missed at symbol 64 with block sync kept, both frames decoded as sent.
    * - ``retune_a``
-     - Station A: 5 symbols, -25 Hz against ``NCO_OFFSET`` -30 Hz, 15 dB SNR, ``CONTROL`` 0x5 (no ``QUALITY`` packets). Lock at symbol 4, and the loss of lock that the restart after it reports.
+     - Station A: 5 symbols, -25 Hz against ``NCO_OFFSET`` -30 Hz, 15 dB SNR, ``CONTROL`` 0x1 (neither ``EVENT`` nor ``QUALITY`` packets). Lock at symbol 4, and the loss of lock that the restart after it reports once events are enabled.
    * - ``retune_b``
      - Station B: 5 symbols at -40 Hz and 25 dB SNR, then 8 symbols of noise alone, ``CONTROL`` 0x7. Lock at symbol 4 and loss of lock after 8 bad symbols.
    * - ``tuner_samples``
@@ -102,10 +114,11 @@ the expected results into ``tests/cases/``, which the bench reads with
      - The model's CRC-32 after each of the first 16 tuner words. The bench checks its own CRC function against it before every run.
 
 Each case has five files: ``_meta`` (sample and symbol counts, the
-configuration to write and the values to expect), ``_samples``, ``_results``
-(the expected packets, with those of a closing restart after them),
-``_reports`` (the window end of each report) and ``_blend``. Every file starts
-with a comment line naming the generator. The workload's samples take 660 kB.
+configuration to write and the values to expect, among them the two blocks'
+control words and frames as sent), ``_samples``, ``_results`` (the expected
+packets, with those of a closing restart after them), ``_reports`` (the window
+end of each report) and ``_blend``. Every file starts with a comment line
+naming the generator. The workload's samples take 1.3 MB.
 
 Runs
 ----
@@ -116,7 +129,7 @@ about 30% with its load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 12 8 8
+   :widths: 20 54 10 8 8
 
    * - Run
      - Checks
@@ -124,61 +137,151 @@ about 30% with its load.
      - Core cycles
      - Time (s)
    * - ``+test=workload``
-     - 34 symbols injected through ``INJECT`` packets as fast as the block takes them, with the tuner sending live words and every clock at its own period. Every ``EVENT``, ``CONTROL_WORD``, ``PIDS`` and ``QUALITY`` packet and every blend word equal to the model, the transmitted control word and PIDS frame decoded with a good CRC, ``STATUS.locked`` and ``block_sync``, no result dropped. Prints ``FIGURE fft_cycles``.
+     - 65 symbols injected through ``INJECT`` packets as fast as the block takes them, with the tuner sending live words and every clock at its own period. Every ``EVENT``, ``CONTROL_WORD``, ``PIDS`` and ``QUALITY`` packet and every blend word equal to the model, both control words and both frames as sent (the second with the CRC flagged bad), ``STATUS.locked`` and ``block_sync``, no result dropped. A ``CONTROL`` write of its own value between two ``INJECT`` packets in symbol 20, which must not restart acquisition. The output is held for 14,000 cycles from before the results of symbol 32, so the PIDS frame waits in its source behind the ``EVENT`` and ``CONTROL_WORD`` packets. Prints ``FIGURE fft_cycles``.
      - R6, R13, R15
-     - 603,793
-     - 9.6
+     - 1,140,163
+     - 14.7 to 18.2
    * - ``+test=clock_stop +seed=1``, ``+seed=2``
      - Live tuner words, 40 ``tuner_clk`` stops (40 to 300 core cycles, most in mid-word) and 40 ``audio_clk`` stops within 50,000 core cycles, forced blend words posted at random and in bursts into a stopped blend. ``SAMPLES_ACCEPTED``, ``SAMPLES_DROPPED``, ``PARTIAL_WORDS`` and ``SAMPLE_CRC`` against the bench's own list of words sent, blend words delivered once and in order with ``BLEND_OVERWRITES`` making up the rest, configuration read back unchanged during and after the stops, no unknown output.
      - R2, R8
-     - 34,776
-     - 0.5
+     - 33,691, 34,777
+     - 0.6
    * - ``+test=ring_stop``
      - A full live window of 2,160 samples after a restart, then a ``tuner_clk`` stop just after a word completes, while the FFT's first stage holds the ring port. Counters and CRC, and no report from the abandoned window.
      - R9
-     - 245,608
-     - 3.8
+     - 245,609
+     - 4.0
    * - ``+test=reset_core``
-     - Core reset after 100 words of an ``INJECT`` packet whose payload looks like ``WRITE`` and ``READ`` packets, while a ``READ_DATA`` packet is cut short and three blend words wait behind a stopped ``audio_clk``. A host word on the port in the first cycle after the reset, the zero runs in both directions, every register back at its reset value, ``BAD_PACKETS`` 0, the queued blend words delivered whole and in order or discarded, ``blend_quality`` unchanged, the first tuner word at edge 4 counted. A second core reset inside a ``WRITE`` packet while a blend word crosses to the audio side, with a longer zero run from the host.
+     - Core reset after 100 words of an ``INJECT`` packet whose payload looks like ``WRITE`` and ``READ`` packets, while a ``READ_DATA`` packet is cut short and three blend words wait behind a stopped ``audio_clk``. A host word on the port in the first cycle after the reset, the zero runs in both directions, every register back at its reset value, ``BAD_PACKETS`` 0, the queued blend words delivered whole and in order or discarded, ``blend_quality`` unchanged, the first tuner word at edge 4 counted. A second core reset inside a ``WRITE`` packet while a blend word crosses to the audio side, with a longer zero run from the host. Two more core resets during a ``tuner_clk`` stop, at tuner edge counts of both parities: no hold while the clock stays stopped (``STATUS`` 0x13), because the monitor arms only at its first toggle, and the counters after the clock returns.
      - R11, R14
-     - 13,355
-     - 0.2
+     - 20,614
+     - 0.3
    * - ``+test=reset_tuner +seed=1``, ``+seed=2``
      - ``tuner_rst_n`` alone: a 5 ns pulse in mid-word, a 5 ns pulse just after the edge that completes a word, 7 tuner cycles with the clock running, asserted and released during a stop, and asserted during a stop and released after the restart. Each time the next word is sent at the first edge allowed. Counters and CRC against the words sent, configuration and ``STATUS`` unchanged.
      - R1, R2, R10
-     - 8,719
+     - 8,720, 8,654
      - 0.2
    * - ``+test=reset_audio``
-     - ``audio_rst_n`` with three forced words queued: ``blend_valid`` and ``blend_quality`` clear at once, ``STATUS.audio_ready`` low, posts during the reset counted in ``BLEND_DROPPED``, posts back to back across the release giving a delivered suffix and counted drops. Twelve posts into a stopped blend: the eight queued words and the newest held word delivered, three overwrites counted. ``audio_rst_n`` with a full FIFO and the clock stopped: nothing stale delivered, the next post delivered once.
+     - ``audio_rst_n`` with three forced words queued: ``blend_valid`` and ``blend_quality`` clear at once, ``STATUS.audio_ready`` low, posts during the reset counted in ``BLEND_DROPPED``, posts back to back across the release giving a delivered suffix and counted drops. Twelve posts into a stopped blend: the eight queued words and the newest held word delivered, three overwrites counted. ``audio_rst_n`` with a full FIFO and the clock stopped: nothing stale delivered, the next post delivered once. ``audio_rst_n`` again 18 to 24 cycles after a release, while the core end reopens: the post between the two resets dropped and counted, later posts delivered once.
      - R1, R3, R10
-     - 4,282
+     - 5,036
      - 0.1
    * - ``+test=host``
      - Reset value of every register and of unlisted addresses, read-write registers written and read back in one stream, ``restart`` reading 0, writes to read-only and unlisted addresses ignored, a zero-length ``READ``, unknown types 4 to 15 counted with payloads that look like packets, ``INJECT`` with ``source`` clear, a 255-word ``WRITE``, the ``READ`` stall with the output held (``host_in_ready`` low, later packets not taken, the ``READ_DATA`` showing the values of its place in the stream), 30 ``READ`` packets under back-pressure on both streams, forced blend words.
-     - 
+     -
      - 6,000
      - 0.1
    * - ``+test=retune``
-     - Station A injected until lock, then a ``tuner_clk`` stop: a loss-of-lock event within a few cycles of the hold, ``STATUS.tuner_clock`` and ``locked`` low. Station B after the clock returns must give the model's results from a fresh start, with the output held across two reports (``RESULTS_DROPPED`` counted, the reports received in order) and a loss of lock after 8 noise symbols. Then the host's restart command.
+     - Station A injected until lock with both result kinds disabled: no packet, ``RESULTS_DROPPED`` unchanged. ``CONTROL`` then enables events without changing ``source``: no event and still locked 300 cycles later. A ``tuner_clk`` stop: a loss-of-lock event within a few cycles of the hold, ``STATUS.tuner_clock`` and ``locked`` low. Station B is injected while the clock is still stopped (3,000 samples must be taken before it returns) and must give the model's results from a fresh start, with the output held across two reports (``RESULTS_DROPPED`` counted, the reports received in order) and a loss of lock after 8 noise symbols. Then the host's restart command.
      - R12
-     - 360,165
-     - 5.5
+     - 360,365
+     - 6.0
+   * - ``+test=scan_mode``
+     - ``scan_mode`` 1 and ``scan_en`` 0 with ``scan_clk`` at 40 ns and the functional clocks stopped. The three resets released together: ``host_in_ready`` by the second edge, every register at its reset value. Registers written and read back, 25 tuner words with the counters and CRC, blend words delivered in order, ``audio_rst_n`` alone clearing the blend output at once and dropping and counting a post, ``STATUS`` 0x13.
+     -
+     - 3,077
+     - 0.1
 
-All ten runs take 17 s to 21 s together in Verilator with this build, and 13.4 s
-in the sign-off command's own bench check.
+All eleven runs take 27 s to 29 s together in Verilator with this build, and
+26 s in the sign-off command's own bench check on the same loaded machine.
+
+The bench also holds ``+test=restart_order``, which is not in the run list
+because it fails on this RTL (Status, below). It writes ``CONTROL`` with
+``restart`` set right behind an ``INJECT`` packet and then injects 2,159
+samples. Packets take effect in stream order, so these samples are the first
+of the new acquisition and must not yet end a symbol, and one more sample
+must give the first ``QUALITY`` report. It runs 101,404 core cycles in 1.8 s.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures coverage and mutants over the runs of the list
+together:
+
+.. code-block:: sh
+
+   signoff run signoff/bsm.toml --only coverage --out build/signoff/coverage -j 4
+   signoff run signoff/bsm.toml --only mutants --out build/signoff/mutants -j 8
+
+The figures below are for the RTL of commit ``2796580`` with the bench and
+cases of this revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Bar
+   * - Lines
+     - 98.4% (1,835 of 1,864)
+     - 90%
+   * - Branches
+     - 98.2% (909 of 926)
+     - 90%
+   * - Mutants, all modules
+     - 30 of 30 caught
+     - 26 of 30
+   * - Mutants, control logic
+     - 20 of 20 caught
+     - 14 of 20
+
+The mutants check took 337 s to 372 s with ``-j 8`` and 519 s with ``-j 4``
+on the shared machine. The draw replaces a mutant that a proof finds without
+effect, so runs can draw slightly different sets.
+
+Two exclusions in ``signoff/bsm.toml`` take out code that no input reaches.
+
+- ``bsm_viterbi``, the ``default`` item of the decoder's mode case. ``mode``
+  is a three-bit enum of five states, and reset and every case item load a
+  named state, so codes 5 to 7 never occur.
+- ``bsm_tracker``, the wait for late bin data (``else`` of ``bin_ready``).
+  Inside ``bsm_top`` the FFT answers every bin read after exactly
+  ``BIN_READ_LATENCY`` cycles, because its read pipeline never stalls and the
+  tracker reads only between ``fft_done`` and ``post_done``, while the FFT
+  stays in its post state. The tracker's unit bench drives a slower port.
+
+These branches are reachable but stay uncovered:
+
+- ``RESULTS_DROPPED`` and the tracker's symbol count at saturation, which take
+  2^32 dropped results and 2^28 symbols.
+- Block sync lost (event 4), which needs two bad control words after block
+  sync, that is 97 symbols, 1.7 million core cycles.
+- The FIFO full in the sample FIFO's tuner end, and the core end's drain
+  finding the FIFO not yet empty. The core takes a sample within a few cycles
+  of its arrival, and at the specified tuner rate a word arrives every 112
+  core cycles.
+- In the mixer, a sample taken in the very cycle of a restart, a correction
+  arriving in the cycle of the symbol start that applies the previous one, and
+  the table output's saturation, which a sample reaches only when its
+  magnitude exceeds 39,797 and the NCO turns it onto the positive Q axis.
+- Saturation in the FFT butterfly (a difference of exactly +32,768), in the
+  tracker's turned bin and in the quality unit's code, a negative noise
+  estimate, the divider's answer for a zero numerator over a denominator at or
+  below 0, and a timing window that closes while the tracker is not locked.
+
+One mutant was set aside by rule in two of three runs and left undecided, as
+a survivor, in one ``-j 8`` run, which then scored 29 of 30. It makes every
+store bank that is not written in a butterfly cycle take the high write
+address and data (``bsm_fft.sv`` line 378). Those banks are idle in that
+cycle, because bin reads, the only other use of the port, never overlap
+butterfly writes, so no output can show it.
 
 Status
 ------
 
-- Verilator: every run passes on the RTL of this revision, also from random
-  and all-ones initial values (``--x-initial unique`` with
-  ``+verilator+rand+reset``) once assertions are left out. With assertions
-  in, the input ring's ``window_intact`` assertion fails at the first clock
-  edge from such a start, because it is not disabled during reset.
-- Four-state simulator: every run fails, on ``host_out_data`` alone. It is
-  unknown while ``host_out_valid`` is low, from the end of the output's zero
-  run on, because the output register loads a word whenever it is free,
-  valid or not. Every other check passes.
+- Verilator: every run of the list passes on the RTL of this revision, also
+  from random initial values (``--x-initial unique`` with
+  ``+verilator+rand+reset+1``, the sign-off's own mutant build).
+- Four-state simulator: every run of the list passes on the RTL and on the
+  synthesized netlist of ``build/bsm/synth/synth.v``. On the netlist the
+  workload takes 3.9 minutes and the others 1 s to 60 s.
+- ``+test=restart_order`` fails in both simulators: 2,159 samples after the
+  restart command already end a symbol. The last sample of the ``INJECT``
+  packet before the command still waits in the front end when the restart
+  comes, and the mixer takes it as index 0 of the new acquisition. The front
+  end drops such a sample at a change of ``source``, but not at ``restart``
+  with the source unchanged. A tuner sample that waits in the front end at the
+  restart after a clock stop is taken the same way.
 
 Figures
 -------
@@ -189,9 +292,10 @@ sample of the symbol's window to the first cycle in which the header of that
 symbol's ``QUALITY`` packet is valid. The span holds the mixer, the ring
 write, the FFT, the tracker's reads, the quality unit and the packetizer, so
 it is an upper bound of the FFT's own cycles. The bench prints the largest of
-the 34 values: 11,834 against the specification's 12,000.
+the values, leaving out symbol 32, whose report the bench holds on purpose:
+11,837 against the specification's 12,000.
 
-The simulator rate was measured on the workload run (603,793 core cycles).
+The simulator rate was measured on the workload run (1,140,163 core cycles).
 
 .. list-table::
    :header-rows: 1
@@ -200,11 +304,11 @@ The simulator rate was measured on the workload run (603,793 core cycles).
      - Time
      - Rate
    * - Verilator 5.046, ``tests/bench/run.sh`` build, one thread
-     - 6.6 s to 6.9 s of CPU
-     - about 90,000 core cycles/s
+     - 14.7 s to 18.2 s
+     - about 62,000 to 77,000 core cycles/s
    * - The four-state simulator (``tools/simulate``), one thread
-     - 2.2 s to 2.3 s
-     - about 265,000 core cycles/s
+     - 6.5 s, with its compile
+     - about 175,000 core cycles/s
 
 Reproducing
 -----------
@@ -218,8 +322,8 @@ From the project root:
    sh tests/bench/run.sh "+test=reset_core" # one run
    build/bench/obj/bsm_tb +test=host +period_ns=11.997
 
-``run.sh`` takes runs as arguments, each written as its plusargs, and runs all
-ten without them. It builds with copies of the PDK's SRAM models in
+``run.sh`` takes runs as arguments, each written as its plusargs, and runs the
+whole list without them. It builds with copies of the PDK's SRAM models in
 ``build/bench/kit/`` whose ``VERBOSE`` parameter defaults to 0, because the
 bench may not override it inside the design and the originals print every
 access. The logs are in ``build/bench/``. The file list that it writes,
@@ -232,15 +336,17 @@ access. The logs are in ``build/bench/``. The file list that it writes,
 Not covered
 -----------
 
-- Scan shift mode. The scan check of the checks section covers it.
+- Scan shift itself (``scan_en`` 1). The scan check of the checks section
+  covers it. A ``tuner_rst_n`` in mid-traffic in scan mode is not run either:
+  there the pin clears the FIFO's write side without the drain handshake, so
+  a stale entry can be read, which scan mode does not need to prevent.
 - ``ACS_UNITS`` other than its default, because the bench may not override
   parameters. The decoder's unit runs cover 8 to 64.
 - A tuner sample that reaches the mixer in the very cycle of the restart that a
   source change raises. Which cycle that is depends on the phase of the tuner
   word, and the bench does not aim at it.
-- ``CONTROL.event_enable`` at 0, a PIDS frame with a bad CRC, block sync lost
-  (event 4) and a second control word, which need other signals or 64 more
-  symbols. The unit runs cover them.
+- Block sync lost (event 4) and a third control word, which need 97 symbols.
+  The tracker's unit runs cover them.
 - Clock stops as long as a real retune (up to 5 ms). The stops here last
   0.5 us to 3.6 us. Past the 16-cycle threshold the monitor does not depend
   on the length of a stop.
@@ -248,3 +354,7 @@ Not covered
   the host unit run covers.
 - Live symbols through to a ``QUALITY`` report. The only live window
   (``ring_stop``) is abandoned at its stop by design.
+- Counter saturation. The interface says that counters stop at their
+  maximum, while the clocking section says that the front-end and blend
+  counters wrap, and ``PARTIAL_WORDS``, ``SAMPLES_DROPPED`` and the blend
+  counters are 16 bits wide. No run comes near either limit.

@@ -62,9 +62,10 @@ module bsm_tb;
   // CASE FILES
   localparam int TUNER_SOURCE_WORDS = 4096;
   localparam int CRC_VECTORS = 16;
-  localparam int INJECT_MAX = 120000;
+  localparam int INJECT_MAX = 150000;
   localparam int RESULT_MAX = 4096;
   localparam int SYMBOL_MAX = 128;
+  localparam int SYMBOL_SAMPLES = 2160;
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -84,14 +85,25 @@ module bsm_tb;
   logic        audio_rst_n = 1'b0;
   logic [15:0] blend_quality;
   logic        blend_valid;
-  logic        scan_clk = 1'b0;
+  logic        scan_clk;
   logic        scan_mode = 1'b0;
   logic        scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // In scan mode scan_clk runs as a copy of the bench's core clock, so that the host driver and the
+  // monitors keep their edges, and core_clk is held low at the pin.
+  logic core_clk_pin;
+  logic tuner_side_clk;                        // clock of the tuner pins: tuner_clk, or scan_clk in scan mode
+  logic audio_side_clk;                        // clock of the blend pins
+
+  assign scan_clk = scan_mode && core_clk;
+  assign core_clk_pin = core_clk && !scan_mode;
+  assign tuner_side_clk = scan_mode ? scan_clk : tuner_clk;
+  assign audio_side_clk = scan_mode ? scan_clk : audio_clk;
+
   bsm_top dut (
-    .core_clk      (core_clk),
+    .core_clk      (core_clk_pin),
     .core_rst_n    (core_rst_n),
     .tuner_clk     (tuner_clk),
     .tuner_rst_n   (tuner_rst_n),
@@ -121,7 +133,8 @@ module bsm_tb;
   localparam int RANDOM_HOST_IN = 1;
   localparam int RANDOM_HOST_OUT = 2;
   localparam int RANDOM_TUNER = 3;
-  int unsigned random_state [4];
+  localparam int RANDOM_SCAN = 4;
+  int unsigned random_state [5];
 
   function automatic int unsigned random_next(input int stream);
     int unsigned x;
@@ -314,7 +327,7 @@ module bsm_tb;
     join_none
   endtask
 
-  always @(posedge tuner_clk) begin
+  always @(posedge tuner_side_clk) begin
     tuner_edges++;
     tuner_phase = 0;
     if (tuner_busy) begin
@@ -583,7 +596,7 @@ module bsm_tb;
   bit          outputs_checked = 1'b0;
   bit          audio_checked = 1'b0;
 
-  always @(negedge audio_clk) begin
+  always @(negedge audio_side_clk) begin
     if (audio_checked) begin
       check_known(!$isunknown(blend_valid), "blend_valid", "");
       check_known(!$isunknown(blend_quality), "blend_quality", "");
@@ -626,12 +639,39 @@ module bsm_tb;
       check_known(!$isunknown(host_in_ready), "host_in_ready", "");
       check_known(!$isunknown(host_out_valid), "host_out_valid", "");
       check_known(!$isunknown(host_out_data), "host_out_data", $sformatf(" (%08h with host_out_valid %b)", host_out_data, host_out_valid));
-      check_known(!$isunknown(scan_out), "scan_out", "");
-      check(scan_out === 16'd0 || $isunknown(scan_out), "scan_out not 0 in functional mode");
+      if (!scan_mode) begin
+        check_known(!$isunknown(scan_out), "scan_out", "");
+        check(scan_out === 16'd0 || $isunknown(scan_out), "scan_out not 0 in functional mode");
+      end
+    end
+  end
+
+  // SCAN INPUTS
+  // scan_in carries random bits, which must not reach scan_out outside scan mode.
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      scan_in = 16'(random_next(RANDOM_SCAN));
     end
   end
 
   // RESETS
+  // host_in_ready is a register behind the core reset synchronizer, so after a release 2 ns past a
+  // core_clk edge it can rise at the third edge at the earliest, or at the first in scan mode.
+  task automatic check_core_release(input int earliest, input int latest);
+    int edges;
+    edges = 0;
+    @(negedge core_clk);
+    while (host_in_ready !== 1'b1 && edges < 16) begin
+      @(negedge core_clk);
+      edges++;
+    end
+    check(edges >= earliest && edges <= latest,
+          $sformatf("host_in_ready rose %0d core_clk edges after the core reset release, expected %0d to %0d",
+                    edges, earliest, latest));
+  endtask
+
   task automatic reset_all();
     core_rst_n = 1'b0;
     tuner_rst_n = 1'b0;
@@ -647,6 +687,9 @@ module bsm_tb;
     #(DRIVE_DELAY + 1.0);
     core_rst_n = 1'b1;
     tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_CORE_RESET;
+    fork
+      check_core_release(3, 16);
+    join_none
     wait_cycles(2);
     outputs_checked = 1'b1;
     audio_checked = 1'b1;
@@ -666,6 +709,9 @@ module bsm_tb;
     #(DRIVE_DELAY + 1.0);
     core_rst_n = 1'b1;
     tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_CORE_RESET;
+    fork
+      check_core_release(3, 16);
+    join_none
   endtask
 
   // REGISTER ACCESS
@@ -793,7 +839,7 @@ module bsm_tb;
     int edges;
     edges = 0;
     do begin
-      @(posedge tuner_clk);
+      @(posedge tuner_side_clk);
       #0.5;
       edges++;
     end while (tuner_phase != target && edges < 200);
@@ -824,7 +870,7 @@ module bsm_tb;
     int uncertain;
     tuner_enable = 1'b0;
     while (tuner_busy)
-      @(posedge tuner_clk);
+      @(posedge tuner_side_clk);
     wait_cycles(200);
     read_regs(REG_SAMPLES_ACCEPTED, 4);
     accepted = read_result[0];
@@ -879,7 +925,7 @@ module bsm_tb;
     int last;
     do begin
       last = blend_received.size();
-      repeat (40) @(posedge audio_clk);
+      repeat (40) @(posedge audio_side_clk);
     end while (blend_received.size() != last);
   endtask
 
@@ -973,6 +1019,8 @@ module bsm_tb;
   localparam int META_PIDS = 9;
   localparam int META_STATUS = 12;
   localparam int META_RESTART_RESULT_WORDS = 13;
+  localparam int META_SECOND_CONTROL_WORD = 14;
+  localparam int META_SECOND_PIDS = 15;
 
   logic [31:0] case_meta [0:31];
   logic [31:0] case_samples [0:INJECT_MAX - 1];
@@ -992,6 +1040,10 @@ module bsm_tb;
                    case_meta[META_SAMPLES], case_meta[META_SYMBOLS], case_meta[META_REPORTS]));
   endtask
 
+  // A CONTROL write of the value it already holds can go between two INJECT packets. It must not
+  // restart acquisition.
+  int inject_control_write_at = -1;
+
   task automatic inject_case();
     int total;
     int sent;
@@ -1004,6 +1056,10 @@ module bsm_tb;
       for (int k = 0; k < length; k++)
         host_push(case_samples[sent + k], k == length - 1, sent + k);
       sent += length;
+      if (inject_control_write_at >= 0 && sent >= inject_control_write_at) begin
+        write_reg(REG_CONTROL, config_expected[0]);
+        inject_control_write_at = -1;
+      end
     end
   endtask
 
@@ -1137,6 +1193,8 @@ module bsm_tb;
   endfunction
 
   // RUN: WORKLOAD
+  localparam int HELD_REPORT = 32;             // report of the symbol that ends block 0
+
   task automatic test_workload();
     longint span;
     longint worst;
@@ -1149,6 +1207,20 @@ module bsm_tb;
     wait_ready(400);
     write_config(case_meta[META_CONTROL], case_meta[META_NCO_OFFSET], case_meta[META_THRESHOLDS], 32'd0);
     clear_results();
+    inject_control_write_at = 20 * SYMBOL_SAMPLES + 1000;
+
+    // The output is held from before the results of block 0 until long after its PIDS frame, so
+    // that the frame waits in its source behind the EVENT and CONTROL_WORD packets.
+    fork
+      begin
+        while (inject_take_cycle[case_reports[HELD_REPORT]] < 0)
+          @(posedge core_clk);
+        wait_cycles(4000);
+        rx_force_ready_low = 1'b1;
+        wait_cycles(14000);
+        rx_force_ready_low = 1'b0;
+      end
+    join_none
     run_case("workload", 60000);
 
     check(has_event(EVENT_LOCK) && has_event(EVENT_BLOCK_SYNC), "no lock or block sync event");
@@ -1156,6 +1228,14 @@ module bsm_tb;
           "the transmitted control word was not decoded");
     check(rx_pids.size() >= 3 && rx_pids[0] == case_meta[META_PIDS] && rx_pids[1] == case_meta[META_PIDS + 1]
           && rx_pids[2] == case_meta[META_PIDS + 2], "the transmitted PIDS frame was not decoded with a good CRC");
+
+    // Block 1: a control word that fails its check is still reported and costs no block sync, and
+    // a frame sent with a wrong CRC is decoded through 10% raw bit errors with the CRC flagged bad.
+    check(rx_control.size() == 2 && rx_control[1] == case_meta[META_SECOND_CONTROL_WORD],
+          "the control word of block 1 was not reported");
+    check(rx_pids.size() == 6 && rx_pids[3] == case_meta[META_SECOND_PIDS] && rx_pids[4] == case_meta[META_SECOND_PIDS + 1]
+          && rx_pids[5] == case_meta[META_SECOND_PIDS + 2] && rx_pids[5][0] == 1'b0,
+          "the PIDS frame of block 1 was not decoded with a bad CRC");
     read_reg(REG_STATUS, status);
     check_value(status & 32'hC, case_meta[META_STATUS] & 32'hC, "STATUS locked and block_sync");
     expect_reg(REG_RESULTS_DROPPED, 32'd0, "RESULTS_DROPPED");
@@ -1165,7 +1245,7 @@ module bsm_tb;
     for (int r = 0; r < rx_quality_cycle.size() && r < int'(case_meta[META_REPORTS]); r++) begin
       span = rx_quality_cycle[r] - inject_take_cycle[case_reports[r]];
       check(span > 0, $sformatf("QUALITY packet %0d came before the last sample of its window", r));
-      if (span > worst)
+      if (span > worst && r != HELD_REPORT)
         worst = span;
     end
     note($sformatf("%0d symbols injected in %0d core cycles", case_meta[META_SYMBOLS], cycle));
@@ -1174,6 +1254,8 @@ module bsm_tb;
   endtask
 
   // RUN: RETUNE
+  localparam int INJECT_BEFORE_RESTART = 3000;  // station B samples taken before tuner_clk returns
+
   task automatic test_retune();
     logic [31:0] status;
     int waited;
@@ -1183,12 +1265,21 @@ module bsm_tb;
     reset_all();
     wait_ready(400);
 
+    // Station A with both result kinds disabled: no packet, nothing counted
     load_case("retune_a");
     write_config(case_meta[META_CONTROL], case_meta[META_NCO_OFFSET], case_meta[META_THRESHOLDS], 32'd0);
     clear_results();
     run_case("station A", 30000);
     read_reg(REG_STATUS, status);
     check(status[STATUS_LOCKED], "station A: STATUS.locked not set");
+
+    // Events enabled without a change of source, which must not restart acquisition
+    write_regs(REG_CONTROL, '{32'h0000_0005});
+    config_expected[0] = 32'h5;
+    wait_cycles(300);
+    check(rx_event.size() == 0, "a CONTROL write that keeps the source gave an event");
+    read_reg(REG_STATUS, status);
+    check(status[STATUS_LOCKED], "STATUS.locked cleared by a CONTROL write that keeps the source");
 
     // tuner clock stop after lock
     clear_results();
@@ -1207,16 +1298,26 @@ module bsm_tb;
     check(!status[STATUS_TUNER_CLOCK] && !status[STATUS_LOCKED], $sformatf("STATUS %08h during the tuner clock stop", status));
     note($sformatf("tuner clock stopped after lock: loss-of-lock event after %0d cycles", waited));
     wait_cycles(300);
-    start_tuner_clock();
-    tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_RESTART;
-    wait_cycles(100);
 
     // Station B with every result enabled, the output held from before the report of symbol 1
     // until after that of symbol 3, so that the QUALITY source has to drop a report. Noise after
-    // the signal ends the lock.
+    // the signal ends the lock. Injection starts while the tuner clock is still stopped, and the
+    // clock returning in symbol 1 must not disturb it.
     load_case("retune_b");
     write_regs(REG_CONTROL, '{case_meta[META_CONTROL]});
     clear_results();
+    fork
+      begin
+        waited = 0;
+        while (inject_take_cycle[INJECT_BEFORE_RESTART] < 0 && waited < 40000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        check(inject_take_cycle[INJECT_BEFORE_RESTART] >= 0, "injected samples not taken while the tuner clock is stopped");
+        start_tuner_clock();
+        tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_RESTART;
+      end
+    join_none
     fork
       begin
         while (inject_take_cycle[case_reports[1]] < 0)
@@ -1360,7 +1461,7 @@ module bsm_tb;
     tuner_stop_at_random(60);
     base = tuner_sent.size();
     clear_results();
-    wait_tuner_words(2160 + 2 - (tuner_sent.size() - base));
+    wait_tuner_words(SYMBOL_SAMPLES + 2 - (tuner_sent.size() - base));
     note("window complete: FFT first stage running");
 
     // Stop just after a word completes, while the first stage holds the ring port.
@@ -1559,6 +1660,33 @@ module bsm_tb;
     read_regs(REG_BLEND_OVERWRITES, 2);
     check_value(read_result[0], 32'd4, "BLEND_OVERWRITES after the full reset");
     note("audio_rst_n with a full FIFO and the clock stopped: queue discarded, next post delivered once");
+
+    // audio_rst_n again while the core end reopens: the post between the two resets is dropped
+    // and counted, and the end opens once after the second release.
+    read_regs(REG_BLEND_OVERWRITES, 2);
+    counters = read_result;
+    @(posedge core_clk);
+    #(random_range(RANDOM_TEST, 0, 1100) / 100.0);
+    audio_rst_n = 1'b0;
+    wait_cycles(30);
+    audio_rst_n = 1'b1;
+    post_blend_value(1'b0);
+    wait_cycles(random_range(RANDOM_TEST, 18, 24));
+    audio_rst_n = 1'b0;
+    wait_cycles(30);
+    audio_rst_n = 1'b1;
+    wait_cycles(60);
+    first_posted = blend_posted_value.size();
+    first_delivered = blend_received.size();
+    post_blend_value(1'b1);
+    post_blend_value(1'b0);
+    host_wait_idle(100);
+    wait_blend_quiet();
+    check_blend_sequence(first_delivered, first_posted, 0, "blend after an audio reset in the reopen phase");
+    read_regs(REG_BLEND_OVERWRITES, 2);
+    check_value(read_result[0], counters[0], "BLEND_OVERWRITES after an audio reset in the reopen phase");
+    check_value(read_result[1], counters[1] + 32'd1, "BLEND_DROPPED after a post between two audio resets");
+    note("audio_rst_n again while the blend FIFO reopens: one post dropped, the end opens once");
     check_config("configuration after the audio resets");
     $display("FIGURE cycles %0d", cycle);
   endtask
@@ -1677,6 +1805,29 @@ module bsm_tb;
                    blend_received.size() > delivered ? "delivered whole" : "discarded"));
     wait_tuner_words(20);
     check_tuner_counters("after the second core reset");
+
+    // Core reset during a tuner_clk stop. The monitor arms only at the first toggle after the reset,
+    // so no hold is raised while the clock stays stopped. The two stops differ in the parity of the
+    // tuner edge count, so the toggle flop stands at 1 before one of the resets.
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      do
+        @(posedge tuner_clk);
+      while (tuner_edges % 2 != attempt);
+      #1;
+      stop_tuner_clock();
+      wait_cycles(40);
+      pulse_core_reset(4);
+      host_flush_after_current();
+      host_zero_run(ZERO_RUN);
+      wait_ready(400);
+      wait_cycles(200);
+      check_reset_values($sformatf("core reset during tuner clock stop %0d", attempt), 1'b1);
+      start_tuner_clock();
+      tuner_enable = 1'b1;
+      wait_tuner_words(8);
+      check_tuner_counters($sformatf("after the core reset during tuner clock stop %0d", attempt));
+    end
+    note("core reset during a tuner clock stop: no hold until the clock returns");
     $display("FIGURE cycles %0d", cycle);
   endtask
 
@@ -1813,6 +1964,118 @@ module bsm_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // RUN: SCAN MODE
+  // Functional traffic with scan_mode high and scan_en low. scan_clk (40 ns) clocks all three domains
+  // and every reset synchronizer passes its pin straight through. Tuner words, host packets and blend
+  // words all move on scan_clk, and the counters are checked as in functional mode.
+  task automatic test_scan_mode();
+    int first_posted;
+    int first_delivered;
+    logic [31:0] status;
+    core_period = 40.0;
+    tuner_run = 1'b0;
+    audio_run = 1'b0;
+    tuner_enable = 1'b0;
+    host_gap_percent = 10;
+    host_ready_percent = 80;
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+
+    @(posedge core_clk);
+    #(DRIVE_DELAY + 1.0);
+    core_rst_n = 1'b1;
+    tuner_rst_n = 1'b1;
+    audio_rst_n = 1'b1;
+    tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_CORE_RESET;
+    check_core_release(1, 2);
+    outputs_checked = 1'b1;
+    audio_checked = 1'b1;
+    host_zero_run(ZERO_RUN);
+    wait_ready(400);
+    check_reset_values("scan mode", 1'b1);
+    write_config(32'h6, random_next(RANDOM_TEST), random_next(RANDOM_TEST), 32'd0);
+    check_config("scan mode");
+    note("scan mode: resets released at once, registers written and read on scan_clk");
+
+    // Tuner words on scan_clk
+    tuner_enable = 1'b1;
+    wait_tuner_words(24);
+    check_tuner_counters("scan mode");
+
+    // Blend words on scan_clk, then audio_rst_n alone
+    first_posted = blend_posted_value.size();
+    first_delivered = blend_received.size();
+    for (int k = 0; k < 5; k++)
+      post_blend_value(k % 2);
+    host_wait_idle(200);
+    wait_blend_quiet();
+    check_blend_sequence(first_delivered, first_posted, 0, "scan mode blend");
+    @(posedge core_clk);
+    #(DRIVE_DELAY + 1.0);
+    audio_rst_n = 1'b0;
+    #1;
+    check(blend_valid === 1'b0 && blend_quality === 16'd0, "blend output not cleared at once by audio_rst_n in scan mode");
+    post_blend_value(1'b1);
+    host_wait_idle(100);
+    wait_cycles(20);
+    read_regs(REG_BLEND_OVERWRITES, 2);
+    check_value(read_result[1], 32'd1, "BLEND_DROPPED after a post during audio_rst_n in scan mode");
+    audio_rst_n = 1'b1;
+    wait_cycles(60);
+    first_posted = blend_posted_value.size();
+    first_delivered = blend_received.size();
+    post_blend_value(1'b0);
+    post_blend_value(1'b1);
+    host_wait_idle(100);
+    wait_blend_quiet();
+    check_blend_sequence(first_delivered, first_posted, 0, "scan mode blend after audio_rst_n");
+    read_reg(REG_STATUS, status);
+    check_value(status, 32'h13, "STATUS in scan mode");
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // RUN: RESTART ORDER
+  // A restart command behind an INJECT packet: packets take effect in stream order, so the first
+  // symbol of the new acquisition is made of the samples sent after the command. 2,159 of them
+  // must give no QUALITY report, and one more must give the first.
+  task automatic test_restart_order();
+    int reports;
+    tuner_enable = 1'b0;
+    host_gap_percent = 0;
+    host_ready_percent = 100;
+    reset_all();
+    wait_ready(400);
+    write_config(32'h3, 32'd0, 32'd0, 32'd0);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      host_push(header(PACKET_INJECT, 40 + attempt, 0), 1'b0, -1);
+      for (int k = 0; k < 40 + attempt; k++)
+        host_push(random_next(RANDOM_TEST), k == 40 + attempt - 1, -1);
+      write_regs(REG_CONTROL, '{32'h0000_0103});
+      host_wait_idle(1000);
+      wait_cycles(100);
+      clear_results();
+      for (int sent = 0; sent < SYMBOL_SAMPLES - 1; sent += 255) begin
+        int length;
+        length = SYMBOL_SAMPLES - 1 - sent > 255 ? 255 : SYMBOL_SAMPLES - 1 - sent;
+        host_push(header(PACKET_INJECT, length, 0), 1'b0, -1);
+        for (int k = 0; k < length; k++)
+          host_push(random_next(RANDOM_TEST), k == length - 1, -1);
+      end
+      host_wait_idle(40000);
+      wait_cycles(16000);
+      reports = rx_quality.size();
+      host_push(header(PACKET_INJECT, 1, 0), 1'b0, -1);
+      host_push(random_next(RANDOM_TEST), 1'b1, -1);
+      host_wait_idle(100);
+      wait_cycles(16000);
+      check(reports == 0 && rx_quality.size() == 1,
+            $sformatf("restart behind %0d injected samples: %0d QUALITY reports after %0d samples, %0d after one more",
+                      40 + attempt, reports, SYMBOL_SAMPLES - 1, rx_quality.size()));
+    end
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1823,6 +2086,8 @@ module bsm_tb;
       "reset_audio": test_reset_audio();
       "host": test_host();
       "retune": test_retune();
+      "scan_mode": test_scan_mode();
+      "restart_order": test_restart_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1837,7 +2102,7 @@ module bsm_tb;
       core_period = period;
     if ($value$plusargs("test=%s", test_name))
       ;
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 5; k++)
       random_state[k] = 32'h9E37_79B9 * (k + 1) ^ (seed * 32'h85EB_CA6B) | 1;
     $readmemh("tests/cases/tuner_samples.hex", tuner_source);
     $readmemh("tests/cases/sample_crc.hex", crc_vectors);

@@ -19,7 +19,8 @@ CRC_VECTORS = 16
 
 # meta word positions, as the testbench reads them
 META_FIELDS = ("samples", "symbols", "result_words", "reports", "blend_words", "control", "nco_offset",
-               "thresholds", "control_word", "pids_0", "pids_1", "pids_2", "status", "restart_result_words")
+               "thresholds", "control_word", "pids_0", "pids_1", "pids_2", "status", "restart_result_words",
+               "second_control_word", "second_pids_0", "second_pids_1", "second_pids_2")
 
 
 def write_hex(name, words):
@@ -27,7 +28,7 @@ def write_hex(name, words):
     (CASES / name).write_text("\n".join(lines) + "\n")
 
 
-def write_case(name, words, receiver, control, thresholds, control_word, frame, restart):
+def write_case(name, words, receiver, control, thresholds, control_words, frames, restart):
     """One injected case: samples, expected packets, window ends of the QUALITY reports, blend words.
 
     With restart set, the packets of an acquisition restart after the last
@@ -47,7 +48,7 @@ def write_case(name, words, receiver, control, thresholds, control_word, frame, 
     status = 0
     if last is not None:
         status = (int(last.locked) << 2) | (int(last.block_sync) << 3)
-    frame_words = host.pids_words(frame, True)
+    frame_words = [host.pids_words(frame, pids.crc_ok(frame)) for frame in frames]
     meta = {
         "samples": len(words),
         "symbols": len(receiver.symbols),
@@ -57,12 +58,16 @@ def write_case(name, words, receiver, control, thresholds, control_word, frame, 
         "control": control,
         "nco_offset": receiver.nco_offset,
         "thresholds": thresholds,
-        "control_word": control_word,
-        "pids_0": frame_words[0],
-        "pids_1": frame_words[1],
-        "pids_2": frame_words[2],
+        "control_word": control_words[0],
+        "pids_0": frame_words[0][0],
+        "pids_1": frame_words[0][1],
+        "pids_2": frame_words[0][2],
         "status": status,
         "restart_result_words": len(restart_words),
+        "second_control_word": control_words[1],
+        "second_pids_0": frame_words[1][0],
+        "second_pids_1": frame_words[1][1],
+        "second_pids_2": frame_words[1][2],
     }
     write_hex(f"{name}_meta.hex", [meta[field] for field in META_FIELDS])
     write_hex(f"{name}_samples.hex", words)
@@ -74,19 +79,33 @@ def write_case(name, words, receiver, control, thresholds, control_word, frame, 
 
 
 def injected_case(name, symbols, control_word, data, offset_hz, snr_db, nco_offset, thresholds, seed, restart,
-                  control=0x7, delay_samples=0.0, noise_symbols=0):
-    """A block-aligned signal from block 0 on, then noise_symbols of noise alone."""
+                  control=0x7, delay_samples=0.0, noise_symbols=0, second_word=None, second_frame=None,
+                  pids_amplitude=1.0, flipped_references=None, extra_samples=0):
+    """A block-aligned signal from block 0 on, then noise_symbols of noise alone.
+
+    Block 1 carries the next control word and the same frame unless
+    second_word and second_frame are given. extra_samples of the next symbol
+    follow the last one, so that the last symbol also ends after a net slip
+    to a longer window.
+    """
     frame = pids.make_frame(data)
-    next_word = control_word + (1 << tracker.BLOCK_COUNT_SHIFT)
-    next_word = tracker.control_word((next_word >> tracker.BLOCK_COUNT_SHIFT) & 0xF,
-                                     (control_word >> tracker.SERVICE_MODE_SHIFT) & 0x3F,
-                                     (control_word >> tracker.SIDEBAND_SHIFT) & 0x3)
-    words = signal.block_signal([control_word, next_word], [frame, frame], symbols, offset_hz=offset_hz,
-                                snr_db=snr_db, delay_samples=delay_samples, seed=seed)
+    if second_word is None:
+        second_word = control_word + (1 << tracker.BLOCK_COUNT_SHIFT)
+        second_word = tracker.control_word((second_word >> tracker.BLOCK_COUNT_SHIFT) & 0xF,
+                                           (control_word >> tracker.SERVICE_MODE_SHIFT) & 0x3F,
+                                           (control_word >> tracker.SIDEBAND_SHIFT) & 0x3)
+    if second_frame is None:
+        second_frame = frame
+    generated = symbols + 1 if extra_samples else symbols
+    words = signal.block_signal([control_word, second_word, second_word], [frame, second_frame, second_frame],
+                                generated, offset_hz=offset_hz, snr_db=snr_db, delay_samples=delay_samples,
+                                seed=seed, pids_amplitude=pids_amplitude, flipped_references=flipped_references)
+    words = words[:symbols * signal.SYMBOL_SAMPLES + extra_samples]
     if noise_symbols:
         words += signal.noise_words(noise_symbols * signal.SYMBOL_SAMPLES, signal.word_rms(words), seed + 501)
     receiver = top.Receiver(nco_offset=nco_offset, thresholds=thresholds, control=control)
-    write_case(name, words, receiver, control, thresholds, control_word, frame, restart)
+    write_case(name, words, receiver, control, thresholds, [control_word, second_word], [frame, second_frame],
+               restart)
     if noise_symbols and receiver.symbols[-1]["tracker"].locked:
         raise SystemExit(f"{name}: the noise after the signal did not end the lock")
     for kind, payload in receiver.packets:
@@ -117,12 +136,21 @@ def tuner_case():
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     tuner_case()
-    injected_case("workload", 34, tracker.control_word(0, 1, 2), 0x0123456789ABCDEF0 & ((1 << 68) - 1),
+    # Block 1 of the workload carries a control word that fails its check, a frame with a wrong CRC on
+    # PIDS subcarriers weak enough to give 10% raw bit errors, and one symbol with ten of its eleven
+    # upper references inverted, which makes two symbols bad while the bits still decide right.
+    symbols = 65
+    pids_amplitude = np.where(np.arange(symbols + 1) < 33, 1.0, 0.07)
+    injected_case("workload", symbols, tracker.control_word(0, 1, 2), 0x0123456789ABCDEF0 & ((1 << 68) - 1),
                   offset_hz=20.0, snr_db=20.0, nco_offset=0, thresholds=(0x7C << 16) | 0x70, seed=3,
-                  restart=False, delay_samples=np.linspace(-0.8, 0.8, 34))
+                  restart=False, delay_samples=-0.8 + 1.6 / 33 * np.arange(symbols + 1),
+                  second_word=tracker.control_word(1, 1, 2) ^ 0x01,
+                  second_frame=pids.make_frame(0xFEDCBA9876543210F, corrupt_crc=True),
+                  pids_amplitude=pids_amplitude, flipped_references={45: tracker.UPPER_REFERENCES[1:]},
+                  extra_samples=64)
     injected_case("retune_a", 5, tracker.control_word(5, 3, 0), 0xA5A5A5A5A5A5A5A5A, offset_hz=-25.0,
                   snr_db=15.0, nco_offset=signal.nco_word(-30.0), thresholds=(0x70 << 16) | 0x68, seed=11,
-                  restart=True, control=0x5)
+                  restart=True, control=0x1)
     injected_case("retune_b", 5, tracker.control_word(12, 7, 3), 0x3C3C3C3C3C3C3C3C3, offset_hz=-40.0,
                   snr_db=25.0, nco_offset=signal.nco_word(-30.0), thresholds=(0x70 << 16) | 0x68, seed=12,
                   restart=True, noise_symbols=8)

@@ -38,20 +38,27 @@ def pids_phases(frames):
     return phases
 
 
-def symbol_spectra(control_words, frames, symbols, with_data=True, seed=1):
-    """Unit-amplitude subcarrier values of each symbol, shape (symbols, 2048)."""
+def symbol_spectra(control_words, frames, symbols, with_data=True, seed=1, pids_amplitude=1.0,
+                   flipped_references=None):
+    """Subcarrier values of each symbol, shape (symbols, 2048), at unit amplitude
+    but for the PIDS subcarriers, which get pids_amplitude (one value, or one
+    per symbol). flipped_references maps a symbol to the reference bins that
+    it sends with the wrong sign."""
     states = reference_states(control_words)
     phases = pids_phases(frames)
     if len(states) < symbols or len(phases) < symbols:
         raise ValueError(f"{symbols} symbols need more control words or PIDS frames")
     rng = np.random.default_rng(seed)
     data = data_bins()
+    pids_amplitudes = np.broadcast_to(np.asarray(pids_amplitude, dtype=np.float64), (symbols,))
+    flipped_references = flipped_references or {}
     spectra = np.zeros((symbols, POINTS), dtype=np.complex128)
     for s in range(symbols):
         for index in tracker.REFERENCE_BINS:
-            spectra[s, index] = tracker.reference_value(index, states[s], 1.0)
+            sign = -1.0 if index in flipped_references.get(s, ()) else 1.0
+            spectra[s, index] = tracker.reference_value(index, states[s], sign)
         for index, phase in zip(pids.PIDS_BINS, phases[s]):
-            spectra[s, index] = np.exp(2j * np.pi * phase / 8)
+            spectra[s, index] = pids_amplitudes[s] * np.exp(2j * np.pi * phase / 8)
         if with_data:
             quadrants = rng.integers(0, 4, len(data))
             spectra[s, data] = np.exp(2j * np.pi * (quadrants + 0.5) / 4)
@@ -81,7 +88,7 @@ def to_words(signal, peak):
 
 
 def block_signal(control_words, frames, symbols, offset_hz=0.0, snr_db=None, delay_samples=0.0,
-                 peak=0.5 * FULL_SCALE, with_data=True, seed=1):
+                 peak=0.5 * FULL_SCALE, with_data=True, seed=1, pids_amplitude=1.0, flipped_references=None):
     """Sample words of `symbols` symbols, block-aligned: symbol 0 is the
     differential reference and symbols 1 to 32 carry block 0.
 
@@ -90,8 +97,10 @@ def block_signal(control_words, frames, symbols, offset_hz=0.0, snr_db=None, del
     adds complex white noise at that ratio of mean signal power to noise power
     over the whole band. delay_samples moves the symbols late against the
     receiver's window, which the timing loop corrects by slips.
+    pids_amplitude and flipped_references are passed to symbol_spectra.
     """
-    signal = time_signal(symbol_spectra(control_words, frames, symbols, with_data, seed), delay_samples)
+    spectra = symbol_spectra(control_words, frames, symbols, with_data, seed, pids_amplitude, flipped_references)
+    signal = time_signal(spectra, delay_samples)
     if offset_hz:
         n = np.arange(len(signal))
         signal = signal * np.exp(2j * np.pi * offset_hz * n / SAMPLE_RATE)

@@ -19,16 +19,7 @@ done
 if [ $# -gt 0 ]; then
   RUNS=$(printf "%s\n" "$@")
 else
-  RUNS="+test=workload
-+test=clock_stop +seed=1
-+test=clock_stop +seed=2
-+test=ring_stop
-+test=reset_core
-+test=reset_tuner +seed=1
-+test=reset_tuner +seed=2
-+test=reset_audio
-+test=host
-+test=retune"
+  RUNS=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 fi
 
 # FILE LIST, also for the four-state simulator

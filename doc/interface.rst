@@ -237,8 +237,11 @@ Registers
 ---------
 
 Registers are 32 bits. Reads of an unlisted address return 0 and writes to it
-are ignored. Read-only registers ignore writes. Counters count up, stop at their
-maximum and are cleared only by core reset.
+are ignored. Read-only registers ignore writes. Counters are cleared only by
+core reset. ``PARTIAL_WORDS``, ``SAMPLES_DROPPED``, ``BLEND_OVERWRITES`` and
+``BLEND_DROPPED`` are 16 bits wide, read in bits 15:0 with 0 above, and wrap.
+``SAMPLES_ACCEPTED`` and ``BAD_PACKETS`` are 32 bits wide and wrap.
+``RESULTS_DROPPED`` stops at its maximum.
 
 .. list-table::
    :header-rows: 1

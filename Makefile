@@ -27,7 +27,7 @@ selftests:
 
 # SIGN-OFF COMMAND
 signoff-bench:
-	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 signoff-early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at ss 1.60 V 100 C for
+setup and the worse of ss and ff for hold, in ns, in the func mode unless
+noted. Figures that involve the SRAM macros rest on their typical-only views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 9 8 8 10 8 19
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area, utilization
+   * - First synthesis (``synthesis.rst``)
+     - 88f2174
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - 32,919 cells
+   * - Trial placement
+     - def9771
+     - placement
+     - -0.090
+     - -0.167
+     -
+     -
+     -
+     - 32,912 cells, 48.2%
+   * - Designed tree (``cts_trial.rst``)
+     - 89aca6d
+     - trial clock tree
+     - 0.006
+     - 0
+     - 0.045
+     -
+     -
+     - insertion 2.45 ns, skew 0.34 ns
+   * - First route (``route.rst``)
+     - 89aca6d
+     - GDS
+     - 0.309
+     - 0
+     - 0.012
+     - 0 (full capacity)
+     - 0
+     - 44,999 cells, 48.6%
+   * - First whole sign-off (``signoff_1.rst``)
+     - 2796580
+     - sign-off
+     - 0.400
+     - 0
+     - 0.076
+     - 0
+     - 1 (npc.2)
+     - 0.468 mm2 cells, 48.6%

@@ -230,3 +230,14 @@ the macros connect from met5 to their met4 supply pins. Signal routing uses met1
 to met4 only. The static IR drop must stay within 3% of the supply on each rail
 with 5 mW for each 512 x 32 macro and 3 mW for each 256 x 32 macro (46 mW of
 macros in all), fed from the block's met5 supply pins.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 29ce65f, the last commit that changed ``rtl/``.
+Later RTL changes need a reason from a report, a review or a failing test, and
+are recorded with it. At the freeze, synthesis at ss gives 33,089 cells
+(7,508 registers) with 337,387 um2 of standard cells and 2,657,733 um2 of
+macros. At 46% utilization the floorplan then sets a core of 3125.24 x
+2083.52 um (6.5115 mm2) and a die of 3145.48 x 2105.28 um (6.6221 mm2), with
+10.12 um east and west and 10.88 um north and south between core and die.

@@ -124,7 +124,9 @@ proc add_cell {name master x y} {
     set y [expr {min(max(round($y - [$master getHeight] / 2), [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    # The net takes its own name, because a netlist reader refuses a cell
+    # and a wire of one name.
+    set net [odb::dbNet_create $::block ${name}_clock]
     $net setSigType CLOCK
     [output_of $inst] connect $net
     return $inst

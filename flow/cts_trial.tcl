@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# The SRAM port registers and the PIDS decoder are placed, so their regions go, and the tree and the
+# repairs after it may put cells there too.
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # CLOCK LAYERS
 # Every clock net above the leaves is routed on met3 and met4, whose resistance is a sixth of met1's,
 # and is estimated there. The range is not kept in the database, so the routing stage must set it too:
@@ -161,24 +167,41 @@ proc build_level {points prefix level cells max_count max_span {head {}}} {
     return $next
 }
 
+# The two flops of a synchronizer form one point, so that they share a leaf. On separate leaves the
+# skew between them took hold buffers that ate into the 1.8 ns bound of the pair.
 proc branch_sinks {net skip} {
     set points {}
+    set pairs {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getInst] in $skip} continue
         lassign [$iterm getAvgXY] found x y
         if {!$found} { lassign [[$iterm getInst] getLocation] x y }
         set load [pin_load [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+        set name [[$iterm getInst] getName]
+        if {[regexp {u_(sync|reset)_[^.]*\.(first|second)} $name]} {
+            set key [string map {.second .first} $name]
+            if {[dict exists $pairs $key]} {
+                set index [dict get $pairs $key]
+                set other [lindex $points $index]
+                set x [expr {([dict get $other x] + $x) / 2.0}]
+                set y [expr {([dict get $other y] + $y) / 2.0}]
+                set load [expr {[dict get $other load] + $load}]
+                lset points $index [point $x $y $load [concat [dict get $other members] [list $iterm]]]
+                continue
+            }
+            dict set pairs $key [llength $points]
+        }
         lappend points [point $x $y $load [list $iterm]]
     }
     return $points
 }
 
-# Leaf loads keep the slew at the sinks near 0.15 ns at ss. A trunk drives at most 0.6 pF: heavier
-# trunks meant fewer wires through the gaps, but slower edges at the leaves, and at 0.7 pF the sinks'
-# slew passed 0.15 ns at tt.
+# Leaf loads keep the slew at the sinks near 0.15 ns at ss. A trunk drives at most 0.55 pF: heavier
+# trunks meant fewer wires through the gaps, but slower edges at the leaves. At 0.6 pF the routed
+# trunks reached the 0.75 ns slew limit at ss, and leaves of 0.12 pF gave the sinks 0.15 ns at tt.
 proc build_branch {prefix net skip head} {
-    set points [build_level [branch_sinks $net $skip] $prefix leaf {clkinv_8 0.07 clkinv_16 0.12} 48 200]
-    set points [build_level $points $prefix trunk {clkinv_16 0.6} 12 1e9 $head]
+    set points [build_level [branch_sinks $net $skip] $prefix leaf {clkinv_8 0.07 clkinv_16 0.10} 48 200]
+    set points [build_level $points $prefix trunk {clkinv_16 0.55} 12 1e9 $head]
     build_level $points $prefix hub {clkbuf_16 1e9} 5 1e9 $head
 }
 
@@ -222,9 +245,9 @@ puts "clock tree: $resized leaves made larger"
 
 # SKEW
 # Branches that end near the mux run early. A cell whose sinks run early by more than margin gets a
-# delay cell in front of it, beside it: the slowest that keeps its sinks behind the latest, and up to
-# three in a row. No cell of the tree is made smaller for skew, because a weaker driver slows the more
-# once the router's wires replace the estimates.
+# delay cell in front of it, beside it: the slowest that keeps its sinks behind the latest and its edge
+# sharp, and up to three in a row. No cell of the tree is made smaller for skew, because a weaker driver
+# slows the more once the router's wires replace the estimates.
 proc subtree_sinks {inst} {
     set pins {}
     foreach iterm [[[output_of $inst] getNet] getITerms] {
@@ -249,6 +272,13 @@ proc level_cells {level} {
 
 proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }] }
 
+# The slowest delay cells give edges of 0.6 ns and more at ss, which slow the leaves behind them, so a
+# delay cell may leave at most 0.45 ns at the input of the cell it feeds, about what a trunk gives.
+proc edge_at {cell} {
+    set pin [get_pins [$cell getName]/A]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
 proc delay_early {level margin} {
     set target [latest [all_registers -clock [get_clocks core_clk] -clock_pins]]
     set added 0
@@ -267,7 +297,7 @@ proc delay_early {level margin} {
             set fits 0
             foreach master {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} {
                 $delay swapMaster [$::db findMaster sky130_fd_sc_hd__$master]
-                if {[latest $pins] <= $target - 0.02} {
+                if {[latest $pins] <= $target - 0.02 && [edge_at $cell] <= 0.45} {
                     set fits 1
                     break
                 }

@@ -84,17 +84,31 @@ set ram_width 479.78
 set ram_height 397.5
 set core_center [expr {($core_x0 + $core_x1) / 2}]
 
-# Banks stand 30 um in from the core edge, which leaves tapped rows and room to reach their side pins.
-set edge_space 30.0
-set bank_gap [expr {($core_width - 2 * $edge_space - 4 * $bank_width) / 3}]
-if {$bank_gap < 60.0} {
-    error "floorplan: banks $bank_gap um apart, 60 um needed"
+# Nearly all traffic between the channel and the main band passes the central gap of each row, so the
+# outer gaps are kept narrow and the central gap takes the rest of the width. The east gap carries the
+# PIDS results and the blend path and is kept wider than the west one. The outer banks stand 15 um in
+# from the core edge, one site over the 14 um that the floorplan check asks for.
+set edge_space 15.0
+set west_gap 61.0
+set east_gap 100.0
+set central_gap [expr {$core_width - 2 * $edge_space - 4 * $bank_width - $west_gap - $east_gap}]
+if {$central_gap < $east_gap} {
+    error "floorplan: central gap $central_gap um, narrower than the east gap"
+}
+set bank_x [list [expr {$core_x0 + $edge_space}]]
+foreach gap [list $west_gap $central_gap $east_gap] {
+    lappend bank_x [expr {[lindex $bank_x end] + $bank_width + $gap}]
 }
 
-# South band for the clock root, the reset synchronizers and the host boundary registers
-set south_band 180.0
-set channel 200.0
-set main_gap 120.0
+# The south band holds the clock root, the reset synchronizers and the host boundary registers, which
+# need far less than its width. The channel gets the height instead, because all the horizontal
+# traffic between the FFT, the mixer and the ring runs through it.
+set south_band 130.0
+set channel 250.0
+
+# The twiddle and survivor RAMs stand 220 um above the store row, which leaves a corridor for the store
+# port A registers, the tracker, the quality unit and the PIDS decoder.
+set main_gap 220.0
 
 set ring_top [align_top [expr {$core_y0 + $south_band + $bank_height}]]
 set ring_y [expr {$ring_top - $bank_height}]
@@ -104,10 +118,9 @@ set store_y [expr {$store_top - $bank_height}]
 # Port 0 of the ring and port 1 of the store face the channel, and every clock pin faces the centre line.
 set macros {}
 for {set bank 0} {$bank < 4} {incr bank} {
-    set x [expr {$core_x0 + $edge_space + $bank * ($bank_width + $bank_gap)}]
     set orientation [expr {$bank < 2 ? "R180" : "MX"}]
-    lappend macros [put_macro u_ring_bank$bank $x $ring_y $orientation]
-    lappend macros [put_macro u_store_bank$bank $x $store_y $orientation]
+    lappend macros [put_macro u_ring_bank$bank [lindex $bank_x $bank] $ring_y $orientation]
+    lappend macros [put_macro u_store_bank$bank [lindex $bank_x $bank] $store_y $orientation]
 }
 
 set ram_top [align_top [expr {$store_top + $main_gap + $ram_height}]]
@@ -119,12 +132,15 @@ lappend macros [put_macro u_survivor_ram [expr {$twiddle_x + $ram_width + 100.0}
 # ROW TRIM
 # Every core_clk sink lies within 2.2 mm of the clock pin (Manhattan distance), which keeps the tree's
 # insertion delay within its budget. Rows of the main band are cut back to that distance, less 10 um for
-# the width of a cell, so that its north-west and north-east corners hold no cells.
+# the width of a cell, so that its north-west and north-east corners hold no cells. The rows of a 40 um
+# strip along the store row keep the full width, because port 0 of the outer banks lies under those
+# corners and its registers must stand beside its pins.
 set reach 2200.0
+set port_strip 40.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set row_top [um [$box yMax]]
-    if {$row_top <= $store_top} continue
+    if {$row_top <= $store_top + $port_strip} continue
     set half_width [expr {floor(($reach - $row_top - 10.0) / $site_width) * $site_width}]
     set row_x0 [um [$box xMin]]
     set x0 [expr {max($row_x0, $row_x0 + ceil(($core_center - $half_width - $row_x0) / $site_width) * $site_width)}]
@@ -146,22 +162,85 @@ foreach row [$block getRows] {
 set halo 5.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 
-# Soft blockages over the mouths of the gaps between banks keep the placer from crowding the wires that
-# enter them.
-set mouth_depth 40.0
-set mouth_out 10.0
+# Soft blockages fill the gaps between banks, each half from its own mouth and 30 um out into the band
+# beside it, so that the placer leaves the gaps to the wires that cross the rows.
+set gap_depth [expr {$bank_height / 2}]
+set mouth_out 30.0
 foreach row_y [list $ring_y $store_y] {
     for {set bank 0} {$bank < 3} {incr bank} {
-        set x0 [expr {$core_x0 + $edge_space + $bank * ($bank_width + $bank_gap) + $bank_width + $halo}]
-        set x1 [expr {$x0 + $bank_gap - 2 * $halo}]
+        set x0 [expr {[lindex $bank_x $bank] + $bank_width + $halo}]
+        set x1 [expr {[lindex $bank_x [expr {$bank + 1}]] - $halo}]
         set top [expr {$row_y + $bank_height}]
-        foreach {y0 y1} [list [expr {$row_y - $mouth_out}] [expr {$row_y + $mouth_depth}] \
-                             [expr {$top - $mouth_depth}] [expr {$top + $mouth_out}]] {
+        foreach {y0 y1} [list [expr {$row_y - $mouth_out}] [expr {$row_y + $gap_depth}] \
+                             [expr {$top - $gap_depth}] [expr {$top + $mouth_out}]] {
             set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
             $blockage setSoft
         }
     }
 }
+
+# PORT REGIONS
+# The registers at each SRAM port that the logic uses stand in a 30 um strip along that port's edge:
+# store port 0 above the store row, store port 1 below it and ring port 0 above the ring row. Left to
+# the placer, the registers of the outer banks gathered near the centre, 300 to 1,000 um from their
+# pins, so the pin nets ran along the rows and port 0 of the outer store banks drove up to 75 fF.
+set port_depth 30.0
+for {set bank 0} {$bank < 4} {incr bank} {
+    set x0 [lindex $bank_x $bank]
+    set x1 [expr {$x0 + $bank_width}]
+    foreach {name y0} [list store_port0_$bank [expr {$store_top + $halo}] \
+                            store_port1_$bank [expr {$store_y - $halo - $port_depth}] \
+                            ring_port0_$bank [expr {$ring_top + $halo}]] {
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu [expr {$y0 + $port_depth}]]
+    }
+}
+
+# PIDS REGION
+# The PIDS decoder stays whole in the main band east of the twiddle RAM, beside the survivor RAM and
+# above the port strip. Left free, the placer split it across the store row in some runs, and the
+# 300 nets of its Viterbi decoder then filled the east gap. The region holds its registers and the
+# gates whose connections lead mostly to it, found in rounds outward from the named registers of every
+# unit.
+set region [odb::dbRegion_create $block pids]
+odb::dbBox_create $region [dbu [expr {$twiddle_x + $ram_width + $halo}]] [dbu [expr {$store_top + $port_strip}]] \
+    [dbu $core_x1] [dbu $core_y1]
+fill_regions
+
+set neighbours {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] > 30} continue
+    set insts [lmap iterm [$net getITerms] { $iterm getInst }]
+    foreach inst $insts {
+        dict lappend neighbours $inst {*}[lsearch -all -inline -not -exact $insts $inst]
+    }
+}
+set unit {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(u_[a-z_]+)} [$inst getName] -> name]} { dict set unit $inst $name }
+}
+for {set round 0} {$round < 6} {incr round} {
+    set found {}
+    dict for {inst others} $neighbours {
+        if {[dict exists $unit $inst]} continue
+        set votes {}
+        foreach other $others {
+            if {[dict exists $unit $other]} { dict incr votes [dict get $unit $other] }
+        }
+        if {[dict size $votes]} {
+            dict set found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        }
+    }
+    set unit [dict merge $unit $found]
+}
+set gates 0
+dict for {inst kind} $unit {
+    if {$kind eq "u_pids" && [$inst getRegion] eq "NULL" && ![[$inst getMaster] isBlock]} {
+        $region addInst $inst
+        incr gates
+    }
+}
+puts "floorplan: pids region, $gates gates"
 
 # PINS
 set channel_y0 [expr {$ring_top + 20.0}]

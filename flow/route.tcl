@@ -30,12 +30,28 @@ global_connect
 detailed_placement
 
 # GLOBAL ROUTE
-# Every layer keeps its full capacity. With any cut that was tried, the corridor under the twiddle and
-# survivor RAMs and the two central gaps of the store row, which carry about 700 nets between the
-# channel and the main band, overflowed, and the detours cost up to 1.5 ns of setup.
-set_global_routing_layer_adjustment met1-met4 0.0
+# met1 and met2 keep a tenth of their tracks for pin access, and every wire stays on the tracks. A few
+# gcell edges in the densest logic can end a track or two into that reserve, which detailed routing
+# absorbs. More than 20 such edges stop the flow.
+set_global_routing_layer_adjustment met1-met2 0.1
+set_global_routing_layer_adjustment met3-met4 0.0
+proc check_overflow {step} {
+    set edges 0
+    if {[file exists build/bsm/route_congestion.rpt]} {
+        set file [open build/bsm/route_congestion.rpt]
+        set edges [regexp -all -line {^violation type} [read $file]]
+        close $file
+        file rename -force build/bsm/route_congestion.rpt build/bsm/route_congestion_last.rpt
+    }
+    puts "route: $edges gcell edges over capacity after $step"
+    if {$edges > 20} {
+        error "route: $edges gcell edges over capacity after $step"
+    }
+}
 file delete -force build/bsm/route_congestion.rpt
-global_route -congestion_iterations 100 -congestion_report_file build/bsm/route_congestion.rpt -verbose
+global_route -keep_to_tracks -allow_congestion -congestion_iterations 100 \
+    -congestion_report_file build/bsm/route_congestion.rpt -verbose
+check_overflow "global routing"
 estimate_parasitics -global_routing
 report_corner_slack global_route
 
@@ -49,6 +65,7 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_timing -hold -hold_margin 0.15 -max_utilization 60 -max_buffer_percent 10
     detailed_placement
     global_route -end_incremental -congestion_report_file build/bsm/route_congestion.rpt
+    check_overflow "repair round $round"
     estimate_parasitics -global_routing
 }
 report_corner_slack repair_global_route
@@ -98,18 +115,203 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_l
     -output_drc build/bsm/route_drc.rpt -verbose 1
 write_stage route
 
+# CLOCK TREE ON EXTRACTED WIRES
+# The tree was balanced on placement estimates, and the routed trunks do not all grow alike: delay cells
+# that evened out early branches can leave their sinks the latest, and leaves at the ends of long trunks
+# see slower edges. The tree is evened out again on the extracted wires at ss. Each change is judged on
+# placement estimates, corrected pin by pin by the difference between extraction and estimate before
+# any change.
+extract_corners route
+global_route -start_incremental
+unset_dont_touch [get_cells clock_*]
+unset_dont_touch [get_nets clock_*]
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+
+proc clock_sinks {inst} {
+    set pins {}
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clock_* [$load getName]]} {
+            lappend pins {*}[clock_sinks $load]
+        } elseif {![string match *diode* [[$load getMaster] getName]]} {
+            lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc tree_cells {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc arrival {pin} { expr {[get_property $pin arrival_max_rise] + [dict get $::offset [get_full_name $pin]]} }
+proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { arrival $pin }] }
+
+set leaves [tree_cells {^clock_[a-z_]+_leaf_[0-9]+$}]
+set sinks [concat {*}[lmap leaf $leaves { clock_sinks $leaf }]]
+set extracted {}
+set extracted_slew {}
+foreach leaf $leaves {
+    set pin [get_pins [$leaf getName]/A]
+    dict set extracted_slew [get_full_name $pin] [get_property $pin slew_max_fall]
+}
+foreach pin $sinks {
+    dict set extracted [get_full_name $pin] [get_property $pin arrival_max_rise]
+    dict set extracted_slew [get_full_name $pin] [get_property $pin slew_max_rise]
+}
+
+estimate_parasitics -placement
+set offset {}
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    dict set offset $name [expr {[dict get $extracted $name] - [get_property $pin arrival_max_rise]}]
+}
+set before [dict values $extracted]
+puts [format "clock tree: extracted arrivals %.3f to %.3f ns" [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
+
+# Leaves whose sinks see more than 0.2 ns at ss, about 0.135 ns at tt, become clkinv_16, unless their
+# trunk is near the 0.75 ns slew limit already. The slews are those of the extraction.
+set resized 0
+foreach leaf $leaves {
+    if {[[$leaf getMaster] getName] ne "sky130_fd_sc_hd__clkinv_8"} continue
+    if {[dict get $extracted_slew [get_full_name [get_pins [$leaf getName]/A]]] > 0.6} continue
+    set slews [lmap pin [clock_sinks $leaf] { dict get $extracted_slew [get_full_name $pin] }]
+    if {[tcl::mathfunc::max {*}$slews] > 0.2} {
+        $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+        incr resized
+    }
+}
+estimate_parasitics -placement
+puts "clock tree: $resized leaves made larger"
+
+# Delay cells in the order of their delay in front of a leaf, the slowest first
+set delay_masters {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+
+proc remove_delay {delay} {
+    set input [[$delay findITerm A] getNet]
+    set output [output_net $delay]
+    set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+}
+
+proc add_delay {cell} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst [$cell getName]_delay_$index] ne "NULL"} { incr index }
+    set name [$cell getName]_delay_$index
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] $name]
+    lassign [$cell getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    set input [[$cell findITerm A] getNet]
+    [$cell findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm X] connect $net
+    [$cell findITerm A] connect $net
+    return $delay
+}
+
+# A delay cell whose sinks now come after the latest sink of the free branches gets a faster master,
+# or goes.
+set free_latest 0.0
+foreach leaf $leaves {
+    if {[llength [tree_cells "^[$leaf getName]_delay_"]]} continue
+    set free_latest [expr {max($free_latest, [latest [clock_sinks $leaf]])}]
+}
+set faster 0
+set removed 0
+foreach delay [lsort -decreasing [lmap cell [tree_cells {_delay_[0-9]+$}] { $cell getName }]] {
+    set delay [[ord::get_db_block] findInst $delay]
+    set pins [clock_sinks $delay]
+    if {[latest $pins] <= $free_latest} continue
+    set master [string range [[$delay getMaster] getName] 16 end]
+    set fits 0
+    foreach candidate [lrange $delay_masters [expr {[lsearch $delay_masters $master] + 1}] end] {
+        $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$candidate]
+        if {[latest $pins] <= $free_latest - 0.02} {
+            set fits 1
+            incr faster
+            break
+        }
+    }
+    if {!$fits} {
+        remove_delay $delay
+        estimate_parasitics -placement
+        incr removed
+    }
+}
+
+# Leaves whose sinks all come more than 0.2 ns before the latest get a delay cell in front, the slowest
+# that keeps them behind the latest and leaves at most 0.45 ns at the leaf's input. A delay cell loads
+# its trunk far less than the leaf did, which speeds up the other leaves of that trunk, so the leaves
+# take three rounds.
+set target [latest $sinks]
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+    foreach leaf $leaves {
+        set pins [clock_sinks $leaf]
+        if {[latest $pins] >= $target - 0.2} continue
+        set delay [add_delay $leaf]
+        set fits 0
+        estimate_parasitics -placement
+        foreach master $delay_masters {
+            $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+            if {[latest $pins] <= $target - 0.02 && [get_property [get_pins [$leaf getName]/A] slew_max_fall] <= 0.45} {
+                set fits 1
+                break
+            }
+        }
+        if {$fits} {
+            incr added
+        } else {
+            remove_delay $delay
+            estimate_parasitics -placement
+        }
+    }
+}
+set after [lmap pin $sinks { arrival $pin }]
+puts [format "clock tree: %d delay cells faster, %d removed, %d added; foreseen arrivals %.3f to %.3f ns" \
+    $faster $removed $added [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+
+set_dont_touch [get_cells clock_*]
+set_dont_touch [get_nets clock_*]
+detailed_placement
+global_route -end_incremental -congestion_report_file build/bsm/route_congestion.rpt
+check_overflow "the clock tree changes"
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit 3600 \
+    -output_drc build/bsm/route_drc.rpt -verbose 1
+write_stage route_clock
+
 # REPAIR ON EXTRACTED WIRES
 # The detailed routes lose up to 0.3 ns of setup and 0.12 ns of hold against the global ones, and a
 # few nets in the crowded places detour and break the slew limit. One round of repair and incremental
 # routing takes most of it back. Extraction drops the router's patches, which the second route puts
 # back.
-extract_corners route
+extract_corners route_clock
 global_route -start_incremental
-repair_limits -slew_margin 10 -cap_margin 10
+repair_limits -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -max_utilization 60
 repair_timing -hold -hold_margin 0.1 -max_utilization 60 -max_buffer_percent 10
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file build/bsm/route_congestion.rpt
+check_overflow "the repair on extracted wires"
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit 3600 \
     -output_drc build/bsm/route_drc.rpt -verbose 1
 write_stage route_repair

@@ -23,15 +23,56 @@ proc read_layout_views {} {
     }
 }
 
+# Clock nets above the leaves are routed on met3 and met4 only. The range is not kept in the database,
+# and the routed tree lost up to 0.5 ns where a trunk ran a millimetre on met2.
 proc set_layout_rules {} {
-    set_routing_layers -signal met1-met4 -clock met1-met4
+    set_routing_layers -signal met1-met4 -clock met3-met4
     source $::platform/setRC.tcl
+}
+
+# PLACEMENT REGIONS
+# The floorplan makes a region along each SRAM port that the logic uses, and one for the PIDS decoder.
+# Their registers are kept there until the clock tree is built. The scan step rebuilds every flop, which
+# drops it from its region, so each stage puts the registers back by name. Gates keep their region.
+proc region_registers {region} {
+    if {$region eq "pids"} { return {u_pids.*} }
+    if {![regexp {^(store_port0|store_port1|ring_port0)_([0-3])$} $region -> port bank]} { return {} }
+    set names [dict get {
+        store_port0 {u_fft.write_wdata u_fft.write_addr u_fft.bin_capture}
+        store_port1 {u_fft.read_capture u_fft.read_addr}
+        ring_port0 {u_input_ring.bank_capture u_input_ring.bank_addr}
+    } $port]
+    lmap name $names { string cat $name {\[} $bank {\]*} }
+}
+
+proc fill_regions {} {
+    set block [ord::get_db_block]
+    set regions [$block getRegions]
+    if {![llength $regions]} return
+    set patterns {}
+    foreach region $regions {
+        foreach pattern [region_registers [$region getName]] { lappend patterns $pattern $region }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        foreach {pattern region} $patterns {
+            if {[string match $pattern $name]} {
+                $region addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {$count} { puts "regions: $count registers added" }
 }
 
 # Each stage after the floorplan starts from the database of the stage before.
 proc read_stage {stage {timed 1}} {
     read_db build/bsm/$stage.odb
     set_layout_rules
+    fill_regions
     if {$timed} { read_sdc constraints/bsm_func.sdc }
 }
 

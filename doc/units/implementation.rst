@@ -59,15 +59,15 @@ rounded to whole sites (0.46 um) and rows (2.72 um). For the current netlist:
    * - Item
      - Value
    * - Standard cells after synthesis
-     - 0.336 mm2 (32,912 cells)
+     - 0.337 mm2 (33,089 cells)
    * - Macros, 8 x 683.10 x 416.54 um and 2 x 479.78 x 397.50 um
      - 2.658 mm2
    * - Core at 46%
-     - 6.51 mm2, 3124.78 x 2083.52 um
+     - 6.51 mm2, 3125.24 x 2083.52 um
    * - Margin to the die
      - 10.12 um (22 sites) east and west, 10.88 um (4 rows) north and south
    * - Die
-     - 3145.02 x 2105.28 um
+     - 3145.48 x 2105.28 um
 
 The figures follow the netlist, so they move a little with every synthesis.
 Scan flops, port buffers and repair bring the placed utilization to about 48%.
@@ -85,34 +85,46 @@ From south to north, in core coordinates:
      - Height (um)
      - Content
    * - South band
-     - 180.6
-     - ``core_clk`` pin and its mux, the tree's roots, clock gates, reset synchronizers, host boundary registers
+     - 132.3
+     - ``core_clk`` pin and its mux, the tree's roots, clock gates, reset synchronizers, port buffers
    * - Ring row
      - 416.5
      - ``u_ring_bank0`` to ``3``
    * - Channel
-     - 204.5
-     - Ring access, the FFT's read capture and butterfly; tuner domain and sample FIFO at the west end, audio domain and blend FIFO at the east end
+     - 252.8
+     - Ring port 0 registers, store port 1 registers, the FFT's operand path, mixer, host logic; tuner domain and sample FIFO at the west end, audio domain and blend FIFO at the east end
    * - Store row
      - 416.5
      - ``u_store_bank0`` to ``3``
-   * - Main band
-     - 865.4
-     - Twiddle and survivor RAMs, tracker, quality, PIDS and host logic
+   * - Corridor
+     - 223.5
+     - Store port 0 registers, the butterfly, tracker, quality, PIDS decoder
+   * - RAM row and above
+     - 641.9
+     - Twiddle and survivor RAMs, the rest of the tracker and the PIDS decoder
 
 Each macro's top edge lies 0.8 um above a multiple of 6.9 um in die
-coordinates, where the router reaches the SRAM pins cleanly, so the rows start
-a little above the nominal 180 um and 200 um. The ring row's top edge is at
-608.0 um and the store row's at 1229.0 um.
+coordinates, where the router reaches the SRAM pins cleanly, so the bands
+start a little above their nominal heights. The ring row's top edge is at
+559.7 um, the store row's at 1229.0 um and the RAMs' at 1850.0 um.
+
+The south band holds little logic, and all the horizontal traffic between the
+FFT, the mixer and the ring runs through the channel, so the channel got 50 um
+of the south band's former 180 um. The store row stays where it was.
 
 Macro positions
 ~~~~~~~~~~~~~~~
 
 Every macro has pins on all four edges, so none is placed flush with the core
-edge. The outer banks stand 30 um in from the core edge, which leaves a tapped
-row piece (wider than 14 um) and room to reach the side pins. The four banks of
-a row then leave three gaps of (3124.78 - 2 x 30 - 4 x 683.10) / 3 = 110.8 um,
-above the 60 um minimum.
+edge. The outer banks stand 15 um in from the core edge, one site over the
+14 um that the floorplan check asks for. Nearly all the traffic between the
+channel and the main band crosses the central gap of each row, so the west
+gap is held near the 60 um minimum, the east gap, which carries the PIDS
+results and the blend path, is 100 um, and the central gap takes the rest:
+
+    3125.24 - 2 x 15 - 4 x 683.10 - 61 - 100 = 201.8 um
+
+The sums are rounded to the 0.46 um site, which gives the gaps below.
 
 .. list-table::
    :header-rows: 1
@@ -124,57 +136,106 @@ above the 60 um minimum.
      - Orient.
      - Facing
    * - ``u_ring_bank0``, ``1``
-     - 40.02, 833.98
-     - 191.46
+     - 25.30, 769.12
+     - 143.16
      - R180
      - port 0 north, clocks east
    * - ``u_ring_bank2``, ``3``
-     - 1627.94, 2421.90
-     - 191.46
+     - 1654.16, 2437.08
+     - 143.16
      - MX
      - port 0 north, clocks west
    * - ``u_store_bank0``, ``1``
-     - 40.02, 833.98
+     - 25.30, 769.12
      - 812.46
      - R180
      - port 1 south, clocks east
    * - ``u_store_bank2``, ``3``
-     - 1627.94, 2421.90
+     - 1654.16, 2437.08
      - 812.46
      - MX
      - port 1 south, clocks west
    * - ``u_twiddle_ram``
-     - 1332.62
-     - 1349.00
+     - 1333.08
+     - 1452.50
      - R0
      - centred on the store row
    * - ``u_survivor_ram``
-     - 1912.22
-     - 1349.00
+     - 1912.68
+     - 1452.50
      - R0
      - 100 um east of the twiddle RAM
 
-The positions are the lower left corners in die coordinates. The script finds
-each macro by the name of its wrapper instance, wherever it sits in the
-hierarchy, and stops if one is missing. The twiddle and survivor RAMs sit
-120 um above the store row, which leaves room for the logic on the store
-banks' port 0.
+The positions are the lower left corners in die coordinates, and the gaps come
+out at 60.7, 201.9 and 99.8 um. The script finds each macro by the name of its
+wrapper instance, wherever it sits in the hierarchy, and stops if one is
+missing. The twiddle and survivor RAMs stand 223.5 um above the store row.
+Their port 0 faces south, like port 0 of the store banks, so the corridor
+between them holds the logic of both.
 
 Keep-outs
 ~~~~~~~~~
 
 - Rows are cut 5 um around every macro (the halo), and row pieces narrower
-  than 14 um are dropped, since they would get no tap.
-- Soft placement blockages cover the mouths of the six gaps between banks,
-  40 um into each gap and 10 um out of it, so that the placer leaves room for
-  the wires that enter the gaps.
+  than 14 um are dropped, since they would get no tap. No row stands beside
+  the outer edge of an outer bank.
+- Soft placement blockages fill the six gaps between banks, each half from
+  its own mouth and 30 um out into the band beside it, so that the gaps carry
+  wires only.
 - A soft blockage 160 um wide and 50 um deep at the ``core_clk`` pin keeps
-  room for the clock tree's root, hubs and trunks, about 140 cells and
-  3,800 um2.
+  room for the clock tree's root, hubs and trunks.
 - The main band's rows are cut back to 2.2 mm (Manhattan distance) from the
-  ``core_clk`` pin, less 10 um for a cell's width. Its north-west and
-  north-east corners hold no cells, which keeps every ``core_clk`` sink within
-  the reach that the insertion budget below assumes.
+  ``core_clk`` pin, less 10 um for a cell's width, which keeps its sinks
+  within the reach that the insertion budget below assumes. The rows of a
+  40 um strip along the store row keep the full width, for the port 0
+  registers of the outer store banks.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+Regions keep some cells in place until the clock tree is built, and the tree
+stage removes them. A region admits no other cell, so every region is drawn
+where nothing else needs to stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Region
+     - Box
+     - Cells
+   * - ``store_port0_N``
+     - 30 um strip along the top of store bank N, outside the halo
+     - ``u_fft.write_wdata[N]``, ``write_addr[N]``, ``bin_capture[N]``
+   * - ``store_port1_N``
+     - 30 um strip along the bottom of store bank N
+     - ``u_fft.read_capture[N]``, ``read_addr[N]``
+   * - ``ring_port0_N``
+     - 30 um strip along the top of ring bank N
+     - ``u_input_ring.bank_capture[N]``, ``bank_addr[N]``
+   * - ``pids``
+     - main band east of the twiddle RAM, above the port strip
+     - the PIDS decoder's registers and the gates that connect mostly to them
+
+- Left to the placer, the port registers of the outer banks gathered near the
+  centre, 300 to 1,000 um from their pins. Port 0 of ``u_store_bank0`` and
+  ``3`` then drove up to 75 fF against the macro's 27.56 fF, and the pin nets
+  of all four banks ran along the channel and the corridor. Beside their
+  pins, the pin nets are a few micrometres long and the shared buses run
+  once along the row.
+- The register strip above the outer store banks lies beyond the 2.2 mm reach.
+  Those registers (85 flops, 2.20 to 2.40 mm from the pin) are clocked at
+  2.44 to 2.63 ns at ss, within the routed tree's range.
+- Left free, the PIDS decoder went whole to the main band in one placement
+  and split across the store row in others, and the 300 nets of its Viterbi
+  decoder then filled the east gap. The floorplan finds its gates in six
+  rounds outward from the named registers of every unit, giving each gate the
+  unit that most of its neighbours belong to (nets of more than 30 pins
+  aside).
+- The scan step rebuilds every flop, which drops it from its region, so each
+  later stage puts the registers back by name (``fill_regions`` in
+  ``flow/setup.tcl``). Buffers that placement adds join no region and stand
+  outside.
 
 Pins
 ~~~~
@@ -292,8 +353,9 @@ Core tree
 The stock tree builder splits in twos. On this block it went eight to nine
 levels deep below the mux and up to fourteen behind the clock gates, and its
 latest sink came 5.4 ns after the clock at ss, so ``flow/cts_trial.tcl`` builds
-the core tree by script in four levels below the test clock mux. Every cell above the leaves stands
-beside the mux, and the only long wires are those of the trunks.
+the core tree by script in four levels below the test clock mux. Every cell
+above the leaves stands beside the mux, and the only long wires are those of
+the trunks.
 
 .. list-table::
    :header-rows: 1
@@ -316,21 +378,22 @@ beside the mux, and the only long wires are those of the trunks.
      - beside the mux
      - at most 5 trunks
      - 16
-     - 9
+     - 16
    * - Trunk
      - ``clkinv_16``
      - beside the mux
-     - its own wire on met3 and met4 to at most 12 leaves, 0.6 pF at most
-     - 51
-     - 38
+     - its own wire on met3 and met4 to at most 12 leaves, 0.55 pF at most
+     - 68
+     - 55
    * - Leaf
-     - ``clkinv_8`` up to 0.07 pF, ``clkinv_16`` up to 0.12 pF
+     - ``clkinv_8`` up to 0.07 pF, ``clkinv_16`` up to 0.10 pF
      - centre of its sinks
      - at most 48 sinks within 200 um (width plus height)
-     - 251
-     - 163
+     - 320
+     - 172
 
-On top of these 529 cells the balancing below adds 81 delay cells.
+The figures are those of the current netlist. The balancing below adds 238
+delay cells at the tree stage and about 125 after routing.
 
 - The mux drives only the root and the five clock gates. The gates stand
   beside the mux from the floorplan on, so that the placer keeps their enable
@@ -342,21 +405,23 @@ On top of these 529 cells the balancing below adds 81 delay cells.
   wire, 0.1 fF per um of width plus height and 0.11 fF per um of the square
   root of pins times area, plus 0.2 fF per um from the mux to the group for a
   trunk. These terms were fitted to the estimates of a first tree's nets.
+- The two flops of every synchronizer form one point and so share a leaf. On
+  two leaves, the skew between them took hold buffers that left 0.07 ns of
+  the pair's 1.8 ns bound.
 - Trunk and leaf are inverters, two to a path. At ss a ``clkinv_16`` drives
-  0.5 pF in 0.43 ns, where a ``clkbuf_16`` needs 0.77 ns. In trials against
-  trees of ``clkbuf_16`` of the same shape this took 0.12 to 0.16 ns off the
-  latest sink, and 0.2 to 0.3 ns in the router's estimate.
-- A trunk drives at most 0.6 pF. Trunks of 0.9 pF needed a third fewer wires
-  through the gaps between the banks, but the slow edges at their leaves took
-  the sinks' slew past 0.15 ns at tt.
-- Every clock net above the leaves is routed on met3 and met4. The range is
-  not kept in the database, so the routing stage must set it too
-  (``set_routing_layers -clock met3-met4``).
+  0.5 pF in 0.43 ns, where a ``clkbuf_16`` needs 0.77 ns.
+- A trunk drives at most 0.55 pF and a ``clkinv_16`` leaf 0.10 pF. With
+  0.6 pF and 0.12 pF, the routed trunks reached the 0.75 ns slew limit at ss
+  and the sinks of the heaviest leaves 0.15 ns at tt.
+- Every clock net above the leaves is routed on met3 and met4 only, at every
+  stage (``set_layout_rules`` in ``flow/setup.tcl``). The first routed tree
+  had the range at the tree stage alone, and trunks that ran up to 870 um on
+  met2 came 0.8 ns late.
 - Macro clock pins are sinks like the flops, at 6.9 fF each, and macro branches
-  carry no gate. The survivor RAM's ``clk1`` lies 2.54 mm from the clock pin
-  and the outer store banks' ``clk1`` 2.32 mm, beyond the 2.2 mm reach,
+  carry no gate. The survivor RAM's ``clk1`` lies 2.64 mm from the clock pin
+  and the outer store banks' ``clk1`` 2.33 mm, beyond the 2.2 mm reach,
   because of the way those macros are turned. No row reaches the survivor
-  RAM's ``clk1``, so its leaf stands 360 um away.
+  RAM's ``clk1``, so its leaf stands far from it.
 
 The tuner and audio domains are small and lie beside their pins, and the stock
 builder serves them.
@@ -367,54 +432,45 @@ Balancing
 Branches that end near the mux run early, and the script evens them out on
 the estimated arrivals at ss:
 
-- A leaf whose sinks see more than 0.18 ns of slew becomes a ``clkinv_16``
-  (22 leaves), which keeps every clock pin under 150 ps at tt.
+- A leaf whose sinks see more than 0.18 ns of slew becomes a ``clkinv_16``.
 - A trunk whose sinks all run more than 0.2 ns early gets a delay cell in
   front of it, beside the mux, the slowest that keeps its sinks behind the
   latest. Leaves then get the same, in two rounds, because a delay cell loads
   its parent less than the inverter it feeds and so speeds up its siblings.
+- A delay cell may leave at most 0.45 ns of slew at the input of the cell it
+  feeds, about what a trunk gives. The slowest delay cells give 0.6 ns and
+  more at ss, and the leaves behind them gave their sinks the slowest edges
+  of the tree.
 - No cell is made smaller to slow it down. In a trial, trunks made smaller for
   skew raised the router's estimate of the latest sink by 0.13 ns.
 - The tree's cells and nets are then set ``dont_touch``, so that later repair
   keeps the balance.
 
-Budget per stage
-~~~~~~~~~~~~~~~~
+After routing
+~~~~~~~~~~~~~
 
-The latest sink is a flop of the Viterbi decoder, behind its clock gate, at
-the end of a 1.8 mm trunk. At ss with the 5% derate and estimated wires (the
-plan's stages are before the derate, its total after):
+The routed trunks do not all grow alike, so ``flow/route.tcl`` evens the tree
+out once more on the extracted wires at ss, between the first detailed route
+and the repair on extracted wires. Each change is judged on placement
+estimates, corrected pin by pin by the difference between extraction and
+estimate before any change.
 
-.. list-table::
-   :header-rows: 1
+- A ``clkinv_8`` leaf whose sinks see more than 0.2 ns of slew (about
+  0.135 ns at tt) becomes a ``clkinv_16``, unless its trunk already gives
+  0.6 ns at its input.
+- A delay cell whose sinks now come after the latest sink of the free
+  branches gets a faster cell, or goes.
+- A leaf whose sinks all come more than 0.2 ns before the latest gets a delay
+  cell in front, by the rule above, in three rounds.
 
-   * - Stage
-     - Plan (ns)
-     - Measured (ns)
-   * - Port buffer
-     - 0.2
-     - 0.21
-   * - Test clock mux (``mux2_8``)
-     - 0.3
-     - 0.37
-   * - Clock gate (the root on free branches, 0.43)
-     - 0.35
-     - 0.42
-   * - Hub, trunk and 1.8 mm of wire
-     - 1.3
-     - 1.09
-   * - Leaf
-     - 0.5
-     - 0.32
-   * - Total
-     - 2.8
-     - 2.45
+The tree cells then go through the incremental global route and the detailed
+route like any other change.
 
 Measured tree
 ~~~~~~~~~~~~~
 
-Late arrivals with the 5% derate and estimated wires, over every register and
-macro clock pin (``build/bsm/cts_trial_clocks_CORNER.txt``):
+Late arrivals with the 5% derate, over every register and macro clock pin
+(``build/bsm/final_clocks_CORNER.txt``, extracted wires of the final layout):
 
 .. list-table::
    :header-rows: 1
@@ -430,150 +486,79 @@ macro clock pin (``build/bsm/cts_trial_clocks_CORNER.txt``):
    * - ss
      - ``core_clk``
      - 7,182
-     - 2.11
-     - 2.32
-     - 2.45
+     - 2.40
+     - 2.59
+     - 2.74
      - 0.34
-     - 0.19
+     - 0.22
    * - ss
      - ``tuner_clk``
      - 310
-     - 2.33
-     - 2.34
-     - 2.35
-     - 0.02
-     - 0.16
+     - 2.63
+     - 2.63
+     - 2.64
+     - 0.01
+     - 0.12
    * - ss
      - ``audio_clk``
      - 36
-     - 1.80
-     - 1.81
-     - 1.81
+     - 1.35
+     - 1.36
+     - 1.36
      - 0.01
-     - 0.07
+     - 0.08
    * - tt
      - ``core_clk``
      - 7,182
-     - 1.20
-     - 1.34
+     - 1.31
      - 1.44
-     - 0.25
+     - 1.54
+     - 0.23
      - 0.14
    * - tt
      - ``tuner_clk``
      - 310
-     - 1.33
-     - 1.33
-     - 1.34
+     - 1.44
+     - 1.45
+     - 1.46
      - 0.01
-     - 0.10
+     - 0.07
    * - tt
      - ``audio_clk``
      - 36
-     - 1.02
-     - 1.02
-     - 1.02
+     - 0.75
+     - 0.75
+     - 0.75
      - 0.01
-     - 0.04
+     - 0.05
    * - ff
      - ``core_clk``
      - 7,182
-     - 0.83
-     - 0.94
-     - 1.03
-     - 0.21
-     - 0.11
+     - 0.88
+     - 0.97
+     - 1.05
+     - 0.17
+     - 0.10
    * - ff
      - ``tuner_clk``
      - 310
-     - 0.91
-     - 0.91
-     - 0.91
+     - 0.95
+     - 0.96
+     - 0.97
      - 0.01
-     - 0.08
+     - 0.05
    * - ff
      - ``audio_clk``
      - 36
-     - 0.69
-     - 0.70
-     - 0.70
-     - 0.01
-     - 0.03
+     - 0.50
+     - 0.50
+     - 0.50
+     - 0.00
+     - 0.04
 
-At ss every synchronizer's first-to-second delay is 0.69 to 0.74 ns against
-its 1.8 ns bound (at least 0.39 ns of slack), with the two flops 6 to 17 um apart,
-and the bits of each Gray pointer arrive within 0.40 to 0.57 ns of each other
-against 6 ns.
-
-With the tree's propagated clocks and no repair after it, the worst slack of
-``core_clk`` is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Setup (ns)
-     - Hold (ns)
-   * - ss
-     - 0.006
-     - 0.407
-   * - tt
-     - 2.911
-     - 0.101
-   * - ff
-     - 3.626
-     - 0.045
-
-No group fails setup or hold at any corner. The smallest hold slack is on the
-asynchronous group at ff (0.034 ns).
-
-Before and after
-~~~~~~~~~~~~~~~~
-
-Both trees on the same netlist and placement, at ss with estimated wires. The
-router's estimate comes from a global route with the clock nets above the
-leaves on met3 and met4.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Previous tree
-     - Designed tree
-   * - Insertion min, mean, max (ns)
-     - 2.92, 3.16, 3.30
-     - 2.11, 2.32, 2.45
-   * - Skew (ns)
-     - 0.38
-     - 0.34
-   * - Slowest clock pin, ss and tt (ns)
-     - 0.86, 0.60
-     - 0.19, 0.14
-   * - Setup, ``core_clk`` at ss (ns)
-     - -0.150
-     - 0.006
-   * - Hold, ``core_clk`` at ff (ns)
-     - -0.017
-     - 0.045
-   * - Cells (tree and delay)
-     - 402 and 397
-     - 529 and 81
-   * - Router's estimate, max and skew (ns)
-     - 4.03, 0.88
-     - 2.70, 0.58
-
-The previous tree on its own placement (``mux2_4``, gates moved beside the mux
-after placement) gave 2.93, 3.11 and 3.24 ns and a setup slack of -1.41 ns.
-
-After routing
-~~~~~~~~~~~~~
-
-The router's estimate of a long trunk wire runs about 1.6 times the placement
-estimate, and the trunks do not all grow alike, so the skew grows from 0.34 ns
-to 0.58 ns and the latest sink from 2.45 to 2.70 ns. A routed and extracted
-tree must therefore be measured again, and evened out again with delay cells
-if its skew passes 0.6 ns. ``flow/clock_report.tcl`` reads a later stage's
-extracted parasitics where that stage wrote them (``CLOCK_STAGE=route``).
+On placement estimates the tree stage gives 2.28 to 2.63 ns at ss, 0.35 ns of
+skew. At ss every synchronizer's first-to-second delay leaves at least 0.40 ns
+of its 1.8 ns bound.
 
 Constraints
 -----------

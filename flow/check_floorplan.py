@@ -15,6 +15,9 @@ MACRO_GAP = 60.0
 MACRO_EDGE = 14.0
 HALO = 5.0
 CLOCK_REACH = 2200.0
+# SRAM port registers stand in a region along their port, as far out as the macros' own clock pins.
+PORT_REGISTER_REACH = 2600.0
+PORT_REGISTERS = re.compile(r"u_fft\.(write_wdata|write_addr|bin_capture|read_capture|read_addr)|u_input_ring\.(bank_capture|bank_addr)")
 CHAINS = 16
 TOP_SIGNAL_LAYER = "met4"
 SUPPLY_PIN_LAYER = "met5"
@@ -227,9 +230,10 @@ def check_reach(design, check, chains):
         if "core" not in domain or name not in design.components:
             continue
         _, _, x, y, _ = design.components[name]
-        if abs(x - px) + abs(y - py) > CLOCK_REACH:
+        reach = PORT_REGISTER_REACH if PORT_REGISTERS.match(name.replace("\\", "")) else CLOCK_REACH
+        if abs(x - px) + abs(y - py) > reach:
             far.append(name)
-    check.expect(not far, f"{len(far)} core_clk flops beyond {CLOCK_REACH:.0f} um of the clock pin, first {far[:1]}")
+    check.expect(not far, f"{len(far)} core_clk flops beyond their reach of the clock pin, first {far[:1]}")
 
 
 def check_pins(design, check, boxes):

@@ -43,9 +43,9 @@ proc check_overflow {step} {
         close $file
         file rename -force build/bsm/route_congestion.rpt build/bsm/route_congestion_last.rpt
     }
-    puts "route: $edges gcell edges over capacity after $step"
+    puts "route: $edges gcell edges over the adjusted capacity after $step"
     if {$edges > 20} {
-        error "route: $edges gcell edges over capacity after $step"
+        error "route: $edges gcell edges over the adjusted capacity after $step"
     }
 }
 file delete -force build/bsm/route_congestion.rpt
@@ -179,14 +179,15 @@ foreach pin $sinks {
 set before [dict values $extracted]
 puts [format "clock tree: extracted arrivals %.3f to %.3f ns" [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
 
-# Leaves whose sinks see more than 0.2 ns at ss, about 0.135 ns at tt, become clkinv_16, unless their
-# trunk is near the 0.75 ns slew limit already. The slews are those of the extraction.
+# Leaves whose sinks see more than 0.18 ns at ss, about 0.12 ns at tt, become clkinv_16, unless their
+# trunk gives more than 0.5 ns at their input already: sign-off's extraction put such a trunk 12% above
+# ours, over the 0.75 ns limit, once its leaves had grown. The slews are those of the extraction.
 set resized 0
 foreach leaf $leaves {
     if {[[$leaf getMaster] getName] ne "sky130_fd_sc_hd__clkinv_8"} continue
-    if {[dict get $extracted_slew [get_full_name [get_pins [$leaf getName]/A]]] > 0.6} continue
+    if {[dict get $extracted_slew [get_full_name [get_pins [$leaf getName]/A]]] > 0.5} continue
     set slews [lmap pin [clock_sinks $leaf] { dict get $extracted_slew [get_full_name $pin] }]
-    if {[tcl::mathfunc::max {*}$slews] > 0.2} {
+    if {[tcl::mathfunc::max {*}$slews] > 0.18} {
         $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
         incr resized
     }
@@ -302,11 +303,11 @@ write_stage route_clock
 # REPAIR ON EXTRACTED WIRES
 # The detailed routes lose up to 0.3 ns of setup and 0.12 ns of hold against the global ones, and a
 # few nets in the crowded places detour and break the slew limit. One round of repair and incremental
-# routing takes most of it back. Extraction drops the router's patches, which the second route puts
-# back.
+# routing takes most of it back. Slew keeps a margin of a quarter, because the rerouted nets can
+# detour again. Extraction drops the router's patches, which the second route puts back.
 extract_corners route_clock
 global_route -start_incremental
-repair_limits -slew_margin 15 -cap_margin 10
+repair_limits -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -max_utilization 60
 repair_timing -hold -hold_margin 0.1 -max_utilization 60 -max_buffer_percent 10
 detailed_placement

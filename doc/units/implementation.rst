@@ -224,7 +224,7 @@ where nothing else needs to stand.
   pins, the pin nets are a few micrometres long and the shared buses run
   once along the row.
 - The register strip above the outer store banks lies beyond the 2.2 mm reach.
-  Those registers (85 flops, 2.20 to 2.40 mm from the pin) are clocked at
+  Those registers (84 flops, 2.20 to 2.40 mm from the pin) are clocked at
   2.44 to 2.63 ns at ss, within the routed tree's range.
 - Left free, the PIDS decoder went whole to the main band in one placement
   and split across the store row in others, and the 300 nets of its Viterbi
@@ -490,7 +490,7 @@ Late arrivals with the 5% derate, over every register and macro clock pin
      - 2.59
      - 2.74
      - 0.34
-     - 0.22
+     - 0.21
    * - ss
      - ``tuner_clk``
      - 310
@@ -558,7 +558,9 @@ Late arrivals with the 5% derate, over every register and macro clock pin
 
 On placement estimates the tree stage gives 2.28 to 2.63 ns at ss, 0.35 ns of
 skew. At ss every synchronizer's first-to-second delay leaves at least 0.40 ns
-of its 1.8 ns bound.
+of its 1.8 ns bound, and the bits of each Gray pointer arrive within 1.52 ns
+of each other against 6 ns. Sign-off measures the slowest clock pin at
+138 ps at tt.
 
 Constraints
 -----------
@@ -694,5 +696,7 @@ Three checks hold the placed design to these rules:
   on a chain) and the routing layers, and the supply pins on met5.
   ``tests/flow/run.sh`` runs it on ``tests/flow/misplaced_macros.def``, a
   floorplan with a flipped store bank, two RAMs 40 um apart and a tuner pin
-  on the south edge, which it must reject.
+  on the south edge, which it must reject. The store port 0 registers of the
+  outer banks stand beyond the 2.2 mm reach by design (see Placement
+  regions), and the reach rule still counts them (84 flops).
 - Sign-off's early run judges the constraints and taps on the placed DEF.

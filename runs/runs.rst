@@ -64,3 +64,12 @@ and are estimates.
      - 0
      - 1 (npc.2)
      - 0.468 mm2 cells, 48.6%
+   * - Second layout pass (``layout2.rst``)
+     - a038edd
+     - GDS, partial sign-off
+     - 0.406
+     - 0
+     - 0.147
+     - 5 gcell edges into the reserve
+     - 0
+     - skew 0.342 ns routed at ss

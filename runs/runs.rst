@@ -73,3 +73,12 @@ and are estimates.
      - 5 gcell edges into the reserve
      - 0
      - skew 0.342 ns routed at ss
+   * - Second whole sign-off (``signoff_2.rst``)
+     - a038edd
+     - sign-off (OPEN)
+     - 0.406
+     - 0
+     - 0.147
+     - 5 gcell edges into the reserve
+     - 2 (npc.2)
+     - 0.462 mm2 cells, 48.6%

@@ -87,3 +87,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_fft_cycles"
 max = 12000
+
+# outline at the RTL freeze: cells and macros fill 46% of a 1.5:1 core, die 3145.48 x 2105.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 6622200

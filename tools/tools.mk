@@ -16,6 +16,17 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 VIEWS := $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 PNR_RUN := $(PNR) -threads $(THREADS) -no_splash -exit
 
+# Stages follow the content of their sources, not their dates, so that a new checkout with the build
+# link reuses every stage whose inputs are unchanged. Each source has a digest file that is rewritten
+# only when the source's content changes.
+HASHES := $(BUILD)/hashes
+hashed = $(patsubst %,$(HASHES)/%.sha,$(1))
+$(HASHES)/%.sha: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+.PHONY: FORCE
+FORCE:
+
 # Runs a step with its log in the build folder, and shows the log's end if the step fails.
 define logged
 	@mkdir -p $(dir $(2))
@@ -27,35 +38,35 @@ endef
 
 # SRAM VIEWS
 views: $(VIEWS)
-$(VIEWS): flow/sram_views.py
+$(VIEWS): $(call hashed,flow/sram_views.py)
 	python3 flow/sram_views.py $(BUILD)/views
 
 # SYNTHESIS
 synth: $(BUILD)/synth/synth.v
-$(BUILD)/synth/synth.v: $(RTL) $(wildcard design.json) constraints/bsm_func.sdc tools/synth.tcl $(VIEWS)
+$(BUILD)/synth/synth.v: $(call hashed,$(RTL) design.json constraints/bsm_func.sdc tools/synth.tcl) $(VIEWS)
 	$(call logged,$(SYNTH) tools/synth.tcl $(BUILD)/synth $(BUILD)/views $(TOP) constraints/bsm_func.sdc $(RTL),$(BUILD)/synth.log)
 	@grep -h 'FLOW-040' $(BUILD)/synth.log || true
 
 # PLACE AND ROUTE
-STAGE_INPUTS := flow/setup.tcl constraints/bsm_func.sdc
+STAGE_INPUTS := $(call hashed,flow/setup.tcl constraints/bsm_func.sdc)
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.odb: $(BUILD)/synth/synth.v flow/floorplan.tcl $(STAGE_INPUTS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth/synth.v $(call hashed,flow/floorplan.tcl) $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/floorplan.tcl,$(BUILD)/floorplan.log)
 
 pdn: $(BUILD)/pdn.odb
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(STAGE_INPUTS)
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(call hashed,flow/pdn.tcl) $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/pdn.tcl,$(BUILD)/pdn.log)
 
 scan: $(BUILD)/scan.odb
-$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan.tcl $(STAGE_INPUTS)
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb $(call hashed,flow/scan.tcl) $(STAGE_INPUTS)
 	$(call logged,env SCAN_STEP=swap $(PNR_RUN) flow/scan.tcl,$(BUILD)/scan.log)
 
 stitch: $(BUILD)/stitch.odb
-$(BUILD)/stitch.odb: $(BUILD)/scan.odb flow/scan.tcl $(STAGE_INPUTS)
+$(BUILD)/stitch.odb: $(BUILD)/scan.odb $(call hashed,flow/scan.tcl) $(STAGE_INPUTS)
 	$(call logged,env SCAN_STEP=stitch $(PNR_RUN) flow/scan.tcl,$(BUILD)/stitch.log)
 
 place: $(BUILD)/place.odb
-$(BUILD)/place.odb: $(BUILD)/stitch.odb flow/place.tcl $(STAGE_INPUTS)
+$(BUILD)/place.odb: $(BUILD)/stitch.odb $(call hashed,flow/place.tcl) $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/place.tcl,$(BUILD)/place.log)
 	@cat $(BUILD)/place_slack.txt
 
@@ -63,9 +74,9 @@ $(BUILD)/place.def: $(BUILD)/place.odb
 
 cts-trial: $(foreach corner,ss tt ff,$(BUILD)/cts_trial_clocks_$(corner).txt)
 	@cat $(BUILD)/cts_trial_clocks_ss.txt $(BUILD)/cts_trial_slack.txt
-$(BUILD)/cts_trial.odb: $(BUILD)/place.odb flow/cts_trial.tcl $(STAGE_INPUTS)
+$(BUILD)/cts_trial.odb: $(BUILD)/place.odb $(call hashed,flow/cts_trial.tcl) $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/cts_trial.tcl,$(BUILD)/cts_trial.log)
-$(BUILD)/cts_trial_clocks_%.txt: $(BUILD)/cts_trial.odb flow/clock_report.tcl constraints/bsm_func.sdc
+$(BUILD)/cts_trial_clocks_%.txt: $(BUILD)/cts_trial.odb $(call hashed,flow/clock_report.tcl constraints/bsm_func.sdc)
 	$(call logged,env CLOCK_CORNER=$* $(PNR_RUN) flow/clock_report.tcl,$(BUILD)/cts_trial_clocks_$*.log)
 
 # CHECKS
@@ -105,26 +116,26 @@ HANDOFF := $(BUILD)/final.v $(BUILD)/bsm_top.lef $(BUILD)/bsm_func.sdc $(BUILD)/
 .PHONY: repair route gds handoff signoff
 
 repair: $(BUILD)/repair.odb
-$(BUILD)/repair.odb: $(BUILD)/$(TREE_STAGE).odb flow/repair.tcl flow/modes.tcl constraints/bsm_shift.sdc $(STAGE_INPUTS)
+$(BUILD)/repair.odb: $(BUILD)/$(TREE_STAGE).odb $(call hashed,flow/repair.tcl flow/modes.tcl constraints/bsm_shift.sdc) $(STAGE_INPUTS)
 	$(call logged,env TREE_STAGE=$(TREE_STAGE) $(PNR_RUN) flow/repair.tcl,$(BUILD)/repair.log)
 	@cat $(BUILD)/repair_corners.txt
 
 route: $(BUILD)/final.def
-$(BUILD)/final.def: $(BUILD)/repair.odb flow/route.tcl flow/modes.tcl constraints/bsm_shift.sdc $(STAGE_INPUTS)
+$(BUILD)/final.def: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/modes.tcl constraints/bsm_shift.sdc) $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/route.tcl,$(BUILD)/route.log)
 	@grep -h "^route:" $(BUILD)/route.log
 	@cat $(BUILD)/final_corners.txt
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/bsm_top.lef: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.def flow/stream.py $(VIEWS)
+$(BUILD)/final.gds: $(BUILD)/final.def $(call hashed,flow/stream.py) $(VIEWS)
 	python3 flow/stream.py $(BUILD)/final.def $(BUILD)/final.gds --views $(BUILD)/views \
 	    --picture $(BUILD)/layout.png --width 600
 
 # HAND-OFF VIEWS
 # Each corner's parasitics and timing model come from a session of its own.
 handoff: $(HANDOFF)
-$(BUILD)/bsm_top_%.lib $(BUILD)/bsm_top_%.spef: $(BUILD)/final.odb flow/views.tcl constraints/bsm_func.sdc
+$(BUILD)/bsm_top_%.lib $(BUILD)/bsm_top_%.spef: $(BUILD)/final.odb $(call hashed,flow/views.tcl constraints/bsm_func.sdc)
 	$(call logged,env VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl,$(BUILD)/views_$*.log)
 $(BUILD)/bsm_%.sdc: constraints/bsm_%.sdc
 	cp $< $@

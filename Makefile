@@ -24,6 +24,7 @@ selftests:
 	sh tests/unit/cdc/fault.sh
 	$(MAKE) -f tests/scan/Makefile selftest
 	$(MAKE) -f tests/xcheck/Makefile selftest
+	$(MAKE) -f tests/clocks/Makefile selftest
 
 # SIGN-OFF COMMAND
 signoff-bench:

@@ -1,0 +1,67 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+include $(ROOT)/tools/tools.mk
+.DEFAULT_GOAL := selftest
+
+HERE := tests/clocks
+OUT := build/checks/selftest
+TRIAL := $(BUILD)/cts_trial.odb
+FLOORPLAN := $(BUILD)/floorplan.odb
+EXPECT := sh $(HERE)/expect.sh
+CLOCKS = env CLOCK_CORNER=ss CHECK_DB=$(2) CHECK_OUT=$(OUT)/$(1) $(3) $(PNR_RUN) flow/clock_report.tcl
+RESETS = env CLOCK_CORNER=ss CHECK_DB=$(2) CHECK_OUT=$(OUT)/$(1) $(3) $(PNR_RUN) flow/reset_timing.tcl
+OUTLINE = env CHECK_DB=$(2) CHECK_OUT=$(OUT)/$(1) $(PNR_RUN) flow/check_outline.tcl
+
+.PHONY: selftest databases good limits layout parasitics outline
+
+# The checks run on the trial tree with placement estimates, and on the floorplan. Each database is
+# built by the flow only where it is missing, and a copy that a fault is made in goes to build/checks.
+selftest: good limits layout parasitics outline
+	@echo "clock and reset selftest: the checks pass the trial tree and the floorplan and fail every bad input"
+
+databases:
+	@test -f $(TRIAL) || $(MAKE) -f Makefile $(TRIAL)
+	@test -f $(FLOORPLAN) || $(MAKE) -f Makefile $(FLOORPLAN)
+
+good: databases
+	$(EXPECT) pass "clock_report: 11 passed, 0 failed" -- $(call CLOCKS,good,$(TRIAL))
+	$(EXPECT) pass "reset_timing: 6 passed, 0 failed" -- $(call RESETS,good,$(TRIAL))
+
+# LIMITS TIGHTER THAN THE FIGURES
+limits: databases
+	$(EXPECT) fail "FAIL clock_insertion core_clk" "FAIL clock_insertion tuner_clk" "FAIL clock_insertion audio_clk" -- \
+	    $(call CLOCKS,insertion,$(TRIAL),CHECK_LIMIT_core_clk_insertion=1.0 CHECK_LIMIT_tuner_clk_insertion=1.0 CHECK_LIMIT_audio_clk_insertion=1.0)
+	$(EXPECT) fail "FAIL clock_skew core_clk" -- $(call CLOCKS,skew,$(TRIAL),CHECK_LIMIT_skew=0.05)
+	$(EXPECT) fail "FAIL synchronizer_delay" -- $(call CLOCKS,synchronizer,$(TRIAL),CHECK_LIMIT_synchronizer_delay=0.3)
+	$(EXPECT) fail "FAIL gray_spread" -- $(call CLOCKS,gray,$(TRIAL),CHECK_LIMIT_gray_spread=0.05)
+	$(EXPECT) fail "FAIL reset_recovery core_clk" -- $(call RESETS,recovery,$(TRIAL),CHECK_LIMIT_recovery=10)
+	$(EXPECT) fail "FAIL reset_removal core_clk" -- $(call RESETS,removal,$(TRIAL),CHECK_LIMIT_removal=5)
+	$(EXPECT) fail "FAIL limits: CHECK_LIMIT_skew=0.9 is looser" -- $(call CLOCKS,looser,$(TRIAL),CHECK_LIMIT_skew=0.9)
+
+# LAYOUT FAULTS
+# A core_clk sink far from its tree, and synchronizers that the checks can no longer find by name
+layout: databases
+	$(call logged,$(PNR_RUN) $(HERE)/move_sink.tcl,$(OUT)/move_sink.log)
+	$(EXPECT) fail "FAIL clock_skew core_clk" "FAIL clock_insertion core_clk" "FAIL synchronizer_delay" -- \
+	    $(call CLOCKS,moved_sink,build/checks/moved_sink.odb)
+	$(call logged,$(PNR_RUN) $(HERE)/rename_synchronizers.tcl,$(OUT)/rename_synchronizers.log)
+	$(EXPECT) fail "FAIL synchronizer_delay: no synchronizer found" "FAIL gray_spread: no Gray pointer" -- \
+	    $(call CLOCKS,renamed,build/checks/renamed.odb)
+	$(EXPECT) fail "FAIL reset_untimed: core_clk" -- $(call RESETS,renamed,build/checks/renamed.odb)
+
+# PARASITICS
+# A routed database without its own parasitics, and parasitics older than the database
+parasitics: databases
+	$(call logged,$(PNR_RUN) $(HERE)/route_one_net.tcl,$(OUT)/route_one_net.log)
+	$(EXPECT) fail "FAIL clock_report: build/checks/routed.odb is routed" -- $(call CLOCKS,routed,build/checks/routed.odb)
+	$(EXPECT) fail "FAIL reset_timing: build/checks/routed.odb is routed" -- $(call RESETS,routed,build/checks/routed.odb)
+	touch -d 2000-01-01 build/checks/stale.spef
+	$(EXPECT) fail "FAIL clock_report: build/checks/stale.spef is older" -- \
+	    $(call CLOCKS,stale,$(TRIAL),CHECK_SPEF=build/checks/stale.spef)
+	$(EXPECT) fail "FAIL reset_timing: build/checks/stale.spef is older" -- \
+	    $(call RESETS,stale,$(TRIAL),CHECK_SPEF=build/checks/stale.spef)
+
+# OUTLINE
+outline: databases
+	$(EXPECT) pass "PASS outline_utilization" "PASS outline_aspect" -- $(call OUTLINE,good,$(FLOORPLAN))
+	$(call logged,$(PNR_RUN) $(HERE)/shorten_core.tcl,$(OUT)/shorten_core.log)
+	$(EXPECT) fail "FAIL outline_utilization" "FAIL outline_aspect" -- $(call OUTLINE,short_core,build/checks/short_core.odb)

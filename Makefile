@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-early clean
+.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-early check-crossings clean
 
 all: test
 
@@ -25,6 +25,8 @@ selftests:
 	$(MAKE) -f tests/scan/Makefile selftest
 	$(MAKE) -f tests/xcheck/Makefile selftest
 	$(MAKE) -f tests/clocks/Makefile selftest
+	$(MAKE) -f tests/clockstop/Makefile selftest
+	sh tests/integration/run.sh
 
 # SIGN-OFF COMMAND
 signoff-bench:
@@ -34,8 +36,12 @@ signoff-early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-# The flow runs through placement, with its checks, equivalence and the early sign-off run.
-ci-flow: place check-place check-floorplan equiv signoff-early
+# The flow runs through placement, with its checks, equivalence of the synthesized and placed
+# netlists and the early sign-off run.
+ci-flow: place check-place check-floorplan equiv equiv-place equiv-place-selftest check-crossings signoff-early
+
+check-crossings:
+	python3 flow/check_crossings.py
 
 ci: unit selftests signoff-bench ci-flow
 

@@ -24,6 +24,7 @@ memories and the floorplan, and the unit sections give each unit's behaviour.
    units/checks
    design_review
    verification
+   integration
 
 Clocks and modes
 ----------------

@@ -1,6 +1,8 @@
 # The tools behind each step. A Makefile at the top of the project includes this file and runs make
 # from the project's root.
 
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
 SYNTH := gatesyn
 PNR := laypnr
 EQUIV := eqcheck
@@ -110,9 +112,6 @@ equiv: $(BUILD)/synth/synth.v tools/equiv.yaml
 # The stages below start from the clock tree's database.
 TREE_STAGE := cts_trial
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF := $(BUILD)/final.v $(BUILD)/bsm_top.lef $(BUILD)/bsm_func.sdc $(BUILD)/bsm_shift.sdc \
-    $(foreach corner,$(CORNERS),$(BUILD)/bsm_top_$(corner).lib $(BUILD)/bsm_top_$(corner).spef)
-
 .PHONY: repair route gds handoff signoff
 
 repair: $(BUILD)/repair.odb
@@ -133,23 +132,64 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(call hashed,flow/stream.py) $(VIEWS)
 	    --picture $(BUILD)/layout.png --width 600
 
 # HAND-OFF VIEWS
-# Each corner's parasitics and timing model come from a session of its own.
+# One folder for chip integration. Each timing model comes from a session of its own, one corner and
+# one mode, and the constraints count the port budgets from the clock at the block's port.
+HANDOFF_DIR := $(BUILD)/handoff
+MODES := func shift
+HANDOFF := $(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds .lef) \
+    $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bsm_top_$(corner).spef \
+        $(foreach mode,$(MODES),$(HANDOFF_DIR)/bsm_top_$(mode)_$(corner).lib $(HANDOFF_DIR)/bsm_$(mode)_$(corner).sdc))
+
 handoff: $(HANDOFF)
-$(BUILD)/bsm_top_%.lib $(BUILD)/bsm_top_%.spef: $(BUILD)/final.odb $(call hashed,flow/views.tcl constraints/bsm_func.sdc)
-	$(call logged,env VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl,$(BUILD)/views_$*.log)
-$(BUILD)/bsm_%.sdc: constraints/bsm_%.sdc
+
+$(HANDOFF_DIR)/bsm_top.v: $(BUILD)/final.v
+$(HANDOFF_DIR)/bsm_top.def: $(BUILD)/final.def
+$(HANDOFF_DIR)/bsm_top.gds: $(BUILD)/final.gds
+$(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds):
+	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_DIR)/bsm_top.lef: $(BUILD)/final.odb $(call hashed,flow/handoff_lef.tcl)
+	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_lef.tcl,$(HANDOFF_DIR)/lef.log)
+
+# The func session extracts the corner's parasitics, which the shift session and the constraints read.
+$(HANDOFF_DIR)/bsm_top_func_%.lib $(HANDOFF_DIR)/bsm_top_%.spef: $(BUILD)/final.odb $(call hashed,flow/views.tcl constraints/bsm_func.sdc)
+	$(call logged,env VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* VIEW_MODE=func $(PNR_RUN) flow/views.tcl,$(HANDOFF_DIR)/views_func_$*.log)
+$(HANDOFF_DIR)/bsm_top_shift_%.lib: $(HANDOFF_DIR)/bsm_top_%.spef $(call hashed,flow/views.tcl constraints/bsm_shift.sdc)
+	$(call logged,env VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* VIEW_MODE=shift $(PNR_RUN) flow/views.tcl,$(HANDOFF_DIR)/views_shift_$*.log)
+
+$(HANDOFF_DIR)/bsm_func_%.sdc: $(HANDOFF_DIR)/bsm_top_%.spef $(call hashed,flow/handoff_sdc.tcl constraints/bsm_func.sdc)
+	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODE=func $(PNR_RUN) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_func_$*.log)
+$(HANDOFF_DIR)/bsm_shift_%.sdc: $(HANDOFF_DIR)/bsm_top_%.spef $(call hashed,flow/handoff_sdc.tcl constraints/bsm_shift.sdc)
+	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_RUN) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_shift_$*.log)
+
 # SIGN-OFF
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. SIGNOFF_FLAGS takes --record or
+# --release.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/bsm.toml -j $(THREADS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run signoff/bsm.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	sh tests/scan/run.sh $(BUILD)/final.v || status=1; \
 	sh tests/xcheck/run.sh $(BUILD)/final.v || status=1; \
+	sh tests/clockstop/run.sh || status=1; \
+	sh tests/clockstop/run.sh $(BUILD)/final.v || status=1; \
 	for corner in ss tt ff; do \
 	    env CLOCK_CORNER=$$corner CLOCK_STAGE=final $(PNR_RUN) flow/clock_report.tcl \
-	        > $(BUILD)/final_clocks_$$corner.log 2>&1 && head -8 $(BUILD)/final_clocks_$$corner.txt \
-	        || { tail -20 $(BUILD)/final_clocks_$$corner.log; status=1; }; \
+	        > $(BUILD)/final_clocks_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^clock_report:" $(BUILD)/final_clocks_$$corner.log || tail -20 $(BUILD)/final_clocks_$$corner.log; \
 	done; \
+	for corner in ss ff; do \
+	    env CLOCK_CORNER=$$corner CLOCK_STAGE=final $(PNR_RUN) flow/reset_timing.tcl \
+	        > $(BUILD)/final_resets_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^reset_timing:" $(BUILD)/final_resets_$$corner.log || tail -20 $(BUILD)/final_resets_$$corner.log; \
+	done; \
+	$(PNR_RUN) flow/check_outline.tcl > $(BUILD)/floorplan_outline.log 2>&1 || status=1; \
+	grep -h "^FAIL\|^check_outline:" $(BUILD)/floorplan_outline.log || tail -20 $(BUILD)/floorplan_outline.log; \
+	python3 flow/check_crossings.py || status=1; \
+	python3 flow/pin_map.py $(BUILD)/final.def --check doc/integration.rst || status=1; \
+	$(MAKE) -f tests/handoff/Makefile check || status=1; \
+	$(MAKE) -f tests/handoff/Makefile selftest || status=1; \
 	exit $$status
+
+include $(TOOLS_DIR)equiv_place.mk

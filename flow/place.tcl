@@ -10,7 +10,6 @@ foreach port {scan_mode scan_en} {
 }
 
 # GLOBAL PLACEMENT
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density 0.55 -random_seed 1
 
 # REPAIR

@@ -6,7 +6,6 @@ global_connect
 # Port budgets now count from the mean arrival of the built tree.
 read_modes
 estimate_parasitics -placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # PORT BUFFERS
 # Ports under case analysis (scan_in, scan_out) get no buffer from placement. Every port that still

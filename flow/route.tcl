@@ -4,7 +4,6 @@ read_stage repair 0
 global_connect
 
 read_modes
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # SRAM CLOCK PINS
 # The tree reaches some SRAM clock pins with long met4 wires, and sign-off's antenna check gives a macro

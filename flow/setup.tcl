@@ -13,7 +13,9 @@ foreach {corner lib} {ss sky130_fd_sc_hd__ss_100C_1v60 ff sky130_fd_sc_hd__ff_n4
     }
 }
 
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+# and2_0 is left out because the notch at the west edge of its NPC shape breaks npc.2 against most
+# neighbours that abut it.
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 proc read_layout_views {} {
     read_lef $::platform/lef/sky130_fd_sc_hd.tlef
@@ -69,9 +71,12 @@ proc fill_regions {} {
 }
 
 # Each stage after the floorplan starts from the database of the stage before.
+# The tie cell's NPC shape breaks npc.2 beside several cells (o21ai_0, and3_1, a21boi_2), so it keeps
+# a site free on either side at every legalization.
 proc read_stage {stage {timed 1}} {
     read_db build/bsm/$stage.odb
     set_layout_rules
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     fill_regions
     if {$timed} { read_sdc constraints/bsm_func.sdc }
 }

@@ -45,6 +45,19 @@ proc report_corner_slack {stage} {
     }
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     lappend lines "limit violations [regexp -all {VIOLATED} $text]"
+
+    # SRAM data and control inputs, held to 0.3 ns by the Liberty copies
+    set sram_inputs [get_pins -hierarchical -filter "direction == input" {*u_macro/din0* *u_macro/addr* *u_macro/wmask0* *u_macro/csb* *u_macro/web0}]
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $sram_inputs {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    lappend lines [format "sram input slew %.3f ns worst of %d pins at %s" $worst [llength $sram_inputs] $worst_pin]
     set file [open build/bsm/${stage}_corners.txt w]
     puts $file [join $lines \n]
     close $file

@@ -205,6 +205,18 @@ for {set bank 0} {$bank < 4} {incr bank} {
 set region [odb::dbRegion_create $block pids]
 odb::dbBox_create $region [dbu [expr {$twiddle_x + $ram_width + $halo}]] [dbu [expr {$store_top + $port_strip}]] \
     [dbu $core_x1] [dbu $core_y1]
+
+# TUNER REGION
+# The tuner domain's registers, the sample FIFO's storage and write side among them, stand at the west
+# end of the channel, beside the tuner pins and the tuner clock mux. Left free, the placer drew them
+# 2.4 mm east after the FIFO's read side, so the tuner tree ran across the die: 2.5 ns of insertion in
+# func, and 3.9 ns in shift, where scan_clk first runs from the south edge to the mux. The FIFO's read
+# side belongs to core_clk and stays free, because the west end lies beyond the core tree's reach.
+set tuner_width 300.0
+set tuner_margin 10.0
+set tuner_region [odb::dbRegion_create $block tuner]
+odb::dbBox_create $tuner_region [dbu $core_x0] [dbu [expr {$ring_top + $halo + $port_depth + $tuner_margin}]] \
+    [dbu [expr {$core_x0 + $tuner_width}]] [dbu [expr {$store_y - $halo - $port_depth - $tuner_margin}]]
 fill_regions
 
 set neighbours {}
@@ -233,14 +245,18 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set unit [dict merge $unit $found]
 }
-set gates 0
+set gates {pids 0 tuner 0}
 dict for {inst kind} $unit {
-    if {$kind eq "u_pids" && [$inst getRegion] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {$kind eq "u_pids"} {
         $region addInst $inst
-        incr gates
+        dict incr gates pids
+    } elseif {$kind eq "u_tuner_rx"} {
+        $tuner_region addInst $inst
+        dict incr gates tuner
     }
 }
-puts "floorplan: pids region, $gates gates"
+puts "floorplan: pids region, [dict get $gates pids] gates; tuner region, [dict get $gates tuner] gates"
 
 # PINS
 set channel_y0 [expr {$ring_top + 20.0}]

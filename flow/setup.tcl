@@ -38,6 +38,10 @@ proc set_layout_rules {} {
 # drops it from its region, so each stage puts the registers back by name. Gates keep their region.
 proc region_registers {region} {
     if {$region eq "pids"} { return {u_pids.*} }
+    if {$region eq "tuner"} {
+        return {u_tuner_rx.* u_sample_fifo.storage* u_sample_fifo.write_gray* u_sample_fifo.u_sync_read_pointer.*
+                u_tuner_monitor.toggle* u_clock_reset.u_reset_tuner_*}
+    }
     if {![regexp {^(store_port0|store_port1|ring_port0)_([0-3])$} $region -> port bank]} { return {} }
     set names [dict get {
         store_port0 {u_fft.write_wdata u_fft.write_addr u_fft.bin_capture}

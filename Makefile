@@ -27,6 +27,7 @@ selftests:
 	$(MAKE) -f tests/clocks/Makefile selftest
 	$(MAKE) -f tests/clockstop/Makefile selftest
 	sh tests/integration/run.sh
+	sh tests/ir/run.sh
 
 # SIGN-OFF COMMAND
 signoff-bench:

@@ -136,7 +136,7 @@ lef = "build/bsm/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the kit's SRAM views limit these inputs to 0.04 ns of slew, the edge of their own tables, which no cell reaches at ss; they are held to the constraints' 0.75 ns"
+reason = "the kit's SRAM views limit these inputs to 0.04 ns of slew, the edge of their own tables, which no cell reaches at ss. The flow holds them and every other data and control input of both ports to 0.3 ns, which the port registers beside the pins reach (worst 0.224 ns over 566 pins at ss after routing, layout of commit 0e0621c), and the constraints hold them to 0.75 ns"
 
 # SCAN
 [[inserted]]

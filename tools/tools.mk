@@ -170,6 +170,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/bsm.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	python3 flow/ir_rails.py build/signoff/full/ir || status=1; \
 	sh tests/scan/run.sh $(BUILD)/final.v || status=1; \
 	sh tests/xcheck/run.sh $(BUILD)/final.v || status=1; \
 	sh tests/clockstop/run.sh || status=1; \

@@ -82,3 +82,22 @@ and are estimates.
      - 5 gcell edges into the reserve
      - 2 (npc.2)
      - 0.462 mm2 cells, 48.6%
+   * - Closure pass (``closure.rst``)
+     - 0e0621c
+     - GDS, partial sign-off
+     - 0.401
+     - 0
+     - 0.140
+     - 0 gcell edges into the reserve
+     - 0
+     - tuner region, npc.2 cause removed
+   * - Third whole sign-off (``signoff_3.rst``)
+     - 8d80926
+     - sign-off (PASS, recorded)
+     - 0.401
+     - 0
+     - 0.140
+     - 0 gcell edges into the reserve
+     - 0
+     - 0.462 mm2 cells, 48.6%
+

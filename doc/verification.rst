@@ -103,7 +103,7 @@ the expected results into ``tests/cases/``, which the bench reads with
    * - Case
      - Content
    * - ``workload``
-     - 65 symbols (blocks 0 and 1) and 64 samples of the next, +20 Hz offset against ``NCO_OFFSET`` 0, 20 dB SNR, a delay that drifts from -0.8 samples by 1.6 samples every 33 symbols (slips after symbols 8, 17, 34 and 51), ``THRESHOLDS`` 0x007C_0070. Block 0: control word 0xE240_0C4C (block 0, service mode 1, sideband extension 2), PIDS data 0x1_2345_6789_ABCD_EF0 with a good CRC. Block 1: control word 0xE242_0C67, whose check bit 0 is inverted, PIDS data 0xF_EDCB_A987_6543_210F with CRC bit 0 inverted, sent on PIDS subcarriers at 0.07 of the reference amplitude (21 of the 200 coded bits demap wrong), and symbol 45 with the ten upper references 375 to 546 inverted. Lock at symbol 4, block sync at symbol 32, symbols 45 and 46 bad while locked, the block 1 word reported and missed at symbol 64 with block sync kept, both frames decoded as sent.
+     - 65 symbols (blocks 0 and 1) and 64 samples of the next, then 8 symbols of noise alone, +20 Hz offset against ``NCO_OFFSET`` 0, 20 dB SNR, a delay that drifts from -0.8 samples by 1.6 samples every 33 symbols (slips after symbols 8, 17, 34 and 51, and 68 in the noise), ``THRESHOLDS`` 0x007C_0070. Block 0: control word 0xE240_0C4C (block 0, service mode 1, sideband extension 2), PIDS data 0x1_2345_6789_ABCD_EF0 with a good CRC. Block 1: control word 0xE242_0C67, whose check bit 0 is inverted, PIDS data 0xF_EDCB_A987_6543_210F with CRC bit 0 inverted, sent on PIDS subcarriers at 0.07 of the reference amplitude (21 of the 200 coded bits demap wrong), and symbol 45 with the ten upper references 375 to 546 inverted. Lock at symbol 4, block sync at symbol 32, symbols 45 and 46 bad while locked, the block 1 word reported and missed at symbol 64 with block sync kept, both frames decoded as sent. Loss of lock at symbol 72, which ends block sync in the same symbol.
    * - ``retune_a``
      - Station A: 5 symbols, -25 Hz against ``NCO_OFFSET`` -30 Hz, 15 dB SNR, ``CONTROL`` 0x1 (neither ``EVENT`` nor ``QUALITY`` packets). Lock at symbol 4, and the loss of lock that the restart after it reports once events are enabled.
    * - ``retune_b``
@@ -118,7 +118,7 @@ configuration to write and the values to expect, among them the two blocks'
 control words and frames as sent), ``_samples``, ``_results`` (the expected
 packets, with those of a closing restart after them), ``_reports`` (the window
 end of each report) and ``_blend``. Every file starts with a comment line
-naming the generator. The workload's samples take 1.3 MB.
+naming the generator. The workload's samples take 1.4 MB.
 
 Runs
 ----
@@ -137,10 +137,10 @@ about 30% with its load.
      - Core cycles
      - Time (s)
    * - ``+test=workload``
-     - 65 symbols injected through ``INJECT`` packets as fast as the block takes them, with the tuner sending live words and every clock at its own period. Every ``EVENT``, ``CONTROL_WORD``, ``PIDS`` and ``QUALITY`` packet and every blend word equal to the model, both control words and both frames as sent (the second with the CRC flagged bad), ``STATUS.locked`` and ``block_sync``, no result dropped. A ``CONTROL`` write of its own value between two ``INJECT`` packets in symbol 20, which must not restart acquisition. The output is held for 14,000 cycles from before the results of symbol 32, so the PIDS frame waits in its source behind the ``EVENT`` and ``CONTROL_WORD`` packets. Prints ``FIGURE fft_cycles``.
+     - 73 symbols injected through ``INJECT`` packets as fast as the block takes them, with the tuner sending live words and every clock at its own period. Every ``EVENT``, ``CONTROL_WORD``, ``PIDS`` and ``QUALITY`` packet and every blend word equal to the model, both control words and both frames as sent (the second with the CRC flagged bad), ``STATUS.locked`` and ``block_sync``, no result dropped. A ``CONTROL`` write of its own value between two ``INJECT`` packets in symbol 20, which must not restart acquisition. The output is held for 14,000 cycles from before the results of symbol 32, so the PIDS frame waits in its source behind the ``EVENT`` and ``CONTROL_WORD`` packets. The noise after block 1 ends the lock in block sync: the last event is a loss of lock, no block-sync-lost event comes, and ``STATUS.locked`` and ``block_sync`` read 0. Prints ``FIGURE fft_cycles``.
      - R6, R13, R15
-     - 1,140,163
-     - 14.7 to 18.2
+     - 1,277,719
+     - 23.8 to 28.1
    * - ``+test=clock_stop +seed=1``, ``+seed=2``
      - Live tuner words, 40 ``tuner_clk`` stops (40 to 300 core cycles, most in mid-word) and 40 ``audio_clk`` stops within 50,000 core cycles, forced blend words posted at random and in bursts into a stopped blend. ``SAMPLES_ACCEPTED``, ``SAMPLES_DROPPED``, ``PARTIAL_WORDS`` and ``SAMPLE_CRC`` against the bench's own list of words sent, blend words delivered once and in order with ``BLEND_OVERWRITES`` making up the rest, configuration read back unchanged during and after the stops, no unknown output.
      - R2, R8
@@ -182,15 +182,17 @@ about 30% with its load.
      - 3,077
      - 0.1
 
-All eleven runs take 27 s to 29 s together in Verilator with this build, and
-26 s in the sign-off command's own bench check on the same loaded machine.
+All twelve runs take 42.6 s together in Verilator with this build on a
+machine with a load of about 4, where the runs of the previous revision took
+39.4 s and its 65-symbol workload 21.9 s to 24.9 s. The workload's time in the
+table is from the same machine. The sign-off command's own bench check
+reported 44 s at a load of about 6.
 
-The bench also holds ``+test=restart_order``, which is not in the run list
-because it fails on this RTL (Status, below). It writes ``CONTROL`` with
-``restart`` set right behind an ``INJECT`` packet and then injects 2,159
+The run list holds ``+test=restart_order`` as well. It writes ``CONTROL``
+with ``restart`` set right behind an ``INJECT`` packet and then injects 2,159
 samples. Packets take effect in stream order, so these samples are the first
 of the new acquisition and must not yet end a symbol, and one more sample
-must give the first ``QUALITY`` report. It runs 101,404 core cycles in 1.8 s.
+must give the first ``QUALITY`` report. It runs 101,404 core cycles in 1.4 s.
 
 Coverage and mutants
 --------------------
@@ -259,12 +261,49 @@ These branches are reachable but stay uncovered:
   estimate, the divider's answer for a zero numerator over a denominator at or
   below 0, and a timing window that closes while the tracker is not locked.
 
-One mutant was set aside by rule in two of three runs and left undecided, as
-a survivor, in one ``-j 8`` run, which then scored 29 of 30. It makes every
-store bank that is not written in a butterfly cycle take the high write
-address and data (``bsm_fft.sv`` line 378). Those banks are idle in that
-cycle, because bin reads, the only other use of the port, never overlap
-butterfly writes, so no output can show it.
+Survivors
+~~~~~~~~~
+
+Three runs of the default draw with ``-j 4`` each scored 29 of 30 and 19 of
+20, as the whole sign-off run had: one with the bench of the previous
+revision, one with this bench, and one with this bench and ``patience = 4`` in
+a copy of the configuration. The same two mutants survived every time.
+Neither can change an output, so no test can catch either, and the command
+counts them as survivors because its proof does not finish.
+
+- Mutant 7, ``bsm_fft.sv`` line 378, ``write_bank_high == 2'(bank)`` stuck at
+  1 in the logic of ``write_addr``. Every store bank that is not written in a
+  butterfly cycle then takes the high write address. Those banks are idle in
+  the next cycle, because bin reads, the only other use of port A, are taken
+  only in the post state, which begins two cycles after the last butterfly
+  write request. The command sets this one aside by rule when its analysis
+  finishes, as it did in two of three earlier runs.
+- Mutant 112 (111 in the run with ``patience = 4``), ``bsm_tracker.sv`` line
+  740, bit 1 of the constant inverted in the logic of ``block_pos``. A loss of
+  lock then leaves the block position at 2 instead of 0. The same branch
+  clears ``block_sync``, the position is read only while ``block_sync`` is 1,
+  and block sync is found again only through the branch that sets the
+  position to 31. A one-off proof confirmed it: a Yosys miter of the tracker
+  against its mutant, with the tracker's state and its lock and word flags cut
+  to free inputs and the five outputs that ``block_pos`` reaches compared,
+  held in ABC's ``pdr`` after 34 frames. The same miter with ``!locked`` stuck
+  at 0 on that line fails in 5 cycles.
+
+Before this revision no run lost lock while in block sync, so the rule that a
+loss of lock ends block sync in the same symbol was not checked at the top
+level. The workload now ends with 8 symbols of noise, which end the lock at
+symbol 72 with block sync held. With ``!locked`` stuck at 0 in the whole
+condition of line 740, the workload fails four checks (the last ``QUALITY``
+payload and blend word, and ``STATUS.block_sync`` twice), and it passes with
+mutant 112 applied. The noise adds 8 symbols and 137,556 core cycles, about
+12% of the workload.
+
+Other draws leave more survivors. With ``--seed 2`` the bench of the previous
+revision caught 25 of 30 and 17 of 20, and with ``--seed 3`` this bench caught
+22 of 30 and 16 of 20, which is below the bar. Those survivors are not
+answered yet. One of them, ``!locked`` stuck at 0
+in the logic of ``block_end`` alone, shows only when lock is lost at block
+position 30, which would take a workload of 96 symbols.
 
 Status
 ------
@@ -274,14 +313,12 @@ Status
   ``+verilator+rand+reset+1``, the sign-off's own mutant build).
 - Four-state simulator: every run of the list passes on the RTL and on the
   synthesized netlist of ``build/bsm/synth/synth.v``. On the netlist the
-  workload takes 3.9 minutes and the others 1 s to 60 s.
-- ``+test=restart_order`` fails in both simulators: 2,159 samples after the
-  restart command already end a symbol. The last sample of the ``INJECT``
-  packet before the command still waits in the front end when the restart
-  comes, and the mixer takes it as index 0 of the new acquisition. The front
-  end drops such a sample at a change of ``source``, but not at ``restart``
-  with the source unchanged. A tuner sample that waits in the front end at the
-  restart after a clock stop is taken the same way.
+  workload takes 3.9 minutes and the others 1 s to 60 s. The 73-symbol
+  workload has so far run on the RTL alone, where it passes in 9.0 s.
+- ``+test=restart_order`` failed on the RTL before commit 29ce65f: the last
+  sample of the ``INJECT`` packet before the restart command still waited in
+  the front end and became index 0 of the new acquisition. The front end now
+  drops a sample that waits at a restart, and the run passes in Verilator.
 
 Figures
 -------
@@ -295,7 +332,7 @@ it is an upper bound of the FFT's own cycles. The bench prints the largest of
 the values, leaving out symbol 32, whose report the bench holds on purpose:
 11,837 against the specification's 12,000.
 
-The simulator rate was measured on the workload run (1,140,163 core cycles).
+The simulator rate was measured on the 65-symbol workload run (1,140,163 core cycles).
 
 .. list-table::
    :header-rows: 1

@@ -58,11 +58,12 @@ module bsm_tb;
   localparam int EVENT_LOCK = 1;
   localparam int EVENT_LOSS_OF_LOCK = 2;
   localparam int EVENT_BLOCK_SYNC = 3;
+  localparam int EVENT_BLOCK_SYNC_LOST = 4;
 
   // CASE FILES
   localparam int TUNER_SOURCE_WORDS = 4096;
   localparam int CRC_VECTORS = 16;
-  localparam int INJECT_MAX = 150000;
+  localparam int INJECT_MAX = 160000;
   localparam int RESULT_MAX = 4096;
   localparam int SYMBOL_MAX = 128;
   localparam int SYMBOL_SAMPLES = 2160;
@@ -1236,8 +1237,15 @@ module bsm_tb;
     check(rx_pids.size() == 6 && rx_pids[3] == case_meta[META_SECOND_PIDS] && rx_pids[4] == case_meta[META_SECOND_PIDS + 1]
           && rx_pids[5] == case_meta[META_SECOND_PIDS + 2] && rx_pids[5][0] == 1'b0,
           "the PIDS frame of block 1 was not decoded with a bad CRC");
+
+    // Noise after block 1 ends the lock while block sync holds. Block sync must end in the same
+    // symbol, with a loss-of-lock event and no block-sync-lost event.
+    check(rx_event.size() > 0 && int'(rx_event[rx_event.size() - 1][31:28]) == EVENT_LOSS_OF_LOCK,
+          "the noise after block 1 did not end the lock");
+    check(!has_event(EVENT_BLOCK_SYNC_LOST), "loss of lock in block sync also reported block sync lost");
     read_reg(REG_STATUS, status);
     check_value(status & 32'hC, case_meta[META_STATUS] & 32'hC, "STATUS locked and block_sync");
+    check_value(status & 32'hC, 32'h0, "STATUS locked and block_sync after the noise");
     expect_reg(REG_RESULTS_DROPPED, 32'd0, "RESULTS_DROPPED");
     expect_reg(REG_BAD_PACKETS, 32'd0, "BAD_PACKETS");
 
@@ -1361,6 +1369,7 @@ module bsm_tb;
     if (target < 16)
       tuner_mid_word_stops++;
     wait_cycles(hold_cycles);
+    #(random_range(RANDOM_TEST, 0, 1199) / 100.0);  // restart at a random phase of core_clk
     start_tuner_clock();
     tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_RESTART;
   endtask
@@ -1400,6 +1409,7 @@ module bsm_tb;
             for (int p = 0; p < BLEND_DEPTH + 4; p++)
               post_blend_value(random_range(RANDOM_TEST, 0, 1));
           wait_cycles(random_range(RANDOM_TEST, 20, 300));
+          #(random_range(RANDOM_TEST, 0, 1199) / 100.0);  // restart at a random phase of core_clk
           start_audio_clock();
         end
       end

@@ -138,7 +138,8 @@ def main():
     tuner_case()
     # Block 1 of the workload carries a control word that fails its check, a frame with a wrong CRC on
     # PIDS subcarriers weak enough to give 10% raw bit errors, and one symbol with ten of its eleven
-    # upper references inverted, which makes two symbols bad while the bits still decide right.
+    # upper references inverted, which makes two symbols bad while the bits still decide right. Noise
+    # after block 1 then ends the lock while block sync still holds.
     symbols = 65
     pids_amplitude = np.where(np.arange(symbols + 1) < 33, 1.0, 0.07)
     injected_case("workload", symbols, tracker.control_word(0, 1, 2), 0x0123456789ABCDEF0 & ((1 << 68) - 1),
@@ -147,7 +148,7 @@ def main():
                   second_word=tracker.control_word(1, 1, 2) ^ 0x01,
                   second_frame=pids.make_frame(0xFEDCBA9876543210F, corrupt_crc=True),
                   pids_amplitude=pids_amplitude, flipped_references={45: tracker.UPPER_REFERENCES[1:]},
-                  extra_samples=64)
+                  extra_samples=64, noise_symbols=8)
     injected_case("retune_a", 5, tracker.control_word(5, 3, 0), 0xA5A5A5A5A5A5A5A5A, offset_hz=-25.0,
                   snr_db=15.0, nco_offset=signal.nco_word(-30.0), thresholds=(0x70 << 16) | 0x68, seed=11,
                   restart=True, control=0x1)

@@ -40,23 +40,21 @@ The bench draws every stop from its own xorshift stream, seeded by ``+seed``:
   later, and every eighth stop has 12 forced blend words posted while the clock
   is stopped.
 
-Every restart is requested just after a ``core_clk`` rising edge, and the
-first edge comes one half period later. The restart edge therefore has a fixed
-phase against ``core_clk``, 6.00 ns for ``tuner_clk`` and 8.29 ns for
-``audio_clk``. The simulated core period is 11.998 ns, because its half period
-is rounded to 1 ps, and the tuner period is within 0.002 ns of seven of them.
-Later tuner edges therefore drift by less than 0.3 ns before the next stop. The audio
-period is not close to a multiple of the core period, so the audio stops spread
-over the whole core period.
+Each restart is requested just after a ``core_clk`` rising edge, and the bench
+then waits a further 0 to 11.99 ns, drawn from the same stream, before it
+starts the clock again. Restarts and the stops that follow them therefore
+fall at any phase of ``core_clk``. Before this draw was added, every restart
+came at a fixed phase (6.00 ns for ``tuner_clk``, 8.29 ns for ``audio_clk``),
+and since the tuner period is within 0.002 ns of seven core periods the tuner
+stops fell in two quarters of the core period only.
 
 Results
 -------
 
-We ran the RTL of commit 3e483a1 and the routed netlist ``build/bsm/final.v``
-of the same commit (md5 2a145f71b1b7cfce8f7bf90745acb4e9). The netlist has
-44,204 cells besides fill, tap and decap, and the ten SRAMs. Both designs gave
-the same bench figures for each seed, word for word, and so did the
-synthesized netlist.
+We ran the RTL and the bench of commit db4794a, and the routed netlist
+``build/bsm/final.v`` of the third whole sign-off run (commit 8d80926, 44,297
+placed cells and the ten SRAMs). Both designs gave the same bench figures for
+each seed, word for word.
 
 .. list-table::
    :header-rows: 1
@@ -65,35 +63,41 @@ synthesized netlist.
      - Seed 1
      - Seed 2
    * - ``tuner_clk`` stops (held high, mid-word)
-     - 40 (20, 36)
-     - 40 (18, 38)
+     - 40 (17, 40)
+     - 40 (14, 36)
    * - ``audio_clk`` stops (held high)
-     - 40 (22)
-     - 40 (24)
+     - 40 (20)
+     - 40 (18)
    * - Bits of the word at a tuner stop
-     - 1 to 16
+     - 1 to 15
      - 1 to 16
    * - Stop length, tuner / audio (core cycles)
-     - 52 to 305 / 37 to 303
-     - 48 to 299 / 36 to 302
-   * - Tuner last edge after ``core_clk`` rises
-     - 5.73 to 11.95 ns
-     - 5.72 to 11.92 ns
-   * - Audio last edge after ``core_clk`` rises
-     - 0.01 to 11.42 ns
-     - 0.01 to 11.86 ns
+     - 48 to 307 / 55 to 303
+     - 49 to 297 / 35 to 304
+   * - Tuner last edge after ``core_clk`` rises, by quarter of the core period
+     - 0.26 to 11.18 ns (10, 11, 9, 10)
+     - 0.05 to 11.77 ns (11, 9, 9, 11)
+   * - Tuner restart after ``core_clk`` rises
+     - 0.21 to 11.75 ns
+     - 0.18 to 11.94 ns
+   * - Audio last edge after ``core_clk`` rises, by quarter
+     - 0.11 to 11.94 ns (11, 14, 9, 6)
+     - 0.08 to 11.87 ns (11, 9, 10, 10)
+   * - Audio restart after ``core_clk`` rises
+     - 0.04 to 12.00 ns
+     - 0.02 to 11.95 ns
    * - Core cycles spanned by the stops
-     - 30,402
-     - 31,024
+     - 29,550
+     - 28,810
    * - Core cycles in the run
-     - 33,691
-     - 34,777
+     - 32,896
+     - 32,615
    * - Tuner words sent, accepted, dropped, partial
-     - 209, 191, 18, 36
-     - 218, 200, 18, 38
+     - 202, 184, 18, 40
+     - 195, 177, 18, 36
    * - Blend words posted, delivered, overwritten
-     - 153, 136, 17
-     - 163, 145, 18
+     - 151, 130, 21
+     - 155, 135, 20
    * - Unknown output events
      - 0
      - 0
@@ -115,70 +119,14 @@ an RTL flop waits for an edge. The check starts at 70.0 ns, the first
 
 .. code-block:: text
 
-   397379.8 ns  40 tuner_clk stops (36 in mid-word) and 40 audio_clk stops in 30629 core cycles
-   400499.2 ns  clock_stop: 209 words sent, 191 accepted, 18 dropped, 36 partial, CRC 9e4dbf07
-   CLOCKSTOP tuner_clk: last edge 5.73 to 11.95 ns after core_clk (by quarter 0 24 0 16), restart 6.00 to 6.00 ns
-   CLOCKSTOP audio_clk: last edge 0.01 to 11.42 ns after core_clk (by quarter 15 7 10 8), restart 8.29 to 8.30 ns
+   390948.8 ns  clock_stop: 202 words sent, 184 accepted, 18 dropped, 40 partial, CRC 57172e69
+   CLOCKSTOP tuner_clk: last edge 0.26 to 11.18 ns after core_clk (by quarter 10 11 9 10), restart 0.21 to 11.75 ns
+   CLOCKSTOP audio_clk: last edge 0.11 to 11.94 ns after core_clk (by quarter 11 14 9 6), restart 0.04 to 12.00 ns
    CLOCKSTOP PASS
 
-Each seed took 1.1 to 1.9 s on the RTL and 7.7 to 9.1 s on the routed
+Each seed took 1.2 to 1.3 s on the RTL and 6.7 to 7.3 s on the routed
 netlist, compiling included, on one thread. The two seeds run side by side.
-
-Tuner phase against core_clk
-----------------------------
-
-The tuner stops do not cover the core period. Apart from the first stop,
-every last edge fell within 0.3 ns before a ``core_clk`` edge, rising or
-falling, and every restart edge fell 1 ps before a falling edge. In a
-zero-delay simulation this changes only which core edge first sees a tuner
-change, so the run still exercises the tuner monitor and the FIFO. It does
-not give the tuner stops a random phase against ``core_clk``, however.
-
-We tried a copy of the bench that waits a further 0 to 11.99 ns, drawn from the
-same stream, before each restart of either clock. It is not in the
-repository.
-
-.. list-table:: Phase of the last edge before each stop, in quarters of the core period
-   :header-rows: 1
-
-   * - Bench
-     - Seed
-     - Tuner quarters
-     - Tuner restart
-     - Audio quarters
-     - Audio restart
-     - Verdict, RTL and netlist
-   * - As in the repository
-     - 1
-     - 0 24 0 16
-     - 6.00 ns
-     - 15 7 10 8
-     - 8.29 to 8.30 ns
-     - pass, pass
-   * - As in the repository
-     - 2
-     - 0 24 0 16
-     - 6.00 ns
-     - 10 8 12 10
-     - 8.29 to 8.30 ns
-     - pass, pass
-   * - Restart drawn
-     - 1
-     - 10 11 9 10
-     - 0.21 to 11.75 ns
-     - 11 14 9 6
-     - 0.04 to 12.00 ns
-     - pass, pass
-   * - Restart drawn
-     - 2
-     - 11 9 9 11
-     - 0.18 to 11.94 ns
-     - 11 9 10 10
-     - 0.02 to 11.95 ns
-     - pass, pass
-
-Once the bench draws the restart phase, the monitor can also require stops in
-every quarter.
+``make signoff`` runs both designs.
 
 What the gate-level run leaves out
 ----------------------------------

@@ -1,5 +1,5 @@
 name,figure,value
-bsm,bench_cycles,1.14016e+06
+bsm,bench_cycles,1.27772e+06
 bsm,bench_fft_cycles,11837
 bsm,cell_area_um2,462300
 bsm,core_area_um2,6.5115e+06
@@ -9,7 +9,7 @@ bsm,exceptions,20
 bsm,hold_slack_ns,0.140146
 bsm,max_delays_ns,7.8
 bsm,period_ns,11.997
-bsm,power_mw,136.751
+bsm,power_mw,136.799
 bsm,setup_slack_ns,0.400709
 bsm,synth_cells,33054
 bsm,timed_endpoints,32528

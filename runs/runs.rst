@@ -100,4 +100,12 @@ and are estimates.
      - 0 gcell edges into the reserve
      - 0
      - 0.462 mm2 cells, 48.6%
-
+   * - Release 1.0 (``release_1.0.rst``)
+     - 94e8ff5
+     - sign-off, ``--release`` (PASS)
+     - 0.401
+     - 0
+     - 0.140
+     - 0 gcell edges into the reserve
+     - 0
+     - 0.462 mm2 cells, 48.6%

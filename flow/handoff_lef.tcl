@@ -1,5 +1,5 @@
 set folder $::env(HANDOFF_DIR)
-read_db build/bsm/final.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/bsm/final.odb"}]
 
 # ABSTRACT
 # Every layer in use is blocked over the whole outline. met5 holds only the supply straps, which are

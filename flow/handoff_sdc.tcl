@@ -8,7 +8,7 @@ read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     read_liberty $views/${sram}_TT_1p8V_25C.lib
 }
-read_db build/bsm/final.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/bsm/final.odb"}]
 read_spef $folder/bsm_top_$corner.spef
 
 # BLOCK CONSTRAINTS
@@ -45,6 +45,8 @@ if {![dict size $reference]} {
 }
 
 # INSERTION
+# The mean arrival is taken as sign-off takes it, midway between early and late at every register of the
+# clock, macros and clock gates left out.
 set insertion {}
 dict for {clock name} $reference {
     set pin [get_pins $name]
@@ -53,16 +55,24 @@ dict for {clock name} $reference {
     }
     dict set insertion $clock early [get_property $pin arrival_min_rise]
     dict set insertion $clock late [get_property $pin arrival_max_rise]
-    puts [format "handoff_sdc: %s %s %s reference %s early %.3f late %.3f ns" $mode $corner $clock $name \
-        [dict get $insertion $clock early] [dict get $insertion $clock late]]
+    dict set insertion $clock mean [mean_clock_arrival $clock]
+    if {[dict get $insertion $clock mean] <= 0.0} {
+        error "handoff_sdc: $clock has no mean arrival at its registers"
+    }
+    puts [format "handoff_sdc: %s %s %s reference %s early %.3f late %.3f ns, mean arrival %.3f ns" $mode $corner \
+        $clock $name [dict get $insertion $clock early] [dict get $insertion $clock late] [dict get $insertion $clock mean]]
 }
 
 # The hand-off copy counts each budget from the clock at the block's port, which is what a parent
-# sees, and adds the block's insertion at this corner. An input takes the late arrival of the
-# reference register for setup and its early one for hold. An output takes them the other way round,
-# plus the pessimism that the timer takes back on the clock trunk that the reference register shares
-# with the output's register. Where that trunk differs between the ports of one budget, each port
-# gets a budget of its own.
+# sees, and adds the block's insertion at this corner. The scan budgets add the mean arrival of
+# scan_clk for setup and hold alike, because the tester's window is given against that mean. The host
+# and blend budgets follow the reference register, as the parents balance their trees against its
+# late arrival. There an input takes the late arrival for setup and the early one for hold. An output
+# takes them the other way round, plus the pessimism that the timer takes back on the clock trunk
+# that the reference register shares with the output's register. Where that trunk differs between the
+# ports of one budget, each port gets a budget of its own.
+set mean_clocks {scan_clk}
+
 proc output_credit {port side} {
     with_output_to_variable text {
         report_checks -to [get_ports $port] -path_delay $side -format full -digits 6
@@ -76,9 +86,12 @@ proc output_credit {port side} {
 proc port_delays {direction side clock value ports} {
     set early [dict get $::insertion $clock early]
     set late [dict get $::insertion $clock late]
+    set mean [dict get $::insertion $clock mean]
     set delays {}
     foreach port $ports {
-        if {$direction eq "input"} {
+        if {$clock in $::mean_clocks} {
+            set delay [expr {$direction eq "input" ? $value + $mean : $value - $mean}]
+        } elseif {$direction eq "input"} {
             set delay [expr {$value + ($side eq "max" ? $late : $early)}]
         } else {
             set delay [expr {$value - ($side eq "max" ? $early : $late) - [output_credit $port $side]}]
@@ -107,6 +120,12 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
     if {[regexp {^\s*set\s+outside\s+\[at_mean_arrival\s+(\S+)\]\s*$} $line -> clock]} {
         if {![dict exists $reference $clock]} {
             error "handoff_sdc: $clock has no budget with a reference pin"
+        }
+        if {$clock in $mean_clocks} {
+            lappend output "# Budgets against $clock at the port. At $corner they count from the mean arrival of the"
+            lappend output [format "# clock at the block's registers, %.3f ns after the port, for setup and hold alike." \
+                [dict get $insertion $clock mean]]
+            continue
         }
         lappend output "# Budgets against $clock at the port. At $corner the block's budgets count from a register"
         lappend output [format "# that the clock reaches %.3f ns (early) to %.3f ns (late) after the port. Output budgets" \

@@ -11,7 +11,7 @@ read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     read_liberty $views/${sram}_TT_1p8V_25C.lib
 }
-read_db build/bsm/final.odb
+read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/bsm/final.odb"}]
 
 # PARASITICS
 # The func session extracts the corner, and the shift session reads its file.

@@ -119,6 +119,57 @@ a tighter limit, a moved sink, renamed synchronizers, missing or stale
 parasitics and a shortened core. ``flow/ir_rails.py`` gives the drop of each
 rail from the sign-off run's voltage files.
 
+Removal at ff against sign-off
+------------------------------
+
+On the release 1.0 layout the reset check reads 0.163 ns for the worst removal
+slack at ff, and sign-off's release run reads 0.158 ns. Both find it in the
+tuner domain, on the sample FIFO's write pointer reset from
+``u_reset_tuner_fifo``. The two time the same pins with the same ff library,
+the constraints' 5% derate and propagated clocks with pessimism removal, and
+no SRAM lies on these paths. They differ in the parasitics. The check reads
+the router's extraction from the route step, and sign-off extracts the layout
+again with the open extractor. The two extractions disagree net by net
+(``clknet_0__00644_``, the root of the tuner tree, has 44.9 fF in ours and
+51.3 fF in sign-off's), which moves the launch clock, the capture clock and
+the reset fan-out by a few picoseconds each. Giving our extraction sign-off's
+via resistances moved the slack by less than 0.5 ps, so the capacitance
+accounts for the rest.
+
+We ran the check on the release layout with sign-off's parasitics in place of
+ours (``CHECK_SPEF``), and it gave sign-off's figures:
+
+.. code-block:: text
+
+   sign-off  removal/func/ff_n40C_1v95 | 0.15819 ns ... to u_sample_fifo.write_gray[1]$_DFFE_PP0P_/RESET_B
+   ours      PASS reset_removal tuner_clk, 24 pins at ff: 0.163 ns (u_sample_fifo.write_gray[3]$_DFFE_PP0P_/RESET_B)
+   ours with sign-off's parasitics
+             PASS reset_removal tuner_clk, 24 pins at ff: 0.158 ns (u_sample_fifo.write_gray[1]$_DFFE_PP0P_/RESET_B)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Worst removal, tuner domain
+     - Check, router's extraction
+     - Check, sign-off's extraction
+     - Sign-off
+   * - ss
+     - 0.541 ns
+     - 0.527 ns
+     - 0.528 ns
+   * - ff
+     - 0.163 ns
+     - 0.158 ns
+     - 0.158 ns
+
+The check was left as it is, since it times the same extraction as every
+stage of the flow. The recovery column of the check also holds the 6 ns bound
+on the assertion into the reset synchronizers. At ss the tuner figure,
+1.674 ns, is that bound, and the release of the same synchronizer has
+2.073 ns, where sign-off reports 2.112 ns. The tt corner was not run by the
+check, and sign-off was not run again.
+
 Equivalence of the placed netlist
 ---------------------------------
 

@@ -49,9 +49,17 @@ layout: databases
 	$(EXPECT) fail "FAIL reset_untimed: core_clk" -- $(call RESETS,renamed,build/checks/renamed.odb)
 
 # PARASITICS
-# A routed database without its own parasitics, and parasitics older than the database
+# A routed database without its own parasitics, parasitics older than the database, and a routed
+# database in a folder of its own, whose parasitics and reports lie beside it
 parasitics: databases
 	$(call logged,$(PNR_RUN) $(HERE)/route_one_net.tcl,$(OUT)/route_one_net.log)
+	rm -rf build/checks/eco
+	$(call logged,$(PNR_RUN) $(HERE)/copy_routed.tcl,$(OUT)/copy_routed.log)
+	$(EXPECT) pass "wires extracted (build/checks/eco/final_ss.spef)" "clock_report: 11 passed" -- \
+	    env CLOCK_CORNER=ss CHECK_DB=build/checks/eco/final.odb $(PNR_RUN) flow/clock_report.tcl
+	$(EXPECT) pass "wires extracted (build/checks/eco/final_ss.spef)" "reset_timing: 6 passed" -- \
+	    env CLOCK_CORNER=ss CHECK_DB=build/checks/eco/final.odb $(PNR_RUN) flow/reset_timing.tcl
+	test -s build/checks/eco/final_clocks_ss.txt && test -s build/checks/eco/final_resets_ss.txt
 	$(EXPECT) fail "FAIL clock_report: build/checks/routed.odb is routed" -- $(call CLOCKS,routed,build/checks/routed.odb)
 	$(EXPECT) fail "FAIL reset_timing: build/checks/routed.odb is routed" -- $(call RESETS,routed,build/checks/routed.odb)
 	touch -d 2000-01-01 build/checks/stale.spef

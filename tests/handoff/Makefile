@@ -5,11 +5,12 @@ include $(ROOT)/tools/tools.mk
 HERE := $(ROOT)/tests/handoff
 HANDOFF_DIR ?= $(BUILD)/handoff
 OUT := $(ROOT)/build/handoff
+RUN := PNR_RUN="$(PNR_RUN)" HANDOFF_DB="$(HANDOFF_DB)"
 
 .PHONY: check selftest
 
 check: handoff
-	PNR_RUN="$(PNR_RUN)" sh $(HERE)/run.sh $(HANDOFF_DIR) $(OUT)/check
+	$(RUN) sh $(HERE)/run.sh $(HANDOFF_DIR) $(OUT)/check
 
 selftest: handoff
-	PNR_RUN="$(PNR_RUN)" sh $(HERE)/selftest.sh $(HANDOFF_DIR) $(OUT)/selftest
+	$(RUN) sh $(HERE)/selftest.sh $(HANDOFF_DIR) $(OUT)/selftest

@@ -54,12 +54,18 @@ timed() {
   fi
 }
 
+# The routed database that the views were made from, with the parasitics of its routing step beside it
+DATABASE=${HANDOFF_DB:-build/bsm/final.odb}
+
 for corner in $CORNERS; do
   short=${corner%%_*}
   for mode in $MODES; do
-    # The routed block under its own constraints, with the parasitics of the routing step
+    # The routed block under its own constraints. The hand-off counts the scan budgets from the mean
+    # arrival of scan_clk, and so does this session.
+    case $mode in shift) mean_clocks=scan_clk ;; *) mean_clocks="" ;; esac
     timed "own_${mode}_$corner" tests/handoff/block_ports.tcl PORTS_MODE="$mode" PORTS_CORNER="$corner" \
-      PORTS_DESIGN=build/bsm/final.odb PORTS_SPEF="build/bsm/final_$short.spef" PORTS_SDC="constraints/bsm_$mode.sdc"
+      PORTS_DESIGN="$DATABASE" PORTS_SPEF="${DATABASE%.odb}_$short.spef" PORTS_SDC="constraints/bsm_$mode.sdc" \
+      PORTS_MEAN_CLOCKS="$mean_clocks"
 
     # The handed-off netlist, parasitics and stand-alone constraints
     timed "standalone_${mode}_$corner" tests/handoff/block_ports.tcl PORTS_MODE="$mode" PORTS_CORNER="$corner" \

@@ -36,6 +36,19 @@ signoff-bench:
 signoff-early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
 
+# ECO 1
+# The patch set in eco/ is applied to a copy of the RTL, the bench and the model, which the ECO's
+# synthesis, bench and sign-off read. The release 1.0 sources stay as they are.
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SOURCES)/applied
+$(ECO1_SOURCES)/applied: $(call hashed,eco/eco1.patch $(RTL) tb/bsm_tb.sv $(wildcard model/bsm/*.py))
+	rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb $(ECO1_SOURCES)/model
+	mkdir -p $(ECO1_SOURCES)
+	cp -r rtl tb model $(ECO1_SOURCES)/
+	patch -p1 -s -d $(ECO1_SOURCES) < eco/eco1.patch
+	touch $@
+$(call hashed,$(ECO1_RTL)): $(ECO1_SOURCES)/applied
+
 # CONTINUOUS INTEGRATION
 # The flow runs through placement, with its checks, equivalence of the synthesized and placed
 # netlists and the early sign-off run.

@@ -270,7 +270,7 @@ core reset. ``PARTIAL_WORDS``, ``SAMPLES_DROPPED``, ``BLEND_OVERWRITES`` and
    * - 0x0004
      - ``THRESHOLDS``
      - RW
-     - 31:16 ``high``, 15:0 ``low``: the blend hysteresis thresholds, in the units of the quality word's Cd/No field.
+     - 31:16 ``high``, 15:0 ``low``: the blend hysteresis thresholds, in the units of the quality word's Cd/No field. Reset value 0x0100_0000 (``high`` 256, ``low`` 0). No 8-bit code reaches 256, so the blend flag stays 0 from a core reset until the host writes this register. An acquisition restart leaves it as it is.
    * - 0x0005
      - ``BLEND_FORCE``
      - RW

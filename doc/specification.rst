@@ -149,6 +149,14 @@ host's restart command. A restart clears lock, the loops, the quality filter
 and hysteresis and the collected PIDS symbols, reports loss of lock if the
 block was locked, and makes the next FFT wait for a full new window.
 
+The blend flag stays 0 from a core reset until the host writes
+``THRESHOLDS``. That register resets to 0x0100_0000, which puts the high
+threshold above every 8-bit Cd/No code, and an acquisition restart leaves it
+as it is. Release 1.0 reset it to 0, so that a chip whose blend ran before its
+firmware had set the thresholds could blend to digital audio on a weak
+station. Release 1.1 changes only this reset value, by ECO 1 on the routed
+release 1.0 layout (one register turned from a reset to a set flop).
+
 Memories
 --------
 

@@ -83,7 +83,7 @@ unlisted addresses are ignored, and reads of unlisted addresses return 0.
      - ``bsm_config``
    * - 0x0004
      - ``THRESHOLDS``
-     - 0
+     - 0x0100_0000
      - ``bsm_config`` (parameter ``THRESHOLDS_RESET``)
    * - 0x0005
      - ``BLEND_FORCE``
@@ -105,6 +105,14 @@ unlisted addresses are ignored, and reads of unlisted addresses return 0.
      - ``BAD_PACKETS``
      - 0
      - ``bsm_host_rx``, saturating
+
+``THRESHOLDS`` resets with ``high`` at 0x0100, one above the largest 8-bit
+Cd/No code, so that the blend flag cannot rise before the firmware has set the
+thresholds. Only bit 8 of ``high`` (register bit 24) differs from a reset of
+0, which makes its register the one set flop of the field. Release 1.0 reset
+the register to 0, and its flag rose at the first locked symbol with an
+estimate, whatever the code. A READ after reset returns 0x0100_0000 from the
+image, as for any value of the live register.
 
 A write to ``CONTROL`` that changes ``source`` or has bit 8 set raises
 ``acq_restart`` for one cycle, in the cycle after ``reg_wr_en``. The tuner

@@ -120,6 +120,9 @@ with the thresholds as 16-bit numbers:
 - While it is 1, it is cleared when ``code < threshold_low``.
 - It is 0 whenever the symbol is not locked or there is no estimate yet.
 
+With ``THRESHOLDS`` at its reset value (``high`` 256) the flag stays 0 for
+every code, until the host writes the thresholds.
+
 Quality word
 ------------
 

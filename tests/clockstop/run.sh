@@ -6,7 +6,8 @@ cd "$ROOT"
 : "${TMPDIR:=/tmp}"
 export TMPDIR
 
-usage="usage: tests/clockstop/run.sh [--test NAME] [--seeds 'N ...'] [--fault FILE] [--out DIR] [NETLIST]"
+usage="usage: tests/clockstop/run.sh [--design FILE] [--test NAME] [--seeds 'N ...'] [--fault FILE] [--out DIR] [NETLIST]"
+DESIGN=design.json
 TEST=clock_stop
 SEEDS="1 2"
 FAULT=
@@ -14,6 +15,7 @@ OUT=
 NETLIST=
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) DESIGN=$2; shift 2 ;;
     --test) TEST=$2; shift 2 ;;
     --seeds) SEEDS=$2; shift 2 ;;
     --fault) FAULT=$2; shift 2 ;;
@@ -29,6 +31,7 @@ if [ -n "$NETLIST" ]; then
 else
   : "${OUT:=build/clockstop/rtl}"
 fi
+[ -f "$DESIGN" ] || { echo "clockstop: no design file $DESIGN"; exit 2; }
 if [ -n "$FAULT" ] && [ ! -f "$FAULT" ]; then
   echo "clockstop: no fault file $FAULT"
   exit 2
@@ -53,13 +56,13 @@ done
     echo "-DUNIT_DELAY=#1"
     realpath "$NETLIST"
   else
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN"
   fi
   echo "$OUT/kit/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   echo "$OUT/kit/sky130_sram_1kbyte_1rw1r_32x256_8.v"
   echo "$CELLS/primitives.v"
   echo "$CELLS/sky130_fd_sc_hd.v"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$DESIGN"
   echo tests/clockstop/clockstop_monitor.sv
   [ -z "$FAULT" ] || echo "$FAULT"
 } > "$OUT/files.f"
@@ -67,7 +70,7 @@ done
 # RUNS
 # The seeds run side by side, one simulator thread each. The bench gets the first clock's period,
 # as in the sign-off runs, and a run that outlasts LIMIT seconds is stopped and fails.
-PERIOD_NS=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+PERIOD_NS=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$DESIGN")
 LIMIT=${CLOCKSTOP_LIMIT:-900}
 rm -f "$OUT"/seed_*.log "$OUT"/seed_*.status
 design="RTL"

@@ -78,7 +78,7 @@ cts-trial: $(foreach corner,ss tt ff,$(BUILD)/cts_trial_clocks_$(corner).txt)
 	@cat $(BUILD)/cts_trial_clocks_ss.txt $(BUILD)/cts_trial_slack.txt
 $(BUILD)/cts_trial.odb: $(BUILD)/place.odb $(call hashed,flow/cts_trial.tcl) $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/cts_trial.tcl,$(BUILD)/cts_trial.log)
-$(BUILD)/cts_trial_clocks_%.txt: $(BUILD)/cts_trial.odb $(call hashed,flow/clock_report.tcl constraints/bsm_func.sdc)
+$(BUILD)/cts_trial_clocks_%.txt: $(BUILD)/cts_trial.odb $(call hashed,flow/clock_report.tcl flow/check_common.tcl flow/check_limits.tcl constraints/bsm_func.sdc)
 	$(call logged,env CLOCK_CORNER=$* $(PNR_RUN) flow/clock_report.tcl,$(BUILD)/cts_trial_clocks_$*.log)
 
 # CHECKS
@@ -131,10 +131,36 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(call hashed,flow/stream.py) $(VIEWS)
 	python3 flow/stream.py $(BUILD)/final.def $(BUILD)/final.gds --views $(BUILD)/views \
 	    --picture $(BUILD)/layout.png --width 600
 
+# ECO 1
+# The patched copy of the sources is made by the top Makefile in ECO1_SOURCES. Its synthesis is the
+# reference of the ECO's equivalence, and the ECO itself is a stage on the routed release 1.0 database.
+ECO1_SOURCES := build/eco1
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(RTL))
+ECO1_BUILD := $(BUILD)/eco1
+.PHONY: eco1-synth eco1 eco1-gds
+
+eco1-synth: $(ECO1_SOURCES)/synth/synth.v
+$(ECO1_SOURCES)/synth/synth.v: $(call hashed,$(ECO1_RTL) design.json constraints/bsm_func.sdc tools/synth.tcl) $(VIEWS)
+	$(call logged,$(SYNTH) tools/synth.tcl $(ECO1_SOURCES)/synth $(BUILD)/views $(TOP) constraints/bsm_func.sdc $(ECO1_RTL),$(ECO1_SOURCES)/synth.log)
+
+eco1: $(ECO1_BUILD)/final.def
+$(ECO1_BUILD)/final.def: $(BUILD)/final.def $(call hashed,flow/eco1.tcl flow/modes.tcl constraints/bsm_shift.sdc) $(STAGE_INPUTS)
+	$(call logged,$(PNR_RUN) flow/eco1.tcl,$(ECO1_BUILD)/eco1.log)
+	@grep -h "^eco1:" $(ECO1_BUILD)/eco1.log
+	@cat $(ECO1_BUILD)/final_corners.txt
+$(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.v: $(ECO1_BUILD)/final.def
+
+eco1-gds: $(ECO1_BUILD)/final.gds
+$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.def $(call hashed,flow/stream.py) $(VIEWS)
+	python3 flow/stream.py $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.gds --views $(BUILD)/views \
+	    --picture $(ECO1_BUILD)/layout.png --width 600
+
 # HAND-OFF VIEWS
-# One folder for chip integration. Each timing model comes from a session of its own, one corner and
-# one mode, and the constraints count the port budgets from the clock at the block's port.
+# One folder for chip integration, release 1.1 from the ECO's layout. Each timing model comes from a
+# session of its own, one corner and one mode, and the constraints count the port budgets from the
+# clock at the block's port.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DB := $(ECO1_BUILD)/final.odb
 MODES := func shift
 HANDOFF := $(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds .lef) \
     $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bsm_top_$(corner).spef \
@@ -142,53 +168,63 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds .lef) \
 
 handoff: $(HANDOFF)
 
-$(HANDOFF_DIR)/bsm_top.v: $(BUILD)/final.v
-$(HANDOFF_DIR)/bsm_top.def: $(BUILD)/final.def
-$(HANDOFF_DIR)/bsm_top.gds: $(BUILD)/final.gds
+$(HANDOFF_DIR)/bsm_top.v: $(HANDOFF_DB:.odb=.v)
+$(HANDOFF_DIR)/bsm_top.def: $(HANDOFF_DB:.odb=.def)
+$(HANDOFF_DIR)/bsm_top.gds: $(HANDOFF_DB:.odb=.gds)
 $(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds):
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/bsm_top.lef: $(BUILD)/final.odb $(call hashed,flow/handoff_lef.tcl)
-	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff_lef.tcl,$(HANDOFF_DIR)/lef.log)
+$(HANDOFF_DIR)/bsm_top.lef: $(HANDOFF_DB) $(call hashed,flow/handoff_lef.tcl)
+	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) $(PNR_RUN) flow/handoff_lef.tcl,$(HANDOFF_DIR)/lef.log)
 
 # The func session extracts the corner's parasitics, which the shift session and the constraints read.
-$(HANDOFF_DIR)/bsm_top_func_%.lib $(HANDOFF_DIR)/bsm_top_%.spef: $(BUILD)/final.odb $(call hashed,flow/views.tcl constraints/bsm_func.sdc)
-	$(call logged,env VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* VIEW_MODE=func $(PNR_RUN) flow/views.tcl,$(HANDOFF_DIR)/views_func_$*.log)
+$(HANDOFF_DIR)/bsm_top_func_%.lib $(HANDOFF_DIR)/bsm_top_%.spef: $(HANDOFF_DB) $(call hashed,flow/views.tcl constraints/bsm_func.sdc)
+	$(call logged,env VIEW_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) VIEW_CORNER=$* VIEW_MODE=func $(PNR_RUN) flow/views.tcl,$(HANDOFF_DIR)/views_func_$*.log)
 $(HANDOFF_DIR)/bsm_top_shift_%.lib: $(HANDOFF_DIR)/bsm_top_%.spef $(call hashed,flow/views.tcl constraints/bsm_shift.sdc)
-	$(call logged,env VIEW_DIR=$(HANDOFF_DIR) VIEW_CORNER=$* VIEW_MODE=shift $(PNR_RUN) flow/views.tcl,$(HANDOFF_DIR)/views_shift_$*.log)
+	$(call logged,env VIEW_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) VIEW_CORNER=$* VIEW_MODE=shift $(PNR_RUN) flow/views.tcl,$(HANDOFF_DIR)/views_shift_$*.log)
 
 $(HANDOFF_DIR)/bsm_func_%.sdc: $(HANDOFF_DIR)/bsm_top_%.spef $(call hashed,flow/handoff_sdc.tcl constraints/bsm_func.sdc)
-	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODE=func $(PNR_RUN) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_func_$*.log)
+	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$* HANDOFF_MODE=func $(PNR_RUN) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_func_$*.log)
 $(HANDOFF_DIR)/bsm_shift_%.sdc: $(HANDOFF_DIR)/bsm_top_%.spef $(call hashed,flow/handoff_sdc.tcl constraints/bsm_shift.sdc)
-	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_RUN) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_shift_$*.log)
+	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_RUN) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_shift_$*.log)
 
 # SIGN-OFF
-# Every check runs, and the target fails if any of them failed. SIGNOFF_FLAGS takes --record or
-# --release.
+# Release 1.0 and ECO 1 are signed off in turn, each with every own check on its layout, and the
+# target fails if any check of either failed. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds handoff
-	@status=0; \
-	$(SIGNOFF) run signoff/bsm.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	python3 flow/ir_rails.py build/signoff/full/ir || status=1; \
-	sh tests/scan/run.sh $(BUILD)/final.v || status=1; \
-	sh tests/xcheck/run.sh $(BUILD)/final.v || status=1; \
-	sh tests/clockstop/run.sh || status=1; \
-	sh tests/clockstop/run.sh $(BUILD)/final.v || status=1; \
+
+# Sign-off of one level and the own checks on its layout, as shell lines that clear status on a miss:
+# $(call signoff_level,CONFIG,OUT,LAYOUT_DIR,DESIGN_FILE,NAME,RTL_DIR)
+define signoff_level
+	echo "== sign-off of $(5)"; \
+	$(SIGNOFF) run $(1) -j $(THREADS) --out $(2) $(SIGNOFF_FLAGS) || status=1; \
+	python3 flow/ir_rails.py $(2)/ir || status=1; \
+	sh tests/scan/run.sh $(3)/final.v || status=1; \
+	sh tests/xcheck/run.sh --rtl $(6) $(3)/final.v || status=1; \
+	sh tests/clockstop/run.sh --design $(4) --out build/clockstop/$(5)_rtl || status=1; \
+	sh tests/clockstop/run.sh --design $(4) --out build/clockstop/$(5)_final $(3)/final.v || status=1; \
 	for corner in ss tt ff; do \
-	    env CLOCK_CORNER=$$corner CLOCK_STAGE=final $(PNR_RUN) flow/clock_report.tcl \
-	        > $(BUILD)/final_clocks_$$corner.log 2>&1 || status=1; \
-	    grep -h "^FAIL\|^clock_report:" $(BUILD)/final_clocks_$$corner.log || tail -20 $(BUILD)/final_clocks_$$corner.log; \
+	    env CLOCK_CORNER=$$corner CHECK_DB=$(3)/final.odb CLOCK_STAGE=final CHECK_OUT=$(3) $(PNR_RUN) flow/clock_report.tcl \
+	        > $(3)/final_clocks_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^clock_report:" $(3)/final_clocks_$$corner.log || tail -20 $(3)/final_clocks_$$corner.log; \
 	done; \
 	for corner in ss ff; do \
-	    env CLOCK_CORNER=$$corner CLOCK_STAGE=final $(PNR_RUN) flow/reset_timing.tcl \
-	        > $(BUILD)/final_resets_$$corner.log 2>&1 || status=1; \
-	    grep -h "^FAIL\|^reset_timing:" $(BUILD)/final_resets_$$corner.log || tail -20 $(BUILD)/final_resets_$$corner.log; \
+	    env CLOCK_CORNER=$$corner CHECK_DB=$(3)/final.odb CLOCK_STAGE=final CHECK_OUT=$(3) $(PNR_RUN) flow/reset_timing.tcl \
+	        > $(3)/final_resets_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^reset_timing:" $(3)/final_resets_$$corner.log || tail -20 $(3)/final_resets_$$corner.log; \
 	done; \
+	python3 flow/pin_map.py $(3)/final.def --check doc/integration.rst || status=1;
+endef
+
+signoff: $(BUILD)/final.gds $(ECO1_BUILD)/final.gds $(ECO1_SOURCES)/synth/synth.v handoff
+	@status=0; \
+	$(call signoff_level,signoff/bsm.toml,build/signoff/full,$(BUILD),design.json,bsm,rtl) \
+	$(call signoff_level,signoff/bsm_eco1.toml,build/signoff/eco1,$(ECO1_BUILD),eco/design.json,bsm_eco1,$(ECO1_SOURCES)/rtl) \
+	echo "== checks of the floorplan, the constraints and the hand-off views"; \
 	$(PNR_RUN) flow/check_outline.tcl > $(BUILD)/floorplan_outline.log 2>&1 || status=1; \
 	grep -h "^FAIL\|^check_outline:" $(BUILD)/floorplan_outline.log || tail -20 $(BUILD)/floorplan_outline.log; \
 	python3 flow/check_crossings.py || status=1; \
-	python3 flow/pin_map.py $(BUILD)/final.def --check doc/integration.rst || status=1; \
 	$(MAKE) -f tests/handoff/Makefile check || status=1; \
 	$(MAKE) -f tests/handoff/Makefile selftest || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-early check-crossings clean
+.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-eco1-bench signoff-early check-crossings clean
 
 all: test
 
@@ -33,6 +33,10 @@ selftests:
 signoff-bench:
 	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
+# The ECO's patch must apply and its bench pass at every landing.
+signoff-eco1-bench: eco1-sources
+	$(SIGNOFF) run signoff/bsm_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/eco1_bench
+
 signoff-early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
 
@@ -57,7 +61,7 @@ ci-flow: place check-place check-floorplan equiv equiv-place equiv-place-selftes
 check-crossings:
 	python3 flow/check_crossings.py
 
-ci: unit selftests signoff-bench ci-flow
+ci: unit selftests signoff-bench signoff-eco1-bench ci-flow
 
 clean:
 	rm -rf build/*

@@ -109,3 +109,12 @@ and are estimates.
      - 0 gcell edges into the reserve
      - 0
      - 0.462 mm2 cells, 48.6%
+   * - ECO 1 (``eco1.rst``)
+     - 0d6e847
+     - ECO on the routed release 1.0 layout, sign-off ``bsm_eco1`` (PASS, recorded)
+     - 0.401
+     - 0
+     - 0.140
+     - incremental, 6 nets
+     - 0
+     - 1 cell resized, 0 added, removed or moved

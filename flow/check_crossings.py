@@ -277,6 +277,19 @@ def compare_exceptions(check, constrained, documented, crossings):
         check.expect(key in cited or ports_only, f"exception {key[1]} of mode {key[0]} bounds no listed crossing")
 
 
+def read_config(path):
+    """The configuration with its included files, whose tables of arrays add up."""
+    config = tomllib.loads(Path(path).read_text())
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in read_config(name).items():
+            if isinstance(value, list):
+                config[key] = config.get(key, []) + value
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--doc", default="doc/integration.rst")
@@ -286,7 +299,7 @@ def main():
 
     check = Check()
     try:
-        config = tomllib.loads(Path(args.config).read_text())
+        config = read_config(args.config)
         modes = {mode["name"]: mode["sdc"] for mode in config.get("mode", [])}
         if not modes:
             raise Unreadable(f"{args.config} has no [[mode]]")

@@ -29,6 +29,13 @@ selftests:
 	sh tests/integration/run.sh
 	sh tests/ir/run.sh
 
+# MUTANT PROOFS
+# Survivors that no test can catch, each proved to change no output, and each proof seen to find a
+# real fault at the same place.
+.PHONY: mutant-proofs
+mutant-proofs:
+	sh tests/mutants/run.sh
+
 # SIGN-OFF COMMAND
 signoff-bench:
 	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench

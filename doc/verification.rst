@@ -264,46 +264,191 @@ These branches are reachable but stay uncovered:
 Survivors
 ~~~~~~~~~
 
-Three runs of the default draw with ``-j 4`` each scored 29 of 30 and 19 of
-20, as the whole sign-off run had: one with the bench of the previous
-revision, one with this bench, and one with this bench and ``patience = 4`` in
-a copy of the configuration. The same two mutants survived every time.
-Neither can change an output, so no test can catch either, and the command
-counts them as survivors because its proof does not finish.
+We ran the draws of seeds 2, 3 and 4 with ``-j 4``, two at a time, on the
+bench of release 1.0, and all four draws on this revision. The default draw
+was not rerun on the release bench, whose three earlier runs of it gave 29
+and 19 each time. Each mutants check took 900 s to 1,220 s. A survivor is
+answered by a test or by a proof that it changes no output of its module, or
+it stays open with its reason.
 
-- Mutant 7, ``bsm_fft.sv`` line 378, ``write_bank_high == 2'(bank)`` stuck at
-  1 in the logic of ``write_addr``. Every store bank that is not written in a
-  butterfly cycle then takes the high write address. Those banks are idle in
-  the next cycle, because bin reads, the only other use of port A, are taken
-  only in the post state, which begins two cycles after the last butterfly
-  write request. The command sets this one aside by rule when its analysis
-  finishes, as it did in two of three earlier runs.
-- Mutant 112 (111 in the run with ``patience = 4``), ``bsm_tracker.sv`` line
-  740, bit 1 of the constant inverted in the logic of ``block_pos``. A loss of
-  lock then leaves the block position at 2 instead of 0. The same branch
-  clears ``block_sync``, the position is read only while ``block_sync`` is 1,
-  and block sync is found again only through the branch that sets the
-  position to 31. A one-off proof confirmed it: a Yosys miter of the tracker
-  against its mutant, with the tracker's state and its lock and word flags cut
-  to free inputs and the five outputs that ``block_pos`` reaches compared,
-  held in ABC's ``pdr`` after 34 frames. The same miter with ``!locked`` stuck
-  at 0 on that line fails in 5 cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 13 64
 
-Before this revision no run lost lock while in block sync, so the rule that a
-loss of lock ends block sync in the same symbol was not checked at the top
-level. The workload now ends with 8 symbols of noise, which end the lock at
-symbol 72 with block sync held. With ``!locked`` stuck at 0 in the whole
-condition of line 740, the workload fails four checks (the last ``QUALITY``
-payload and blend word, and ``STATUS.block_sync`` twice), and it passes with
-mutant 112 applied. The noise adds 8 symbols and 137,556 core cycles, about
-12% of the workload.
+   * - Draw
+     - All logic, of 30 (bar 26), before and after
+     - Control, of 20 (bar 14), before and after
+     - Survivors after this revision and their answers
+   * - default
+     - 29, 29
+     - 19, 19
+     - 7 and 112 proved by ``fft_write_addr`` and ``tracker_block_pos``.
+   * - ``--seed 2``
+     - 25, 25 (miss)
+     - 18, 18
+     - 13 proved by ``viterbi_decoder_gate``. 5 and 25 argued, not proved.
+       24 (scan out), 28 (scan mode only), 95 (long counter) and 101 (live
+       symbol after a core reset) open.
+   * - ``--seed 3``
+     - 22, 23 (miss)
+     - 16, 16
+     - 28 caught by ``+test=scan_mode``. 99 proved by ``host_tx_issue``. 3
+       argued, not proved. 6, 21 and 104 (decoder), 10 (live symbol after a
+       core reset), 13 (divider), 18 (scan out), 22 (sample FIFO full), 90
+       (reset in one cycle) and 105 (two control words held) open.
+   * - ``--seed 4``
+     - 22, 24 (miss)
+     - 19, 19
+     - 28 caught by ``+test=scan_mode``. 7 proved by
+       ``tuner_monitor_quiet_count``. 21 argued, not proved. 8 (divider), 12
+       and 91 (decoder), 19 (scan out) and 25 (sample FIFO full) open.
 
-Other draws leave more survivors. With ``--seed 2`` the bench of the previous
-revision caught 25 of 30 and 17 of 20, and with ``--seed 3`` this bench caught
-22 of 30 and 16 of 20, which is below the bar. Those survivors are not
-answered yet. One of them, ``!locked`` stuck at 0
-in the logic of ``block_end`` alone, shows only when lock is lost at block
-position 30, which would take a workload of 96 symbols.
+The draws of seeds 2, 3 and 4 stay below the all-logic bar. Mutant 18 of
+seed 4 was the quality unit's instant code in the run before, where it
+survived, and a register address compare in the run after, where it was
+caught.
+
+The new test is a check of the clock phase in scan mode. Every domain then
+runs on the rising edge of ``scan_clk``, so the host and blend outputs read a
+quarter period after a falling edge must equal those read a quarter period
+after the rising edge before, unless a reset pin moved in between. It fails
+at once when the test clock input of the core or the audio clock mux is
+inverted (mutant 28 of seeds 3 and 4). It adds 3,070 checks to the scan mode
+run and no cycles. On one machine at a load of about 7 the twelve runs took
+29.5 s with the release bench and 29.6 s with this one, run by run in turn.
+
+Proofs
+^^^^^^
+
+``make mutant-proofs`` runs ``tests/mutants/run.sh``, which takes the proofs
+of ``tests/mutants/proofs.toml`` in turn. An entry there names the module and
+its file, the line and text of the mutant's edit and of the fault's, the
+registers that the edit feeds, the signals to cut and, where needed, an
+invariant. Each proof copies one
+RTL file with the edit, reads both versions of the module with Yosys, builds
+a miter and decides it in ABC (signal correspondence, a bounded search of 40
+cycles, then ``pdr``). It runs from a start of zeros with every input free,
+the resets included.
+
+- An SRAM becomes ports. Its address and write data are compared only while
+  its port is selected, and both designs read the same free data.
+- A flop behind a latch clock gate moves to the gate's clock, with the
+  gate's enable as its own. Where a module has more than one clock, each
+  clock gets a free tick, which covers every order of their edges.
+- Only outputs that the edited registers reach are compared. A cut signal
+  becomes a free input, and the script refuses a cut that the edit reaches.
+- An invariant of the unedited design, where one is given, is proved on that
+  design alone, and the miter then counts a difference only while the
+  invariant has held in every cycle so far.
+
+Each proof also runs with a real fault at the same place and must find the
+difference. Exit status 0 is equal, 1 is a difference and 2 is undecided,
+which includes a missing tool, a failed step and a time-out. The target
+passed in 7 min 31 s and 7 min 38 s, of which ``host_tx_issue`` takes about
+4.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Mutant
+     - Fault at the same place
+     - Fault found in cycle
+   * - ``fft_write_addr``
+     - default 7
+     - ``write_bank_high == 2'(bank)`` stuck at 0
+     - 10
+   * - ``tracker_block_pos``
+     - default 112
+     - ``!locked`` stuck at 0 on line 740
+     - 4
+   * - ``viterbi_decoder_gate``
+     - seed 2, 13
+     - decoder clock gate enable stuck at 0
+     - 7
+   * - ``tuner_monitor_quiet_count``
+     - seed 4, 7
+     - bit 0 of the quiet count increment inverted
+     - 21
+   * - ``host_tx_issue``
+     - seed 3, 99
+     - ``state == IDLE`` stuck at 0 in the issue logic
+     - 265
+
+The invariant of ``host_tx_issue`` is ``state != 2'd3``. Given
+``state != 2'd1`` instead, which is false, its own proof fails in cycle 279
+and the script exits undecided.
+
+For mutant 7 the store banks that a butterfly does not write take the high
+write address, but stay idle in the next cycle, because bin reads begin two
+cycles after the last butterfly write request. For mutant 112 a loss of lock
+leaves the block position at 2, which only block sync reads, and block sync
+ends in the same branch. The workload checks that rule at the top level: its
+8 symbols of noise end the lock at symbol 72 in block sync, and with
+``!locked`` stuck at 0 in line 740 it fails four checks.
+
+Open survivors
+^^^^^^^^^^^^^^
+
+These are argued to change no output, but our proofs do not decide them:
+
+- Mutant 5 of seed 2 holds ``valid`` at 1 in the blend decision. Lock needs
+  four measured symbols after a restart or reset and ``valid`` rises at the
+  first, so the decision never sees lock without ``valid``. The argument
+  spans the tracker and the quality unit. A proof over ``bsm_top``, with the
+  tracker's symbol decisions and the packetizer's other sources cut, was
+  stopped undecided after 14 minutes in ``pdr``.
+- Mutant 25 of seed 2 leaves the first flop of the blend write end's reset
+  synchronizer without reset. The write end is then released one core cycle
+  early, while the blend FIFO stays closed for longer.
+- Mutant 3 of seed 3 leaves the FFT index without reset. The index is loaded
+  at every start and the ring reads it only with ``ring_rd_en``. Within the
+  FFT module ``ring_rd_offset`` does change while ``ring_rd_en`` is low, and
+  the proof of the whole FFT was undecided after 300 s.
+- Mutant 18 of seed 4 in the run before holds ``log_done`` at 1 where the
+  quality unit takes its instant code. The code then takes values during the
+  normalization, but the last one is the same. The packetizer reads
+  ``report_word`` only with ``report_valid``, while within the quality module
+  the proof finds ``report_word`` changed in cycle 25 with
+  ``report_valid`` low.
+- Mutant 21 of seed 4 ties the test pin of the FFT datapath clock gate to 0,
+  so the clock is gated in scan mode too. The flops behind it are read only
+  under the pipeline's valid flags or an SRAM enable. Its proof was
+  undecided after 2,400 s.
+
+These change outputs, but no run within the time budget reaches them:
+
+- Scan out (mutant 24 of seed 2, 18 of seed 3 and 19 of seed 4). In the RTL
+  ``scan_out`` is ``scan_in`` gated by ``scan_mode``, a stand-in for the
+  chains stitched after placement. The sign-off command also runs the bench
+  on the final netlist, where ``scan_out`` is the last flop of a chain, so
+  the bench does not check it in scan mode. The scan test checks the chains.
+- Mutant 28 of seed 2 selects the survivor RAM in scan mode. No run decodes a
+  PIDS frame in scan mode.
+- Mutant 95 of seed 2 holds bit 17 of the symbol count, which shows after
+  131,072 symbols.
+- Mutant 101 of seed 2 and mutant 10 of seed 3 leave ``locked_before`` and
+  the quality ``valid`` without reset. Both show in the first symbol after a
+  core reset in lock, but a ``CONTROL`` write that selects injection restarts
+  acquisition and clears both. A symbol from the live tuner takes 2,160
+  words, about 242,000 core cycles, which the time budget of the runs does
+  not allow.
+- Mutant 90 of seed 3 leaves the quality unit's pending flag without reset,
+  which needs a core reset in the one cycle in which the flag is set.
+- The decoder (mutants 6, 21 and 104 of seed 3, 12 and 91 of seed 4). Both
+  frames of the workload still decode right, the second through 21 wrong bits
+  of 200. A case nearer the decoder's limit would be needed.
+- The sample FIFO full flag (mutant 22 of seed 3 and 25 of seed 4). The tuner
+  end finds the FIFO full only if the core end stops reading for eight words,
+  and in the specified conditions the core takes a sample within a few
+  cycles.
+- Mutant 13 of seed 3 loads the divider's ``busy`` from ``saturate``. A
+  division that does not saturate would then never finish, and the mutant
+  passes all runs, so no run starts one.
+- Mutant 8 of seed 4 lets the divider also saturate for a denominator of
+  exactly 1, which differs only with a zero numerator.
+- Mutant 105 of seed 3 takes a second control word over a held one. That
+  needs two control words, 31 symbols apart, behind a held output.
 
 Status
 ------

@@ -647,6 +647,36 @@ module bsm_tb;
     end
   end
 
+  // SCAN MODE CLOCK PHASE
+  // In scan mode every domain runs on the rising edge of scan_clk, so an output read a quarter
+  // period after a falling edge must still show what it showed a quarter period after the rising
+  // edge before. A reset pin that moves in between asserts outputs at once, so that pair is skipped.
+  int scan_phase_errors = 0;
+
+  initial begin
+    logic [50:0] after_rise;
+    logic [2:0] resets_after_rise;
+    forever begin
+      @(posedge scan_clk);
+      #(core_period / 4.0);
+      after_rise = {host_in_ready, host_out_valid, host_out_data, blend_valid, blend_quality};
+      resets_after_rise = {core_rst_n, tuner_rst_n, audio_rst_n};
+      @(negedge scan_clk);
+      #(core_period / 4.0);
+      if (scan_mode && outputs_checked && resets_after_rise === {core_rst_n, tuner_rst_n, audio_rst_n}) begin
+        checks++;
+        if (after_rise !== {host_in_ready, host_out_valid, host_out_data, blend_valid, blend_quality}) begin
+          scan_phase_errors++;
+          if (scan_phase_errors <= 3)
+            fail($sformatf("scan mode: outputs changed between the edges of scan_clk (host_in_ready, host_out_valid, host_out_data, blend_valid, blend_quality %h, then %h)",
+                           after_rise, {host_in_ready, host_out_valid, host_out_data, blend_valid, blend_quality}));
+          else
+            errors++;
+        end
+      end
+    end
+  end
+
   // SCAN INPUTS
   // scan_in carries random bits, which must not reach scan_out outside scan mode.
   initial begin

@@ -27,7 +27,7 @@ index c9cd6c5..2f64ccf 100644
    input  logic        clk,
    input  logic        rst_n,
 diff --git a/tb/bsm_tb.sv b/tb/bsm_tb.sv
-index 30e6afc..8de0ad7 100644
+index efa9a28..46eb718 100644
 --- a/tb/bsm_tb.sv
 +++ b/tb/bsm_tb.sv
 @@ -38,7 +38,7 @@ module bsm_tb;
@@ -39,7 +39,7 @@ index 30e6afc..8de0ad7 100644
  
    localparam int STATUS_READY = 0;
    localparam int STATUS_TUNER_CLOCK = 1;
-@@ -974,6 +974,17 @@ module bsm_tb;
+@@ -1004,6 +1004,17 @@ module bsm_tb;
        blend_posted_value.push_back(blend_force[1]);
    endtask
  
@@ -57,7 +57,7 @@ index 30e6afc..8de0ad7 100644
    task automatic check_config(input string what);
      read_regs(REG_CONTROL, 4);
      check_value(read_result[0], config_expected[0], {what, ": CONTROL"});
-@@ -1044,6 +1055,8 @@ module bsm_tb;
+@@ -1074,6 +1085,8 @@ module bsm_tb;
    // A CONTROL write of the value it already holds can go between two INJECT packets. It must not
    // restart acquisition.
    int inject_control_write_at = -1;
@@ -66,7 +66,7 @@ index 30e6afc..8de0ad7 100644
  
    task automatic inject_case();
      int total;
-@@ -1061,6 +1074,12 @@ module bsm_tb;
+@@ -1091,6 +1104,12 @@ module bsm_tb;
          write_reg(REG_CONTROL, config_expected[0]);
          inject_control_write_at = -1;
        end
@@ -79,7 +79,7 @@ index 30e6afc..8de0ad7 100644
      end
    endtask
  
-@@ -1127,6 +1146,45 @@ module bsm_tb;
+@@ -1157,6 +1176,45 @@ module bsm_tb;
      end
    endtask
  
@@ -125,7 +125,7 @@ index 30e6afc..8de0ad7 100644
    task automatic compare_results(input string what);
      logic [31:0] blend_actual [$];
      logic [31:0] blend_expected [$];
-@@ -1137,7 +1195,7 @@ module bsm_tb;
+@@ -1167,7 +1225,7 @@ module bsm_tb;
      foreach (blend_received[k])
        blend_actual.push_back({16'd0, blend_received[k]});
      for (int k = 0; k < int'(case_meta[META_BLEND_WORDS]); k++)
@@ -134,7 +134,7 @@ index 30e6afc..8de0ad7 100644
      compare_list(blend_actual, blend_expected, {what, " blend"});
      note($sformatf("%s: %0d events, %0d control words, %0d PIDS frames, %0d quality reports, %0d blend words compared with the model",
                     what, rx_event.size(), rx_control.size(), rx_pids.size() / 3, rx_quality.size(), blend_received.size()));
-@@ -1155,6 +1213,8 @@ module bsm_tb;
+@@ -1185,6 +1243,8 @@ module bsm_tb;
      expected_pids.delete();
      expected_quality.delete();
      split_expected(0, int'(case_meta[META_RESULT_WORDS]));
@@ -143,7 +143,7 @@ index 30e6afc..8de0ad7 100644
      read_reg(REG_RESULTS_DROPPED, dropped_before);
      inject_case();
      host_wait_idle(int'(case_meta[META_SAMPLES]) * 12 + 40000);
-@@ -1195,21 +1255,39 @@ module bsm_tb;
+@@ -1225,21 +1285,39 @@ module bsm_tb;
  
    // RUN: WORKLOAD
    localparam int HELD_REPORT = 32;             // report of the symbol that ends block 0
@@ -184,7 +184,7 @@ index 30e6afc..8de0ad7 100644
      // The output is held from before the results of block 0 until long after its PIDS frame, so
      // that the frame waits in its source behind the EVENT and CONTROL_WORD packets.
      fork
-@@ -1223,6 +1301,9 @@ module bsm_tb;
+@@ -1253,6 +1331,9 @@ module bsm_tb;
        end
      join_none
      run_case("workload", 60000);
@@ -194,7 +194,7 @@ index 30e6afc..8de0ad7 100644
  
      check(has_event(EVENT_LOCK) && has_event(EVENT_BLOCK_SYNC), "no lock or block sync event");
      check(expected_control.size() > 0 && rx_control.size() > 0 && rx_control[0] == case_meta[META_CONTROL_WORD],
-@@ -1266,6 +1347,7 @@ module bsm_tb;
+@@ -1296,6 +1377,7 @@ module bsm_tb;
  
    task automatic test_retune();
      logic [31:0] status;
@@ -202,7 +202,7 @@ index 30e6afc..8de0ad7 100644
      int waited;
      tuner_enable = 1'b0;
      host_gap_percent = 5;
-@@ -1273,11 +1355,14 @@ module bsm_tb;
+@@ -1303,11 +1385,14 @@ module bsm_tb;
      reset_all();
      wait_ready(400);
  
@@ -219,7 +219,7 @@ index 30e6afc..8de0ad7 100644
      read_reg(REG_STATUS, status);
      check(status[STATUS_LOCKED], "station A: STATUS.locked not set");
  
-@@ -1289,6 +1374,19 @@ module bsm_tb;
+@@ -1319,6 +1404,19 @@ module bsm_tb;
      read_reg(REG_STATUS, status);
      check(status[STATUS_LOCKED], "STATUS.locked cleared by a CONTROL write that keeps the source");
  
@@ -239,7 +239,7 @@ index 30e6afc..8de0ad7 100644
      // tuner clock stop after lock
      clear_results();
      expected_event.delete();
-@@ -1305,6 +1403,7 @@ module bsm_tb;
+@@ -1335,6 +1433,7 @@ module bsm_tb;
      read_reg(REG_STATUS, status);
      check(!status[STATUS_TUNER_CLOCK] && !status[STATUS_LOCKED], $sformatf("STATUS %08h during the tuner clock stop", status));
      note($sformatf("tuner clock stopped after lock: loss-of-lock event after %0d cycles", waited));
@@ -247,7 +247,7 @@ index 30e6afc..8de0ad7 100644
      wait_cycles(300);
  
      // Station B with every result enabled, the output held from before the report of symbol 1
-@@ -1313,6 +1412,7 @@ module bsm_tb;
+@@ -1343,6 +1442,7 @@ module bsm_tb;
      // clock returning in symbol 1 must not disturb it.
      load_case("retune_b");
      write_regs(REG_CONTROL, '{case_meta[META_CONTROL]});
@@ -255,7 +255,7 @@ index 30e6afc..8de0ad7 100644
      clear_results();
      fork
        begin
-@@ -1339,6 +1439,8 @@ module bsm_tb;
+@@ -1369,6 +1469,8 @@ module bsm_tb;
        end
      join_none
      run_case("station B after the retune", 30000, 1'b1);
@@ -264,7 +264,7 @@ index 30e6afc..8de0ad7 100644
  
      // Host restart command, with nothing locked
      clear_results();
-@@ -1349,6 +1451,13 @@ module bsm_tb;
+@@ -1379,6 +1481,13 @@ module bsm_tb;
      compare_list(rx_event, expected_event, "events at the host's restart");
      read_reg(REG_CONTROL, status);
      check_value(status, 32'h7, "CONTROL after restart (restart reads 0)");
@@ -278,7 +278,7 @@ index 30e6afc..8de0ad7 100644
      $display("FIGURE cycles %0d", cycle);
    endtask
  
-@@ -1859,6 +1968,17 @@ module bsm_tb;
+@@ -1889,6 +1998,17 @@ module bsm_tb;
        check_value(read_result[k], 32'd0, $sformatf("unlisted address %04h", 16'hFFF0 + k));
      note("reset value of every register, unlisted addresses read 0");
  

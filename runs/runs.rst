@@ -118,3 +118,12 @@ and are estimates.
      - incremental, 6 nets
      - 0
      - 1 cell resized, 0 added, removed or moved
+   * - Release 1.1 (``release_1.1.rst``)
+     - fbdee36
+     - sign-off of ``bsm`` and ``bsm_eco1``, ``--release`` (PASS)
+     - 0.401
+     - 0
+     - 0.140
+     - incremental, 6 nets
+     - 0
+     - 0.462 mm2 cells, 48.6%

@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-eco1-bench signoff-early check-crossings clean
+.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-early check-crossings clean
 
 all: test
 
@@ -40,25 +40,8 @@ mutant-proofs:
 signoff-bench:
 	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
-# The ECO's patch must apply and its bench pass at every landing.
-signoff-eco1-bench: eco1-sources
-	$(SIGNOFF) run signoff/bsm_eco1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/eco1_bench
-
 signoff-early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
-
-# ECO 1
-# The patch set in eco/ is applied to a copy of the RTL, the bench and the model, which the ECO's
-# synthesis, bench and sign-off read. The release 1.0 sources stay as they are.
-.PHONY: eco1-sources
-eco1-sources: $(ECO1_SOURCES)/applied
-$(ECO1_SOURCES)/applied: $(call hashed,eco/eco1.patch $(RTL) tb/bsm_tb.sv $(wildcard model/bsm/*.py))
-	rm -rf $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb $(ECO1_SOURCES)/model
-	mkdir -p $(ECO1_SOURCES)
-	cp -r rtl tb model $(ECO1_SOURCES)/
-	patch -p1 -s -d $(ECO1_SOURCES) < eco/eco1.patch
-	touch $@
-$(call hashed,$(ECO1_RTL)): $(ECO1_SOURCES)/applied
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement, with its checks, equivalence of the synthesized and placed
@@ -68,7 +51,7 @@ ci-flow: place check-place check-floorplan equiv equiv-place equiv-place-selftes
 check-crossings:
 	python3 flow/check_crossings.py
 
-ci: unit selftests signoff-bench signoff-eco1-bench ci-flow
+ci: unit selftests signoff-bench ci-flow
 
 clean:
 	rm -rf build/*

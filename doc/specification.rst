@@ -154,8 +154,9 @@ The blend flag stays 0 from a core reset until the host writes
 threshold above every 8-bit Cd/No code, and an acquisition restart leaves it
 as it is. Release 1.0 reset it to 0, so that a chip whose blend ran before its
 firmware had set the thresholds could blend to digital audio on a weak
-station. Release 1.1 changes only this reset value, by ECO 1 on the routed
-release 1.0 layout (one register turned from a reset to a set flop).
+station. Release 1.1 changed only this reset value, by ECO 1 on the routed
+release 1.0 layout (one register turned from a reset to a set flop), and
+release 1.2 carries it in the RTL.
 
 Memories
 --------
@@ -250,3 +251,17 @@ are recorded with it. At the freeze, synthesis at ss gives 33,089 cells
 macros. At 46% utilization the floorplan then sets a core of 3125.24 x
 2083.52 um (6.5115 mm2) and a die of 3145.48 x 2105.28 um (6.6221 mm2), with
 10.12 um east and west and 10.88 um north and south between core and die.
+
+Release 1.2 changes the RTL for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Change
+     - Files
+     - Reason
+   * - ``THRESHOLDS`` resets to 0x0100_0000
+     - ``rtl/bsm_config.sv``, ``model/bsm/host.py``, ``tb/bsm_tb.sv``
+     - ECO 1 of release 1.1, folded into the RTL unchanged, so that the blend flag stays 0 until the host writes the thresholds
+

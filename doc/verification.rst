@@ -515,23 +515,21 @@ access. The logs are in ``build/bench/``. The file list that it writes,
 
    tools/simulate -f build/bench/bench.f --top bsm_tb +test=host +period_ns=11.997
 
-ECO 1 bench
------------
+Threshold reset bench
+---------------------
 
-ECO 1 (release 1.1) changes the reset value of ``THRESHOLDS`` to 0x0100_0000.
-``eco/eco1.patch`` carries the RTL change and the bench and model changes
-with it, and ``make eco1-sources`` applies them to a copy in ``build/eco1``,
-which ``signoff/bsm_eco1.toml`` and ``eco/design.json`` name. The bench keeps
-its twelve runs. The model's ``THRESHOLDS_RESET`` follows the RTL, and every
-generated case writes its thresholds explicitly, so the case files are
-unchanged.
+The reset value of ``THRESHOLDS`` is 0x0100_0000 (ECO 1 of release 1.1,
+carried in the RTL from release 1.2). The bench, its twelve runs and its
+cases are the release 1.1 bench, held unchanged for release 1.2. The model's
+``THRESHOLDS_RESET`` follows the RTL, and every generated case writes its
+thresholds explicitly.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Run
-     - What the patch adds
+     - What it checks of the reset value
    * - ``workload``
      - ``THRESHOLDS`` stays at its reset value through the locked symbols 4 to 27 (24 words with an estimate, codes 0x64 to 0x7B) and is written at the first packet boundary 400 samples after the window of symbol 28. The run checks that exactly 28 blend words came before the write, that every one of them has flag 0, and that the flag then rises at symbol 28 (code 0x7C, equal to ``high``) and falls at symbol 44 (0x62, below ``low``), word by word against the model and against the hysteresis rule. The write adds no cycle.
    * - ``retune``
@@ -539,8 +537,8 @@ unchanged.
    * - ``host``, ``reset_core``, ``scan_mode``, ``clock_stop``
      - The reset readback of 0x0100_0000, after every core reset of ``reset_core`` and in the reads during the stops of ``clock_stop`` (seed 1). In ``host``, two forced words right after reset are exactly 0xC000 and 0x4000, and ``THRESHOLDS`` is unchanged by them.
 
-The patched bench was run once on the release 1.0 RTL (the patch without its
-RTL hunk). Six runs failed, as they must: workload (72 errors), retune (21),
+In release 1.1 this bench was run once on the release 1.0 RTL, without the
+new reset value. Six runs failed, as they must: workload (72 errors), retune (21),
 reset_core (4), clock_stop seed 1 (4), host (2) and scan_mode (1). Some of the
 lines:
 
@@ -551,7 +549,7 @@ lines:
    after the restart at the tuner clock stop: THRESHOLDS is 00000000, expected 01000000
    host: reset values: THRESHOLDS is 00000000, expected 01000000
 
-Weaknesses of the ECO bench:
+Weaknesses of these checks:
 
 - The held codes reach 0x7B in the workload and 0x78 in the retune, above the
   retune case's ``high`` of 0x70 but below the workload's 0x7C. No held code

@@ -1,6 +1,8 @@
 // Host register file, readback and acquisition restart.
 module bsm_config #(
-  parameter logic [31:0] THRESHOLDS_RESET = 32'd0
+  // The high threshold resets above every 8-bit Cd/No code, so that the
+  // blend flag stays low until the host writes THRESHOLDS.
+  parameter logic [31:0] THRESHOLDS_RESET = 32'h0100_0000
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -131,36 +131,12 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(call hashed,flow/stream.py) $(VIEWS)
 	python3 flow/stream.py $(BUILD)/final.def $(BUILD)/final.gds --views $(BUILD)/views \
 	    --picture $(BUILD)/layout.png --width 600
 
-# ECO 1
-# The patched copy of the sources is made by the top Makefile in ECO1_SOURCES. Its synthesis is the
-# reference of the ECO's equivalence, and the ECO itself is a stage on the routed release 1.0 database.
-ECO1_SOURCES := build/eco1
-ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(RTL))
-ECO1_BUILD := $(BUILD)/eco1
-.PHONY: eco1-synth eco1 eco1-gds
-
-eco1-synth: $(ECO1_SOURCES)/synth/synth.v
-$(ECO1_SOURCES)/synth/synth.v: $(call hashed,$(ECO1_RTL) design.json constraints/bsm_func.sdc tools/synth.tcl) $(VIEWS)
-	$(call logged,$(SYNTH) tools/synth.tcl $(ECO1_SOURCES)/synth $(BUILD)/views $(TOP) constraints/bsm_func.sdc $(ECO1_RTL),$(ECO1_SOURCES)/synth.log)
-
-eco1: $(ECO1_BUILD)/final.def
-$(ECO1_BUILD)/final.def: $(BUILD)/final.def $(call hashed,flow/eco1.tcl flow/modes.tcl constraints/bsm_shift.sdc) $(STAGE_INPUTS)
-	$(call logged,$(PNR_RUN) flow/eco1.tcl,$(ECO1_BUILD)/eco1.log)
-	@grep -h "^eco1:" $(ECO1_BUILD)/eco1.log
-	@cat $(ECO1_BUILD)/final_corners.txt
-$(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.v: $(ECO1_BUILD)/final.def
-
-eco1-gds: $(ECO1_BUILD)/final.gds
-$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.def $(call hashed,flow/stream.py) $(VIEWS)
-	python3 flow/stream.py $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.gds --views $(BUILD)/views \
-	    --picture $(ECO1_BUILD)/layout.png --width 600
-
 # HAND-OFF VIEWS
-# One folder for chip integration, release 1.1 from the ECO's layout. Each timing model comes from a
+# One folder for chip integration, from the routed database. Each timing model comes from a
 # session of its own, one corner and one mode, and the constraints count the port budgets from the
 # clock at the block's port.
 HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_DB := $(ECO1_BUILD)/final.odb
+HANDOFF_DB := $(BUILD)/final.odb
 MODES := func shift
 HANDOFF := $(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds .lef) \
     $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bsm_top_$(corner).spef \
@@ -190,37 +166,32 @@ $(HANDOFF_DIR)/bsm_shift_%.sdc: $(HANDOFF_DIR)/bsm_top_%.spef $(call hashed,flow
 	$(call logged,env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$* HANDOFF_MODE=shift $(PNR_RUN) flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_shift_$*.log)
 
 # SIGN-OFF
-# Release 1.0 and ECO 1 are signed off in turn, each with every own check on its layout, and the
-# target fails if any check of either failed. SIGNOFF_FLAGS takes --record or --release.
+# The sign-off command, then every own check on the routed layout. The target fails if any of them
+# failed. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT := build/signoff/full
 
-# Sign-off of one level and the own checks on its layout, as shell lines that clear status on a miss:
-# $(call signoff_level,CONFIG,OUT,LAYOUT_DIR,DESIGN_FILE,NAME,RTL_DIR)
-define signoff_level
-	echo "== sign-off of $(5)"; \
-	$(SIGNOFF) run $(1) -j $(THREADS) --out $(2) $(SIGNOFF_FLAGS) || status=1; \
-	python3 flow/ir_rails.py $(2)/ir || status=1; \
-	sh tests/scan/run.sh $(3)/final.v || status=1; \
-	sh tests/xcheck/run.sh --rtl $(6) $(3)/final.v || status=1; \
-	sh tests/clockstop/run.sh --design $(4) --out build/clockstop/$(5)_rtl || status=1; \
-	sh tests/clockstop/run.sh --design $(4) --out build/clockstop/$(5)_final $(3)/final.v || status=1; \
+signoff: $(BUILD)/final.gds handoff
+	@status=0; \
+	echo "== sign-off of bsm"; \
+	$(SIGNOFF) run signoff/bsm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== own checks of the routed layout"; \
+	python3 flow/ir_rails.py $(SIGNOFF_OUT)/ir || status=1; \
+	sh tests/scan/run.sh $(BUILD)/final.v || status=1; \
+	sh tests/xcheck/run.sh --rtl rtl $(BUILD)/final.v || status=1; \
+	sh tests/clockstop/run.sh --out build/clockstop/rtl || status=1; \
+	sh tests/clockstop/run.sh --out build/clockstop/final $(BUILD)/final.v || status=1; \
 	for corner in ss tt ff; do \
-	    env CLOCK_CORNER=$$corner CHECK_DB=$(3)/final.odb CLOCK_STAGE=final CHECK_OUT=$(3) $(PNR_RUN) flow/clock_report.tcl \
-	        > $(3)/final_clocks_$$corner.log 2>&1 || status=1; \
-	    grep -h "^FAIL\|^clock_report:" $(3)/final_clocks_$$corner.log || tail -20 $(3)/final_clocks_$$corner.log; \
+	    env CLOCK_CORNER=$$corner CHECK_DB=$(BUILD)/final.odb CLOCK_STAGE=final CHECK_OUT=$(BUILD) $(PNR_RUN) flow/clock_report.tcl \
+	        > $(BUILD)/final_clocks_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^clock_report:" $(BUILD)/final_clocks_$$corner.log || tail -20 $(BUILD)/final_clocks_$$corner.log; \
 	done; \
 	for corner in ss ff; do \
-	    env CLOCK_CORNER=$$corner CHECK_DB=$(3)/final.odb CLOCK_STAGE=final CHECK_OUT=$(3) $(PNR_RUN) flow/reset_timing.tcl \
-	        > $(3)/final_resets_$$corner.log 2>&1 || status=1; \
-	    grep -h "^FAIL\|^reset_timing:" $(3)/final_resets_$$corner.log || tail -20 $(3)/final_resets_$$corner.log; \
+	    env CLOCK_CORNER=$$corner CHECK_DB=$(BUILD)/final.odb CLOCK_STAGE=final CHECK_OUT=$(BUILD) $(PNR_RUN) flow/reset_timing.tcl \
+	        > $(BUILD)/final_resets_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^reset_timing:" $(BUILD)/final_resets_$$corner.log || tail -20 $(BUILD)/final_resets_$$corner.log; \
 	done; \
-	python3 flow/pin_map.py $(3)/final.def --check doc/integration.rst || status=1;
-endef
-
-signoff: $(BUILD)/final.gds $(ECO1_BUILD)/final.gds $(ECO1_SOURCES)/synth/synth.v handoff
-	@status=0; \
-	$(call signoff_level,signoff/bsm.toml,build/signoff/full,$(BUILD),design.json,bsm,rtl) \
-	$(call signoff_level,signoff/bsm_eco1.toml,build/signoff/eco1,$(ECO1_BUILD),eco/design.json,bsm_eco1,$(ECO1_SOURCES)/rtl) \
+	python3 flow/pin_map.py $(BUILD)/final.def --check doc/integration.rst || status=1; \
 	echo "== checks of the floorplan, the constraints and the hand-off views"; \
 	$(PNR_RUN) flow/check_outline.tcl > $(BUILD)/floorplan_outline.log 2>&1 || status=1; \
 	grep -h "^FAIL\|^check_outline:" $(BUILD)/floorplan_outline.log || tail -20 $(BUILD)/floorplan_outline.log; \

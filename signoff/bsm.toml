@@ -6,6 +6,13 @@ synth = "build/bsm/synth/synth.v"
 def = "build/bsm/final.def"
 gds = "build/bsm/final.gds"
 
+# The power revision's target on the workload at tt, fixed before its first layout run. Release 1.1
+# drew 136.8 mW, and gating the SRAM port clocks and the idle register groups is expected to give
+# about 104.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 110
+
 # POWER
 # The block is fed at both ends of each met5 strap, where a parent's straps meet its supply pins.
 [power]

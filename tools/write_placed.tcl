@@ -21,8 +21,9 @@ foreach inst [$block getInsts] {
 puts "write_placed: left out [join $physical {, }]"
 
 # SELFTEST FAULT
-# PLACED_FAULT=PORT exchanges D and SCD of the scan flop that drives output PORT through buffers. The
-# proof must catch it with scan_en held at 0, and the port gives the checker a short trace from reset.
+# PLACED_FAULT=PORT exchanges D and SCD of the scan flop that drives output PORT through buffers and
+# inverters, which placement repair may put in. The proof must catch it with scan_en held at 0, and the
+# port gives the checker a short trace from reset.
 proc port_flop {port} {
     set bterm [$::block findBTerm $port]
     if {$bterm eq "NULL"} { error "write_placed: no port $port" }
@@ -35,10 +36,10 @@ proc port_flop {port} {
         if {$driver eq ""} break
         set master [[$driver getMaster] getName]
         if {[string match sky130_fd_sc_hd__sdf* $master]} { return $driver }
-        if {![regexp {__(clk)?buf_} $master]} break
+        if {![regexp {__(clk)?(buf|inv)_} $master]} break
         set net [[$driver findITerm A] getNet]
     }
-    error "write_placed: $port is not driven by a scan flop through buffers"
+    error "write_placed: $port is not driven by a scan flop through buffers and inverters"
 }
 
 if {[info exists ::env(PLACED_FAULT)] && $::env(PLACED_FAULT) ne ""} {

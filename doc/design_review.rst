@@ -107,3 +107,46 @@ Second round
      - serious
      - Corrections from symbol n apply at sample index 0 of symbol n+2, in both cases, and the mixer holds its input at index 0 while a correction is still outstanding.
      - Bench run ``workload``; mixer unit run with the stall rule.
+
+Release 1.2
+-----------
+
+The power revision was reviewed by reading its plan against the requirements
+and the kit's SRAM and cell views, before the RTL changed. R5's rule of no
+clock gate on a macro branch is replaced by P2: the port gates sit in the
+root slot, where they add no stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The macro's wordline enable is its select flop AND the inverted clock, and the select flop loads ``csb`` only at a rising edge. A port clock gated off right after a selected edge stops low with the flop set, so the last row stays open with precharge off. The last butterfly of each FFT reads address 511 of banks 0 and 3 through port B, and port A writes that address about eight cycles later. A tied-off unused port would keep its power-up state for the life of the chip. No simulation model or timing check shows either.
+     - serious
+     - Each port's gate is enabled by its select in this cycle or the cycle before, so one edge with the select off closes every burst. An unused port B runs on its macro's port A gated clock with its select held off.
+     - ``tests/unit/sram`` (closing edge after every burst, unused port clock, closed gates in scan), and ``tests/sramclock`` over the macro pins in a gate-level run of the workload on the final netlist. Both are seen failing on a wrapper without the closing edge.
+   * - P2
+     - A gate in a leaf's place sees the inverted clock and would clock its macro on the falling edge. A gate added below the root adds a stage of 0.32 to 0.43 ns at ss to a branch that balances at 2.64 ns. The outer store banks' port B pins lie about 2.33 mm from the clock pin.
+     - serious
+     - Every port gate sits in the root slot beside the test clock mux with its own hub, trunk and leaf, so every sink stays four cells below the mux.
+     - The clock report on the trial tree and on every routed run (insertion and skew at every corner, and the edge that reaches each macro pin), seen failing on a layout with a gate behind an inverter.
+   * - P3
+     - The floorplan sizes the core from the netlist at 46% and rounds to whole sites. The new gates and flops round release 1.1's 6,793.85 sites up to 6,795, a die over the area goal.
+     - serious
+     - The core is held at release 1.1's 6,794 sites by 766 rows. The starting utilization is reported.
+     - The outline check and the sign-off command's die area goal on the release 1.2 layout.
+   * - P4
+     - The CORDIC takes a vector every 8 cycles and the workload sends a sample every 8.1, so a gate on it saves nothing there. A gate on the tracker's loop registers enabled by the symbol window alone would lose the clear of an acquisition restart that comes outside the window.
+     - minor
+     - The CORDIC stays ungated, and each gated group is enabled by its whole load condition, synchronous clears included.
+     - The specification's table of gated groups with their enable terms and duty, and the held bench's restart and retune runs on the RTL and both netlists.
+   * - P5
+     - The 110 mW figure is a target of this revision, not of the requirements.
+     - minor, not adopted
+     - It stands as a goal in the project's sign-off configuration, not among the limits.
+     - The sign-off command's goal check.

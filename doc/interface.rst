@@ -80,7 +80,7 @@ Ports
    * - ``scan_mode``
      - in
      - static
-     - 1 in scan shift mode: ``scan_clk`` clocks every domain, reset synchronizers are bypassed, clock gates are enabled. 0 in functional mode.
+     - 1 in scan shift mode: ``scan_clk`` clocks every domain, reset synchronizers are bypassed, register clock gates are enabled and SRAM port clock gates are closed. 0 in functional mode. Raised with ``core_rst_n`` asserted and after at least one ``core_clk`` edge in that reset, so that every SRAM port has been clocked with its select off.
    * - ``scan_en``
      - in
      - ``scan_clk``

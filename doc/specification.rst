@@ -162,7 +162,8 @@ Memories
 --------
 
 Every SRAM sits behind a wrapper, ``bsm_sram_512x32`` or ``bsm_sram_256x32``,
-which ties unused pins and holds the chip selects high in scan shift.
+which ties unused pins, holds the chip selects high in scan mode and gates
+each port's clock.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +189,85 @@ which ties unused pins and holds the chip selects high in scan shift.
      - sky130_sram_1kbyte_1rw1r_32x256_8
      - ``u_survivor_ram``
      - 64 decisions a trellis step, two words a step, 128 steps.
+
+Port clocks
+~~~~~~~~~~~
+
+From release 1.2 each used port has its own clock gate (``bsm_clock_gate``,
+``u_clock_gate_port_a`` and ``u_clock_gate_port_b``), enabled by the port's
+select in this cycle or in the cycle before and by ``~scan_mode``. A port is
+therefore clocked in every cycle in which it is selected and once more after
+each burst. That closing edge loads the deselected ``csb`` into the macro's
+own select flop. The macro drives its wordline enable from that flop and the
+inverted clock, so a clock stopped low after a selected edge would hold the
+last row open with precharge off until the next edge. Port B of the ring
+banks, the twiddle RAM and the survivor RAM is never used. It runs on its
+macro's port A gated clock with its select held off, so its select flop is
+cleared at every port A edge, and no macro clock pin is tied. The gates'
+test enable is tied off, so scan shift never clocks an array. The selects
+come from registers beside each macro and reset to off, and the flags of the
+cycle before reset to on, so every port is clocked with its select off
+throughout a core reset. That closes a port that a reset cut short in a burst
+and clears whatever the macro powered up with. Scan mode must therefore be
+entered with ``core_rst_n`` asserted and at least one ``core_clk`` edge after
+it. A port selected when scan mode rises without a reset keeps its select
+flop set until scan mode ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 22 20 22
+
+   * - Macro
+     - Port
+     - User
+     - Gate
+     - Select duty on the workload
+   * - ``u_ring_bank0`` to ``3``
+     - A
+     - input ring, sample writes and FFT loads
+     - ``u_clock_gate_port_a``
+     - 6.0%
+   * - ``u_ring_bank0`` to ``3``
+     - B
+     - unused
+     - port A's
+     - 0
+   * - ``u_store_bank0`` to ``3``
+     - A
+     - FFT butterfly writes and bin reads
+     - ``u_clock_gate_port_a``
+     - 32.2%
+   * - ``u_store_bank0`` to ``3``
+     - B
+     - FFT butterfly reads
+     - ``u_clock_gate_port_b``
+     - 29.3%
+   * - ``u_twiddle_ram``
+     - A
+     - twiddle fill and FFT reads
+     - ``u_clock_gate_port_a``
+     - 46.8%
+   * - ``u_twiddle_ram``
+     - B
+     - unused
+     - port A's
+     - 0
+   * - ``u_survivor_ram``
+     - A
+     - Viterbi decisions and traceback
+     - ``u_clock_gate_port_a``
+     - 0.06%
+   * - ``u_survivor_ram``
+     - B
+     - unused
+     - port A's
+     - 0
+
+The duties are those of the selects in release 1.1's sign-off run on the
+workload (1,277,719 core cycles, 73 symbols).
+
+Timing
+~~~~~~
 
 The macros register their inputs on the rising edge and give read data about
 0.4 ns after the following falling edge. Each read is therefore captured by a
@@ -226,7 +306,10 @@ corner, so the slow corner binds. No ``core_clk`` sink may lie more than
 ss is 0.2 ns for the port buffer, 0.3 ns for the test clock mux, about 1.3 ns
 for a trunk of large buffers every 400 to 600 um on met3 and met4, 0.35 ns for
 a clock gate and 0.5 ns for the leaves: 2.65 ns, or 2.8 ns with the 5% derate.
-Macro branches carry no clock gate. ``tuner_clk`` and ``audio_clk`` have small
+Up to release 1.1 the macro branches carried no clock gate. From release 1.2
+each SRAM port gate stands in the root slot beside the test clock mux, as the
+other gates do, and drives its own hub, trunk and leaf, so every sink stays
+four cells below the mux. ``tuner_clk`` and ``audio_clk`` have small
 domains beside their pins and must stay within 3.5 ns. Skew must stay within
 0.6 ns in every domain. The project's own script measures insertion, skew, the
 synchronizer distance (1.8 ns) and the spread of each Gray pointer's bits
@@ -240,6 +323,165 @@ the macros connect from met5 to their met4 supply pins. Signal routing uses met1
 to met4 only. The static IR drop must stay within 3% of the supply on each rail
 with 5 mW for each 512 x 32 macro and 3 mW for each 256 x 32 macro (46 mW of
 macros in all), fed from the block's met5 supply pins.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off figure is the power at tt of the final netlist on the bench's
+workload run, 73 symbols in 1,277,719 core cycles, plus the fixed 5 mW and
+3 mW of each macro. The workload injects its symbols back to back through the
+host, about 17,500 core cycles a symbol, where the live tuner gives one every
+241,920. The FFT and the store are busy about two thirds of that run and about
+5% of live operation, so the figure is a busy case.
+
+Release 1.1 drew 136.8 mW there. ``flow/power_breakdown.py`` splits the
+sign-off run's instance power list by kind and by unit. Synthesized logic
+keeps no hierarchy in its names, so the units' rows hold their macros, clock
+gates and registers, and the logic is one row.
+
+.. list-table:: Release 1.1 on the workload at tt, by kind
+   :header-rows: 1
+   :widths: 50 16 16
+
+   * - Kind
+     - Cells
+     - mW
+   * - Macros, fixed (specification)
+     - 10
+     - 46.0
+   * - Macro clock pins and access (SRAM views)
+     - 10
+     - 43.5
+   * - Clock network (tree, gates, muxes, port buffers)
+     - 982
+     - 18.6
+   * - Registers
+     - 7,508
+     - 18.9
+   * - Logic, repair buffers and physical cells
+     - 289,241
+     - 9.8
+   * - Total
+     -
+     - 136.8
+
+.. list-table:: Release 1.1 on the workload at tt, by unit (macros with their fixed power)
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Unit
+     - Macros
+     - Clock gates
+     - Registers
+     - Total mW
+   * - ``u_fft``
+     - 44.8
+     - 0.02
+     - 4.0
+     - 48.8
+   * - ``u_input_ring``
+     - 38.5
+     - 0
+     - 1.0
+     - 39.5
+   * - ``u_pids``
+     - 6.2
+     - 0.01
+     - 0.6
+     - 6.9
+   * - ``u_tracker``
+     - 0
+     - 0
+     - 5.8
+     - 5.8
+   * - ``u_host_tx``, ``u_mixer``, ``u_config``, ``u_quality``, ``u_host_rx``
+     - 0
+     - 0
+     - 5.7
+     - 5.7
+   * - Other units
+     - 0
+     - 0.03
+     - 1.8
+     - 1.8
+   * - Clock network outside the units
+     -
+     -
+     -
+     - 18.6
+   * - Logic and buffers
+     -
+     -
+     -
+     - 9.8
+
+The SRAM views charge 13.8 pJ (512 x 32) or 9.6 pJ (256 x 32) on every edge
+of a port's clock pin, selected or not: 2.30 mW and 1.60 mW for a port clocked
+in every cycle. Every port was, including the six B ports that nothing uses.
+The ports' select duty on the workload was ring A 6.0%, store A 32.2%, store B
+29.3%, twiddle A 46.8% and survivor A 0.06%.
+
+Release 1.2 takes two measures, each with its expected saving on the
+workload:
+
+- SRAM port clocks gated (Memories), each port clocked in its selected cycles
+  and one more: about 17 mW from the ring, 13 mW from the store, 2 mW from the
+  twiddle RAM and 3 mW from the survivor RAM, 35 mW in all.
+- Idle register groups gated (table below), 2,134 flops with duties under 3%:
+  about 13 mW of register and leaf clock power, by the release 1.1 cost of
+  about 3.9 uW a free-running flop and 2.4 uW of its tree.
+
+The plan expected about 104.5 mW from the port clocks alone. The goal of
+release 1.2 is at most 110 mW on the workload at tt, set in the sign-off
+configuration before the first layout run.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 18 22 26 24 10
+
+   * - Group
+     - Gate
+     - Registers (flops)
+     - Enable
+     - Workload duty
+   * - Reference history
+     - ``u_tracker.u_clock_gate_history``
+     - ``history``, 26 x 32 (832)
+     - ``(state == BINS) && bin_done``
+     - 0.15%
+   * - Tracker symbol registers
+     - ``u_tracker.u_clock_gate_symbol``
+     - operands, multiplier, sums, correlations, decisions, lock, frequency and timing loops, block sync, events (688)
+     - ``state != IDLE``, ``fft_done``, ``acq_restart``, the four cycles after it (``restart_drain``), ``!frequency_seeded``
+     - 2.6%
+   * - Divider
+     - ``u_tracker.u_divider.u_clock_gate_divider``
+     - ``remainder``, ``divisor``, ``quotient`` (93)
+     - ``start``, ``busy``
+     - 0.06%
+   * - Quality estimate
+     - ``u_quality.u_clock_gate_estimate``
+     - symbol inputs, ``previous_energy``, ``noise``, ``signal_filter``, ``noise_filter``, normalizer, codes and posted state (250)
+     - ``state != IDLE``, ``bc_symbol_end``, ``acq_restart``, ``!rst_n``
+     - 0.22%
+   * - Host registers
+     - ``u_config.u_clock_gate_registers``
+     - writable registers, ``taken_image``, ``active_image`` (271)
+     - ``reg_wr_en``, ``read_request``, ``read_start``, ``!rst_n``
+     - 0.0065%
+
+Each enable is the group's whole load condition, synchronous clears included.
+The tracker's loop registers clear on an acquisition restart, which can come
+outside a symbol window, so ``acq_restart`` and the four cycles after it are
+terms of the symbol gate. The CORDIC takes a vector every 8 cycles against a
+sample every 8.1 on the workload, so it stays ungated, as do groups under
+about 16 flops. Every gate's test enable is ``scan_mode``. The duties were
+counted in a simulation of the workload on the RTL.
+
+Scaled to live operation, release 1.1 draws about 121 mW: leakage, the fixed
+macro power and everything on a free-running clock are kept, and the rest is
+scaled by 17,500 / 241,920. This is an estimate from our own script, not a
+sign-off figure.
 
 RTL freeze
 ----------
@@ -264,4 +506,10 @@ Release 1.2 changes the RTL for these reasons:
    * - ``THRESHOLDS`` resets to 0x0100_0000
      - ``rtl/bsm_config.sv``, ``model/bsm/host.py``, ``tb/bsm_tb.sv``
      - ECO 1 of release 1.1, folded into the RTL unchanged, so that the blend flag stays 0 until the host writes the thresholds
+   * - A clock gate for each used SRAM port, enabled by its select this cycle or the cycle before, unused B ports on port A's clock
+     - ``rtl/bsm_sram_512x32.sv``, ``rtl/bsm_sram_256x32.sv``, ``rtl/bsm_fft.sv``, ``rtl/bsm_input_ring.sv``, ``rtl/bsm_viterbi.sv``
+     - Release 1.1's power report: 43.2 mW of the 136.8 mW came from SRAM clock pins that ran in every cycle (Power)
+   * - Clock gates for five idle register groups in the tracker, its divider, the quality unit and the host registers
+     - ``rtl/bsm_tracker.sv``, ``rtl/bsm_tracker_divider.sv``, ``rtl/bsm_quality.sv``, ``rtl/bsm_config.sv``, ``rtl/bsm_top.sv``
+     - Release 1.1's power report: 2,134 flops with workload duties under 3% on the free-running clock (Power)
 

@@ -6,6 +6,7 @@ module bsm_config #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // REGISTER ACCESS
   input  logic        reg_wr_en,
@@ -66,6 +67,21 @@ module bsm_config #(
 
   localparam logic [31:0] ID_VALUE = 32'h4253_4d01;
 
+  // CLOCK GATE
+  // The writable registers and the read images run only in write and read
+  // cycles. The readback register follows the live counters in every cycle.
+  // The gate is also open during reset, because a simulator that starts with
+  // the reset already low sees no reset edge and loads the reset values only
+  // on a clock edge.
+  logic register_clk;
+
+  bsm_clock_gate u_clock_gate_registers (
+    .clk         (clk),
+    .enable      (reg_wr_en | read_request | read_start | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (register_clk)
+  );
+
   // WRITES
   logic write_control;
   logic write_nco_offset;
@@ -79,7 +95,7 @@ module bsm_config #(
   assign write_blend_force = reg_wr_en & (reg_wr_addr == ADDR_BLEND_FORCE);
   assign source_change = reg_wr_data[0] != source;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       source <= 1'b0;
       report_enable <= 1'b1;
@@ -138,7 +154,7 @@ module bsm_config #(
 
   assign live_image = {event_enable, report_enable, source, nco_offset, threshold_high, threshold_low, force_value, force_enable, bad_packets};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (read_request)
       taken_image <= live_image;
     if (read_start)

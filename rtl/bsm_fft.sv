@@ -252,8 +252,9 @@ module bsm_fft (
     end
   end
 
-  bsm_sram_256x32 u_twiddle_ram (
+  bsm_sram_256x32 #(.PORT_B_USED(1'b0)) u_twiddle_ram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (twiddle_en),
     .a_we      (twiddle_we),
@@ -390,6 +391,7 @@ module bsm_fft (
   // STORE BANKS
   bsm_sram_512x32 u_store_bank0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (write_en[0]),
     .a_we      (write_we[0]),
@@ -403,6 +405,7 @@ module bsm_fft (
 
   bsm_sram_512x32 u_store_bank1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (write_en[1]),
     .a_we      (write_we[1]),
@@ -416,6 +419,7 @@ module bsm_fft (
 
   bsm_sram_512x32 u_store_bank2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (write_en[2]),
     .a_we      (write_we[2]),
@@ -429,6 +433,7 @@ module bsm_fft (
 
   bsm_sram_512x32 u_store_bank3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (write_en[3]),
     .a_we      (write_we[3]),

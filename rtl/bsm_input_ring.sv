@@ -134,8 +134,9 @@ module bsm_input_ring (
   end
 
   // RING BANKS
-  bsm_sram_512x32 u_ring_bank0 (
+  bsm_sram_512x32 #(.PORT_B_USED(1'b0)) u_ring_bank0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (bank_en[0]),
     .a_we      (bank_we[0]),
@@ -147,8 +148,9 @@ module bsm_input_ring (
     .b_rdata   (unused_rdata[0])
   );
 
-  bsm_sram_512x32 u_ring_bank1 (
+  bsm_sram_512x32 #(.PORT_B_USED(1'b0)) u_ring_bank1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (bank_en[1]),
     .a_we      (bank_we[1]),
@@ -160,8 +162,9 @@ module bsm_input_ring (
     .b_rdata   (unused_rdata[1])
   );
 
-  bsm_sram_512x32 u_ring_bank2 (
+  bsm_sram_512x32 #(.PORT_B_USED(1'b0)) u_ring_bank2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (bank_en[2]),
     .a_we      (bank_we[2]),
@@ -173,8 +176,9 @@ module bsm_input_ring (
     .b_rdata   (unused_rdata[2])
   );
 
-  bsm_sram_512x32 u_ring_bank3 (
+  bsm_sram_512x32 #(.PORT_B_USED(1'b0)) u_ring_bank3 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (bank_en[3]),
     .a_we      (bank_we[3]),

@@ -2,6 +2,7 @@
 module bsm_quality (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // ACQUISITION
   input  logic        acq_restart,
@@ -81,6 +82,19 @@ module bsm_quality (
     end
   end
 
+  // CLOCK GATE
+  // Everything but the sequence and the posts runs from the symbol end until
+  // the sequence is idle again, at a restart for the clears, and during reset
+  // so that a simulator that starts in reset still loads the reset values.
+  logic estimate_clk;
+
+  bsm_clock_gate u_clock_gate_estimate (
+    .clk         (clk),
+    .enable      ((state != IDLE) | bc_symbol_end | acq_restart | ~rst_n),
+    .test_enable (scan_mode),
+    .gated_clk   (estimate_clk)
+  );
+
   // SYMBOL INPUTS
   // The tracker holds its sums from the symbol end until its next symbol
   // starts, far longer than this sequence, so they are read in place.
@@ -92,7 +106,7 @@ module bsm_quality (
   logic        have_previous;
   logic        measured;          // this symbol has a previous one
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_bit <= 1'b0;
       symbol_locked <= 1'b0;
@@ -108,7 +122,7 @@ module bsm_quality (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_energy <= 36'd0;
       have_previous <= 1'b0;
@@ -129,7 +143,7 @@ module bsm_quality (
 
   assign noise_term = 38'(bc_energy) + 38'(previous_energy) - 38'({bc_signal, 1'b0});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     if (state == NOISE) begin
       noise <= noise_term[37] ? 37'd0 : noise_term[36:0];
     end
@@ -142,7 +156,7 @@ module bsm_quality (
   logic [40:0] noise_filter;
   logic        valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       signal_filter <= 40'd0;
       noise_filter <= 41'd0;
@@ -200,7 +214,7 @@ module bsm_quality (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge estimate_clk) begin
     if (state == LOG_LOAD) begin
       normal <= log_source;
       exponent <= 6'd40;
@@ -245,7 +259,7 @@ module bsm_quality (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       audio <= 1'b0;
       locked <= 1'b0;

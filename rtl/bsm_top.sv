@@ -319,6 +319,7 @@ module bsm_top #(
   ) u_tracker (
     .clk           (core_clk_root),
     .rst_n         (core_reset_n),
+    .scan_mode     (scan_mode),
     .acq_restart   (acq_restart),
     .nco_offset    (nco_offset),
     .fft_done      (fft_done),
@@ -362,6 +363,7 @@ module bsm_top #(
   bsm_quality u_quality (
     .clk            (core_clk_root),
     .rst_n          (core_reset_n),
+    .scan_mode      (scan_mode),
     .acq_restart    (acq_restart),
     .bc_symbol_end  (bc_symbol_end),
     .bc_locked      (bc_locked),
@@ -448,6 +450,7 @@ module bsm_top #(
   bsm_config u_config (
     .clk              (core_clk_root),
     .rst_n            (core_reset_n),
+    .scan_mode        (scan_mode),
     .reg_wr_en        (reg_wr_en),
     .reg_wr_addr      (reg_wr_addr),
     .reg_wr_data      (reg_wr_data),

@@ -4,6 +4,7 @@ module bsm_tracker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // ACQUISITION
   input  logic        acq_restart,
@@ -207,6 +208,43 @@ module bsm_tracker #(
     end
   end
 
+  // CLOCK GATES
+  // The symbol registers run from fft_done until the sequence is idle again,
+  // and while the frequency loop is unseeded, which covers reset and the first
+  // cycle after it. A restart can load the operands in its own cycle, so they
+  // also run for the four edges that the multiplier pipeline takes to settle.
+  logic       shift;
+  logic       frequency_seeded;
+  logic [3:0] restart_drain;
+  logic       symbol_active;
+  logic       history_clk;
+  logic       symbol_clk;
+
+  assign shift = (state == BINS) && bin_done;
+  assign symbol_active = (state != IDLE) || fft_done || acq_restart || (restart_drain != 4'd0) || !frequency_seeded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_drain <= 4'd0;
+    end else begin
+      restart_drain <= {restart_drain[2:0], acq_restart};
+    end
+  end
+
+  bsm_clock_gate u_clock_gate_history (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (scan_mode),
+    .gated_clk   (history_clk)
+  );
+
+  bsm_clock_gate u_clock_gate_symbol (
+    .clk         (clk),
+    .enable      (symbol_active),
+    .test_enable (scan_mode),
+    .gated_clk   (symbol_clk)
+  );
+
   // READ REQUESTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,13 +262,11 @@ module bsm_tracker #(
   logic [31:0]        history [SLOTS];
   logic signed [15:0] head_real;
   logic signed [15:0] head_imag;
-  logic               shift;
 
   assign head_real = history[0][31:16];
   assign head_imag = history[0][15:0];
-  assign shift = (state == BINS) && bin_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge history_clk) begin
     if (shift) begin
       for (int position = 0; position < SLOTS - 1; position++) begin
         history[position] <= history[position + 1];
@@ -300,7 +336,7 @@ module bsm_tracker #(
   logic signed [15:0] operand_a;
   logic signed [15:0] operand_b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     case (issue)
       OP_ROTATE_REAL_A: begin
         operand_a <= head_real;
@@ -367,7 +403,7 @@ module bsm_tracker #(
   logic signed [31:0] product;
 
   bsm_multiplier_16x16 u_multiplier (
-    .clk     (clk),
+    .clk     (symbol_clk),
     .a       (operand_a),
     .b       (operand_b),
     .product (product)
@@ -406,7 +442,7 @@ module bsm_tracker #(
   assign pair_subtract = (operation[2] == OP_ROTATE_REAL_B) || (operation[2] == OP_CORR_IMAG_B) || (operation[2] == OP_PAIR_IMAG_B);
   assign pipe_busy = (operation[0] != OP_NONE) || (operation[1] != OP_NONE) || (operation[2] != OP_NONE) || (operation[3] != OP_NONE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     first_product <= product;
     if (pair_subtract) begin
       pair_sum <= 33'(first_product) - 33'(product);
@@ -432,7 +468,7 @@ module bsm_tracker #(
   end
 
   // BIN REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if ((state == BINS) && (step == 5'(READ_STEP)) && bin_rd_valid) begin
       bin_real <= bin_rd_data[31:16];
       bin_imag <= bin_rd_data[15:0];
@@ -481,7 +517,7 @@ module bsm_tracker #(
 
   // The absolute value of a part is added as its ones' complement plus a
   // carry in, so that the accumulate stays one adder deep.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge symbol_clk) begin
     if (clear_sums) begin
       corr_real <= 38'sd0;
       corr_imag <= 38'sd0;
@@ -512,7 +548,7 @@ module bsm_tracker #(
   end
 
   // DECISION
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_now <= 1'b0;
       aligned_negative <= 1'b0;
@@ -545,7 +581,7 @@ module bsm_tracker #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 1'b0;
       locked_before <= 1'b0;
@@ -592,6 +628,7 @@ module bsm_tracker #(
   bsm_tracker_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_mode   (scan_mode),
     .start       (divider_start),
     .numerator   (divider_numerator),
     .denominator (divider_denominator),
@@ -600,12 +637,11 @@ module bsm_tracker #(
   );
 
   // FREQUENCY LOOP
-  logic        frequency_seeded;
   logic [31:0] frequency_step;
 
   assign frequency_step = {15'd0, quotient, 6'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       frequency_seeded <= 1'b0;
       corr_freq <= 32'd0;
@@ -629,7 +665,7 @@ module bsm_tracker #(
   logic [1:0] slip_now;
   logic [1:0] slip_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       timing_real <= 41'sd0;
       timing_imag <= 41'sd0;
@@ -710,7 +746,7 @@ module bsm_tracker #(
   // 1, so no word can pass before 32 bits have arrived.
   assign word_ok = (control_shift[31:21] == SYNC_PATTERN) && (check == control_shift[7:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       control_shift <= 32'd0;
     end else if (acq_restart) begin
@@ -720,7 +756,7 @@ module bsm_tracker #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_sync <= 1'b0;
       block_pos <= 5'd0;
@@ -765,7 +801,7 @@ module bsm_tracker #(
   // SYMBOL STATE
   logic [27:0] symbol_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= 28'd0;
       measured <= 1'b0;
@@ -794,7 +830,7 @@ module bsm_tracker #(
   logic       lock_event;
   logic [3:0] lock_event_code;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_event <= 1'b0;
       lock_event_code <= EVENT_LOCK;
@@ -819,21 +855,15 @@ module bsm_tracker #(
   assign bc_energy = energy;
   assign scch_word = control_shift;
 
+  // Strobes clear in idle and stay on the free-running clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
       bc_symbol_end <= 1'b0;
-      bc_locked <= 1'b0;
-      bc_block_sync <= 1'b0;
-      bc_block_pos <= 5'd0;
-      bc_bit <= 1'b0;
       event_valid <= 1'b0;
-      event_code <= 4'd0;
-      event_data <= 28'd0;
       scch_valid <= 1'b0;
       post_done <= 1'b0;
       corr_valid <= 1'b0;
-      corr_slip <= SLIP_NONE;
     end else begin
       bc_valid <= (state == BINS) && (step == 5'(BROADCAST_STEP)) && !acq_restart;
       bc_symbol_end <= (state == FINISH) && !acq_restart;
@@ -841,6 +871,19 @@ module bsm_tracker #(
       scch_valid <= (state == FINISH) && block_end && !acq_restart;
       post_done <= (state == POST) && !acq_restart;
       corr_valid <= (state == POST) && !acq_restart;
+    end
+  end
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bc_locked <= 1'b0;
+      bc_block_sync <= 1'b0;
+      bc_block_pos <= 5'd0;
+      bc_bit <= 1'b0;
+      event_code <= 4'd0;
+      event_data <= 28'd0;
+      corr_slip <= SLIP_NONE;
+    end else begin
       if (acq_restart) begin
         event_code <= EVENT_LOSS_OF_LOCK;
         event_data <= symbol_count;

@@ -2,6 +2,7 @@
 module bsm_tracker_divider (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
   input  logic               start,
   input  logic        [40:0] numerator,
   input  logic signed [40:0] denominator,
@@ -44,7 +45,16 @@ module bsm_tracker_divider (
   end
 
   // DATAPATH
-  always_ff @(posedge clk) begin
+  logic datapath_clk;
+
+  bsm_clock_gate u_clock_gate_divider (
+    .clk         (clk),
+    .enable      (start | busy),
+    .test_enable (scan_mode),
+    .gated_clk   (datapath_clk)
+  );
+
+  always_ff @(posedge datapath_clk) begin
     if (start) begin
       remainder <= numerator;
       divisor <= denominator;

@@ -372,8 +372,9 @@ module bsm_viterbi #(
     read_data <= ram_rdata;
   end
 
-  bsm_sram_256x32 u_survivor_ram (
+  bsm_sram_256x32 #(.PORT_B_USED(1'b0)) u_survivor_ram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .scan_mode (scan_mode),
     .a_en      (ram_en),
     .a_we      (ram_write),

@@ -8,11 +8,15 @@ export TMPDIR=/tmp
 
 python3 tests/unit/host/gen.py "$OUT/commands.hex" --seed "$SEED"
 
+cells="${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 cat > "$OUT/files.f" <<LIST
+rtl/bsm_clock_gate.sv
 rtl/bsm_host_rx.sv
 rtl/bsm_config.sv
 rtl/bsm_host_tx.sv
 tests/unit/host/tb_host.sv
+$cells/primitives.v
+$cells/sky130_fd_sc_hd.v
 LIST
 
 status=0

@@ -102,6 +102,7 @@ module tb_host;
   bsm_config u_config (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_mode        (1'b0),
     .reg_wr_en        (reg_wr_en),
     .reg_wr_addr      (reg_wr_addr),
     .reg_wr_data      (reg_wr_data),

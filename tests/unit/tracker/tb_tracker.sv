@@ -54,6 +54,7 @@ module tb_tracker;
   ) u_tracker (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (1'b0),
     .acq_restart   (acq_restart),
     .nco_offset    (nco_offset),
     .fft_done      (fft_done),
@@ -86,6 +87,7 @@ module tb_tracker;
   bsm_quality u_quality (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_mode      (1'b0),
     .acq_restart    (acq_restart),
     .bc_symbol_end  (bc_symbol_end),
     .bc_locked      (bc_locked),

@@ -5,7 +5,7 @@ include tools/tools.mk
 all: test
 
 # TESTS
-UNITS := fft mixer pids cdc tracker host
+UNITS := fft mixer pids cdc tracker host sram
 
 unit:
 	@for unit in $(UNITS); do echo "== unit $$unit"; sh tests/unit/$$unit/run.sh || exit 1; done
@@ -22,6 +22,9 @@ test: unit bench
 selftests:
 	sh tests/flow/run.sh
 	sh tests/unit/cdc/fault.sh
+	sh tests/unit/sram/fault.sh
+	sh tests/sramclock/selftest.sh
+	sh tests/power/run.sh
 	$(MAKE) -f tests/scan/Makefile selftest
 	$(MAKE) -f tests/xcheck/Makefile selftest
 	$(MAKE) -f tests/clocks/Makefile selftest
@@ -37,8 +40,11 @@ mutant-proofs:
 	sh tests/mutants/run.sh
 
 # SIGN-OFF COMMAND
+# The bench, coverage and mutant runs are separate simulations, so they take more jobs than the
+# layout tools' pinned thread count. Their results do not depend on it.
+BENCH_JOBS ?= 12
 signoff-bench:
-	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/bench
 
 signoff-early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early

@@ -45,6 +45,75 @@ foreach clock {core_clk tuner_clk audio_clk} {
         "[get_full_name [lindex $arrivals 0 0]] to [get_full_name [lindex $arrivals end 0]]"
 }
 
+# MACRO CLOCK EDGES
+# The edge of core_clk that reaches each macro clock pin, found by walking the netlist back to the clock
+# pin and counting inverting cells. A clock gate in a leaf's place would see the inverted clock and
+# clock its macro on the falling edge, which the timing view alone does not show.
+proc clock_source {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth > 40} { return {} }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] 0 0] }
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {__(clk)?inv_} $master]} {
+            set flip 1
+            set inputs {A}
+        } elseif {[regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $master]} {
+            set flip 0
+            set inputs {A}
+        } elseif {[regexp {__s?dlclkp_} $master]} {
+            set flip 0
+            set inputs {CLK}
+        } elseif {[regexp {__mux2i?_} $master]} {
+            set flip [string match *mux2i* $master]
+            set inputs {A0 A1}
+        } else {
+            return [list "" 0 0 $master]
+        }
+        foreach input $inputs {
+            set found [clock_source [$cell findITerm $input] [expr {$depth + 1}]]
+            if {[lindex $found 0] eq "core_clk"} {
+                lassign $found port inversions cells
+                return [list $port [expr {$inversions + $flip}] [expr {$cells + 1}]]
+            }
+        }
+        return [list "" 0 0 $master]
+    }
+    return {}
+}
+
+lappend lines "" [format "%-52s %-8s %6s %10s" "macro clock pin" edge cells inverters]
+set falling 0
+set macro_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin_name {clk0 clk1} {
+        set iterm [$inst findITerm $pin_name]
+        set name "[string map {\\ {}} [$inst getName]]/$pin_name"
+        lassign [clock_source $iterm 0] port inversions cells stop
+        if {$port ne "core_clk"} {
+            miss clock_edge "$name does not trace back to core_clk[expr {$stop ne "" ? " (stopped at $stop)" : ""}]"
+            continue
+        }
+        set edge [expr {$inversions % 2 ? "falling" : "rising"}]
+        lappend lines [format "%-52s %-8s %6d %10d" $name $edge $cells $inversions]
+        incr macro_pins
+        if {$edge eq "falling"} {
+            miss clock_edge "$name is clocked by the falling edge of core_clk ($inversions inverters)"
+            incr falling
+        }
+    }
+}
+if {!$falling && $macro_pins == 20} {
+    lappend verdicts "PASS clock_edge: every one of the 20 macro clock pins is clocked by the rising edge of core_clk"
+} elseif {$macro_pins != 20} {
+    miss clock_edge "$macro_pins macro clock pins traced to core_clk, 20 expected"
+}
+
 # SYNCHRONIZER PAIRS
 # Delay from the first flop's clock pin to the second flop's D
 proc later {pin} { expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])} }

@@ -209,15 +209,48 @@ set root_net [clock_root_net core_clk]
 set gates {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} { lassign [$inst getLocation] mux_x mux_y }
+    if {[$iterm isOutputSignal]} {
+        lassign [$inst getLocation] mux_x mux_y
+        set mux $inst
+    }
     if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
+
+# SECOND TEST CLOCK MUX
+# With the SRAM port and register group gates the mux drove 25 clock pins and 0.17 pF, and its 0.45 ns
+# edge at ss slowed every gate behind it by another 0.15 ns. A copy of the mux on the same inputs takes
+# the SRAM port gates, so each sink stays four cells below a mux.
+set mux_copy [odb::dbInst_create $block [$mux getMaster] clock_core_mux_1]
+foreach pin {A0 A1 S} {
+    [$mux_copy findITerm $pin] connect [[$mux findITerm $pin] getNet]
+}
+set copy_net [odb::dbNet_create $block clock_core_mux_1_clock]
+$copy_net setSigType CLOCK
+[$mux_copy findITerm X] connect $copy_net
+$mux_copy setOrient [$mux getOrient]
+$mux_copy setLocation [expr {$mux_x + [[$mux getMaster] getWidth]}] $mux_y
+$mux_copy setPlacementStatus PLACED
+set moved 0
+foreach gate $gates {
+    if {![string match *u_clock_gate_port_* [$gate getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $copy_net
+    incr moved
+}
+puts "clock tree: $moved SRAM port gates on the second test clock mux"
 
 set hubs [build_branch clock_core $root_net $gates [list $mux_x $mux_y]]
 move_members [build_level $hubs clock_core root {clkbuf_16 1e9} 1000 1e9 [list $mux_x $mux_y]] $root_net
 
+# A branch takes its gate's name, and an SRAM port gate the name of its memory too.
 foreach gate $gates {
-    regexp {u_clock_gate_([a-z_]+)} [$gate getName] -> branch
+    set name [string map {\\ {}} [$gate getName]]
+    if {![regexp {u_([a-z0-9_]+)\.(?:g_port_b\.)?u_clock_gate_(port_[ab])\.} $name -> memory port]} {
+        regexp {u_clock_gate_([a-z_]+)} $name -> branch
+    } else {
+        set branch ${memory}_$port
+    }
     set net [[$gate findITerm GCLK] getNet]
     move_members [build_branch clock_$branch $net {} [$gate getLocation]] $net
 }
@@ -230,7 +263,7 @@ estimate_parasitics -placement
 # or the one that legalization took 360 um from the survivor RAM's clk1, which lies beyond the rows.
 set resized 0
 foreach inst [$block getInsts] {
-    if {![regexp {^clock_[a-z_]+_leaf_[0-9]+$} [$inst getName]]} continue
+    if {![regexp {^clock_[a-z0-9_]+_leaf_[0-9]+$} [$inst getName]]} continue
     foreach iterm [[[output_of $inst] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

@@ -27,8 +27,15 @@ set aspect 1.5
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set site_width 0.46
 set row_height 2.72
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+set sized_sites [expr {sqrt($core_area * $aspect) / $site_width}]
+
+# The core is held at release 1.1's 6,794 sites by 766 rows. The clock gates of release 1.2 add enough
+# area that 46% would round to 6,795 sites, and that die is over the die area goal.
+set core_sites 6794
+set core_rows 766
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "floorplan: 46%% gives %.2f sites, held at %d sites by %d rows" $sized_sites $core_sites $core_rows]
 
 # The margin is a whole number of sites and rows, so that rows and tracks share the die origin.
 set margin_x [expr {22 * $site_width}]
@@ -40,8 +47,8 @@ set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site unithd \
     -die_area [list 0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.5f" \
+    $cell_area $macro_area $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
 make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34

@@ -23,7 +23,7 @@ databases:
 	@test -f $(FLOORPLAN) || $(MAKE) -f Makefile $(FLOORPLAN)
 
 good: databases
-	$(EXPECT) pass "clock_report: 11 passed, 0 failed" -- $(call CLOCKS,good,$(TRIAL))
+	$(EXPECT) pass "clock_report: 12 passed, 0 failed" -- $(call CLOCKS,good,$(TRIAL))
 	$(EXPECT) pass "reset_timing: 6 passed, 0 failed" -- $(call RESETS,good,$(TRIAL))
 
 # LIMITS TIGHTER THAN THE FIGURES
@@ -38,7 +38,8 @@ limits: databases
 	$(EXPECT) fail "FAIL limits: CHECK_LIMIT_skew=0.9 is looser" -- $(call CLOCKS,looser,$(TRIAL),CHECK_LIMIT_skew=0.9)
 
 # LAYOUT FAULTS
-# A core_clk sink far from its tree, and synchronizers that the checks can no longer find by name
+# A core_clk sink far from its tree, synchronizers that the checks can no longer find by name, and a
+# macro port gate behind an inverter
 layout: databases
 	$(call logged,$(PNR_RUN) $(HERE)/move_sink.tcl,$(OUT)/move_sink.log)
 	$(EXPECT) fail "FAIL clock_skew core_clk" "FAIL clock_insertion core_clk" "FAIL synchronizer_delay" -- \
@@ -47,6 +48,10 @@ layout: databases
 	$(EXPECT) fail "FAIL synchronizer_delay: no synchronizer found" "FAIL gray_spread: no Gray pointer" -- \
 	    $(call CLOCKS,renamed,build/checks/renamed.odb)
 	$(EXPECT) fail "FAIL reset_untimed: core_clk" -- $(call RESETS,renamed,build/checks/renamed.odb)
+	$(call logged,$(PNR_RUN) $(HERE)/invert_gate.tcl,$(OUT)/invert_gate.log)
+	$(EXPECT) fail "FAIL clock_edge: u_fft.u_twiddle_ram.u_macro/clk0 is clocked by the falling edge" \
+	    "FAIL clock_edge: u_fft.u_twiddle_ram.u_macro/clk1 is clocked by the falling edge" -- \
+	    $(call CLOCKS,inverted_gate,build/checks/inverted_gate.odb)
 
 # PARASITICS
 # A routed database without its own parasitics, parasitics older than the database, and a routed
@@ -55,7 +60,7 @@ parasitics: databases
 	$(call logged,$(PNR_RUN) $(HERE)/route_one_net.tcl,$(OUT)/route_one_net.log)
 	rm -rf build/checks/eco
 	$(call logged,$(PNR_RUN) $(HERE)/copy_routed.tcl,$(OUT)/copy_routed.log)
-	$(EXPECT) pass "wires extracted (build/checks/eco/final_ss.spef)" "clock_report: 11 passed" -- \
+	$(EXPECT) pass "wires extracted (build/checks/eco/final_ss.spef)" "clock_report: 12 passed" -- \
 	    env CLOCK_CORNER=ss CHECK_DB=build/checks/eco/final.odb $(PNR_RUN) flow/clock_report.tcl
 	$(EXPECT) pass "wires extracted (build/checks/eco/final_ss.spef)" "reset_timing: 6 passed" -- \
 	    env CLOCK_CORNER=ss CHECK_DB=build/checks/eco/final.odb $(PNR_RUN) flow/reset_timing.tcl

@@ -120,8 +120,8 @@ $(BUILD)/repair.odb: $(BUILD)/$(TREE_STAGE).odb $(call hashed,flow/repair.tcl fl
 	@cat $(BUILD)/repair_corners.txt
 
 route: $(BUILD)/final.def
-$(BUILD)/final.def: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/modes.tcl constraints/bsm_shift.sdc) $(STAGE_INPUTS)
-	$(call logged,$(PNR_RUN) flow/route.tcl,$(BUILD)/route.log)
+$(BUILD)/final.def: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/modes.tcl constraints/bsm_shift.sdc $(TOOLS_DIR)route_hook.tcl) $(STAGE_INPUTS)
+	$(call logged,env ROUTE_HOOK=$(TOOLS_DIR)route_hook.tcl $(PNR_RUN) flow/route.tcl,$(BUILD)/route.log)
 	@grep -h "^route:" $(BUILD)/route.log
 	@cat $(BUILD)/final_corners.txt
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/bsm_top.lef: $(BUILD)/final.def
@@ -181,6 +181,8 @@ signoff: $(BUILD)/final.gds handoff
 	sh tests/xcheck/run.sh --rtl rtl $(BUILD)/final.v || status=1; \
 	sh tests/clockstop/run.sh --out build/clockstop/rtl || status=1; \
 	sh tests/clockstop/run.sh --out build/clockstop/final $(BUILD)/final.v || status=1; \
+	sh tests/sramclock/run.sh --out build/sramclock/final $(BUILD)/final.v || status=1; \
+	python3 flow/power_breakdown.py $(SIGNOFF_OUT) --rst $(BUILD)/power_breakdown.rst > $(BUILD)/power_breakdown.txt || status=1; \
 	for corner in ss tt ff; do \
 	    env CLOCK_CORNER=$$corner CHECK_DB=$(BUILD)/final.odb CLOCK_STAGE=final CHECK_OUT=$(BUILD) $(PNR_RUN) flow/clock_report.tcl \
 	        > $(BUILD)/final_clocks_$$corner.log 2>&1 || status=1; \

@@ -470,7 +470,7 @@ def select_users(netlist, driver, macro, pin):
     if units:
         return ", ".join(sorted(units))
     if ties:
-        return "tied off"
+        return "unused"
     return "port " + ", ".join(sorted(ports))
 
 
@@ -506,8 +506,10 @@ def analyse(args):
     for name, (cell, _) in netlist.items():
         if instances[name]["cell"] != cell:
             raise Fail(f"{name} is {cell} in the netlist but {instances[name]['cell']} in instances.tsv")
-    no_output = sorted({cell for cell, pins in netlist.values()
-                        if not any(pin in OUTPUT_PINS for pin in pins) and not NO_OUTPUT_CELLS.search(cell)})
+    # The router's antenna cure puts in load cells (antload*) whose output stays open.
+    no_output = sorted({cell for name, (cell, pins) in netlist.items()
+                        if not any(pin in OUTPUT_PINS for pin in pins) and not NO_OUTPUT_CELLS.search(cell)
+                        and not name.startswith("antload")})
     if no_output:
         raise Fail(f"cells with no known output pin (cannot trace through them): {', '.join(no_output[:5])}")
 

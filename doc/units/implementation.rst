@@ -372,34 +372,41 @@ the trunks.
      - beside the mux
      - the hubs of its branch
      - 1
-     - 5
+     - 24
    * - Hub
      - ``clkbuf_16``
      - beside the mux
      - at most 5 trunks
-     - 16
-     - 16
+     - 8
+     - 37
    * - Trunk
      - ``clkinv_16``
      - beside the mux
      - its own wire on met3 and met4 to at most 12 leaves, 0.55 pF at most
-     - 68
-     - 55
+     - 39
+     - 103
    * - Leaf
      - ``clkinv_8`` up to 0.07 pF, ``clkinv_16`` up to 0.10 pF
      - centre of its sinks
      - at most 48 sinks within 200 um (width plus height)
-     - 320
-     - 172
+     - 193
+     - 324
 
-The figures are those of the current netlist. The balancing below adds 238
-delay cells at the tree stage and about 125 after routing.
+The figures are those of the release 1.2 netlist, which has 24 clock gates:
+the five of release 1.1, the five of the register groups and the fourteen of
+the SRAM ports (Memories, in the specification). The balancing below adds 242
+delay cells at the tree stage and about 240 after routing.
 
-- The mux drives only the root and the five clock gates. The gates stand
-  beside the mux from the floorplan on, so that the placer keeps their enable
-  logic near them. A gate takes the place of the root on its branch, so gated
-  and free sinks are both four cells below the mux, and no branch waits for
-  the gate's delay.
+- The test clock mux drives the root and the ten gates of register branches,
+  and a copy of it on the same inputs (``clock_core_mux_1``, made by the tree
+  script) drives the fourteen SRAM port gates. With all 25 loads the one mux
+  drove 0.17 pF with 0.45 ns edges at ss, and the gates behind it took
+  0.15 ns longer. The gates stand beside the muxes from the floorplan on, so
+  that the placer keeps their enable logic near them. A gate takes the place
+  of the root on its branch, so gated and free sinks are all four cells below
+  a mux, and no branch waits for the gate's delay. A gate behind an odd
+  number of inverters would clock its sinks on the falling edge, and the
+  clock report traces the edge that reaches every macro clock pin.
 - Groups are formed by halving the points across their longer side until the
   count, the span and the estimated load fit. The load counts the pins and the
   wire, 0.1 fF per um of width plus height and 0.11 fF per um of the square
@@ -417,8 +424,10 @@ delay cells at the tree stage and about 125 after routing.
   stage (``set_layout_rules`` in ``flow/setup.tcl``). The first routed tree
   had the range at the tree stage alone, and trunks that ran up to 870 um on
   met2 came 0.8 ns late.
-- Macro clock pins are sinks like the flops, at 6.9 fF each, and macro branches
-  carry no gate. The survivor RAM's ``clk1`` lies 2.64 mm from the clock pin
+- Macro clock pins are sinks like the flops, at 6.9 fF each. Up to release 1.1
+  macro branches carried no gate. From release 1.2 each SRAM port's gate heads
+  its own branch, and an unused port B shares its macro's port A branch. The
+  survivor RAM's ``clk1`` lies 2.64 mm from the clock pin
   and the outer store banks' ``clk1`` 2.33 mm, beyond the 2.2 mm reach,
   because of the way those macros are turned. No row reaches the survivor
   RAM's ``clk1``, so its leaf stands far from it.
@@ -458,13 +467,24 @@ estimate before any change.
 - A ``clkinv_8`` leaf whose sinks see more than 0.2 ns of slew (about
   0.135 ns at tt) becomes a ``clkinv_16``, unless its trunk already gives
   0.6 ns at its input.
+- Before that, a leaf or delay cell that sees more than 0.7 ns at the end of
+  its trunk's wire gets a ``clkbuf_16`` halfway along the wire, and the
+  changed wires are routed and extracted again. Most trunk ends see 0.5 to
+  0.66 ns.
 - A delay cell whose sinks now come after the latest sink of the free
-  branches gets a faster cell, or goes.
+  branches gets a faster cell, or goes. A leaf is free when no delay cell
+  stands in front of it or of its trunk.
 - A leaf whose sinks all come more than 0.2 ns before the latest gets a delay
-  cell in front, by the rule above, in three rounds.
+  cell in front, by the rule above, in three rounds. A leaf that is its
+  trunk's only load, as on the SRAM port branches, is delayed in front of the
+  trunk, beside the mux, so that its long wire is not routed again.
 
 The tree cells then go through the incremental global route and the detailed
-route like any other change.
+route like any other change. The wires above the leaves that run more than
+400 um are held to met3 and met4 and routed ahead of the signals, through a
+hook of the router (``tools/``). Without it, the router put up to 1.4 mm of a
+trunk on met2 in the crowded middle channel, where its far end saw 1.0 ns
+against the 0.75 ns limit.
 
 Measured tree
 ~~~~~~~~~~~~~

@@ -211,7 +211,7 @@ check("port A duty", "port/A/port_duty", 0.25)
 check("port A user", "port/A/unit", "u_fft")
 check("port A clock / core_clk", "port/A/clock_ratio", 1.0)
 check("port B duty", "port/B/port_duty", 0.0)
-check("port B user", "port/B/unit", "tied off")
+check("port B user", "port/B/unit", "unused")
 check("port A clock share mW", "port/A/port_clock_share_mw", 2.0)
 
 check("register groups", len(result["group"]), 4)

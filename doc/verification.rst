@@ -450,6 +450,38 @@ These change outputs, but no run within the time budget reaches them:
 - Mutant 105 of seed 3 takes a second control word over a held one. That
   needs two control words, 31 symbols apart, behind a held output.
 
+SRAM port clocks
+----------------
+
+The bench is held for release 1.2, so the port clock gates of the SRAM
+wrappers (design review, P1) are checked by two benches of their own. The
+kit's SRAM model shows no open row, so a wrapper without the closing edge
+passes the held bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - What it does
+     - Seen failing on
+   * - ``tests/unit/sram``
+     - Both wrappers, with and without a used port B, under random bursts of 1 to 20 cycles and gaps of 0 to 20, resets cut into bursts, and scan entries in reset with random enables and shift activity. At the macro pins: an edge in every selected cycle, a closing edge with ``csb`` high after every burst and every reset, ``clk1`` equal to ``clk0`` and ``csb1`` high for an unused port B, no macro clock edge in scan mode, no unknown clock or select after reset, and read data against a reference memory. Seed 1: 24,502 cycles, 7,488 closing edges, 0 errors, about 1 s.
+     - eight faults in ``faults/``, among them the enable without the cycle before, an unused port B clock tied to 0 and the flags of the cycle before reset to 0 (``fault.sh``)
+   * - ``tests/sramclock``
+     - A monitor bound into both macro models, in the bench's workload on the RTL or a netlist: every rising edge with ``csb`` low must be followed within 1.5 core periods by another, the last edge before every stop and before every reset release must load ``csb`` high, and no clock or select is unknown after reset. On the RTL: 8.7 million edges, 3.4 million closing edges, 400,404 stops, 0 errors, 30 s to 40 s. ``make signoff`` runs it on the final netlist.
+     - a store wrapper whose port B drops the closing edge, a small RAM with its pins crossed, and the flags of the cycle before reset to 0 (``selftest.sh``)
+
+The sign-off draw on the release 1.2 RTL catches 28 of 30 mutants (bar 26)
+and 20 of 20 control mutants. Its two survivors, 17 (``a_select_last``
+inverted in a store wrapper) and 28 (the twiddle RAM's ``a_select_last``
+stuck at 0), drop the closing edge. Both are caught by the two checks above,
+and they stand in ``tb/pending`` because only a bench change could answer
+them. Scan mode is not checked at the top level: the bench raises
+``scan_mode`` after a single core clock edge in reset, which is unknown in the
+four-state RTL run, so the scan entry rule (Memories, in the specification)
+is checked by the unit bench alone.
+
 Status
 ------
 

@@ -28,4 +28,6 @@ selftest: $(SMALL)
 	  python3 $(HERE)/scan_fault.py $(SMALL) $(OUT)/fault_$$kind.v --kind $$kind --instance chain9_flop4 --to chain6_flop3 || exit 1; \
 	  if $(HERE)/run.sh $(OUT)/fault_$$kind.v; then echo "scan: the $$kind fault was not found"; exit 1; fi; \
 	done
-	@echo "scan selftest: the check passes the small netlist and fails its three faults"
+	python3 $(HERE)/scan_fault.py $(SMALL) $(OUT)/fault_macro_clock.v --kind macro_clock --instance u_sram --to core_clk_root
+	if $(HERE)/run.sh $(OUT)/fault_macro_clock.v; then echo "scan: the macro clock fault was not found"; exit 1; fi
+	@echo "scan selftest: the check passes the small netlist and fails its four faults"

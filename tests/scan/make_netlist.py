@@ -112,6 +112,14 @@ def main():
             previous = q
             flop_count += 1
         instance("and2_1", f"u_scan_out_gate{index}", {"A": "scan_mode", "B": previous, "X": f"scan_out[{index}]"})
+    # SRAM
+    # Both ports run on a port gate that scan mode closes, as in the block.
+    instance("sdlclkp_4", "u_sram_clock_gate", {
+        "CLK": roots["core"], "GATE": "zero", "SCE": "zero", "GCLK": wire("sram_clk")})
+    lines.append("  sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (.clk0(sram_clk), .csb0(one), .web0(one), "
+                 ".wmask0({4{one}}), .addr0({8{zero}}), .din0({32{zero}}), .dout0(), .clk1(sram_clk), "
+                 ".csb1(one), .addr1({8{zero}}), .dout1());")
+
     lines.append("  assign reset_second_n = chain0_flop1_q;")
     lines.append("  assign gate_enable = chain3_flop1_q;")
 

@@ -22,6 +22,7 @@ if [ "$SCAN_FLOPS" -eq 0 ]; then
   exit 1
 fi
 MAX_LENGTH=$((SCAN_FLOPS + 1))
+MACROS=$(grep -cE '^[[:space:]]*sky130_sram_[a-z0-9_]+[[:space:]]' "$NETLIST" || true)
 
 # SRAM models
 SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
@@ -41,6 +42,7 @@ $OUT/kit/sky130_sram_2kbyte_1rw1r_32x512_8.v
 $OUT/kit/sky130_sram_1kbyte_1rw1r_32x256_8.v
 $CELLS/primitives.v
 $CELLS/sky130_fd_sc_hd.v
+tests/scan/macro_clocks.sv
 tests/scan/scan_tb.sv
 LIST
 
@@ -48,8 +50,8 @@ LIST
 echo "scan: $NETLIST, $SCAN_FLOPS scan flops, log in $OUT/sim.log"
 status=0
 tools/simulate -f "$OUT/files.f" --top scan_tb --timescale 1ns/1ps --seed 1 \
-  +max_length=$MAX_LENGTH +scan_flops=$SCAN_FLOPS > "$OUT/sim.log" 2>&1 || status=$?
-grep -E "^(chain|FAIL|scan flops|[0-9]+ shifts)" "$OUT/sim.log" || true
+  +max_length=$MAX_LENGTH +scan_flops=$SCAN_FLOPS +macros=$MACROS > "$OUT/sim.log" 2>&1 || status=$?
+grep -E "^(chain|FAIL|scan flops|macro clock pins|[0-9]+ shifts)" "$OUT/sim.log" || true
 if [ $status -ne 0 ] || [ "$(grep '^SCAN ' "$OUT/sim.log" | tail -n 1)" != "SCAN PASS" ]; then
   grep -iE "error" "$OUT/sim.log" | head -20 || true
   echo "scan: FAILED"

@@ -24,12 +24,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("output", type=pathlib.Path)
-    parser.add_argument("--kind", choices=["cut", "invert", "short"], required=True)
+    parser.add_argument("--kind", choices=["cut", "invert", "short", "macro_clock"], required=True)
     parser.add_argument("--instance", required=True, help="flop whose SCD is rewired, as named in the netlist")
     parser.add_argument("--to", help="for short: flop of another chain whose scan data it takes")
     args = parser.parse_args()
 
     text = args.netlist.read_text()
+
+    # A macro clock pin taken off its closed port gate and put on the clock root, which scan_clk drives
+    # in shift.
+    if args.kind == "macro_clock":
+        start, end = instance_span(text, args.instance)
+        match = re.compile(r"\.clk0\s*\(\s*([^()]*?)\s*\)").search(text, start, end)
+        if not match:
+            sys.exit(f"scan_fault: {args.instance} has no clk0 pin")
+        text = text[:match.start()] + f".clk0({args.to} )" + text[match.end():]
+        args.output.parent.mkdir(parents=True, exist_ok=True)
+        args.output.write_text(text)
+        print(f"scan_fault: {args.instance}.clk0 moved from {match.group(1)} to {args.to} in {args.output}")
+        return
+
     start, end = instance_span(text, args.instance)
     pin = scan_data(text, start, end, args.instance)
     original = pin.group(1)

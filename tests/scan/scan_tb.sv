@@ -75,6 +75,7 @@ module scan_tb;
   endtask
 
   int max_length = 0;
+  int macros = -1;
   int scan_flops = -1;
   int seed = 1;
   int lengths [CHAINS];
@@ -227,6 +228,17 @@ module scan_tb;
       if (failures == 0 && sum != scan_flops)
         fail($sformatf("the chains shift through %0d flops, but the netlist holds %0d scan flops", sum, scan_flops));
     end
+
+    // SRAM CLOCKS
+    // Every macro clock pin must stay still through the shifts, because its port gate is closed in
+    // scan mode. A monitor that did not bind is a failure, not a pass.
+    if (!$value$plusargs("macros=%d", macros))
+      fail("+macros=N is required");
+    else if (scan_macro_clocks::bound != macros)
+      fail($sformatf("%0d macro clock monitors bound, %0d macros in the netlist", scan_macro_clocks::bound, macros));
+    else if (scan_macro_clocks::edges != 0)
+      fail($sformatf("macro clock pins rose %0d times during the shifts", scan_macro_clocks::edges));
+    $display("macro clock pins: %0d macros, %0d rising edges", scan_macro_clocks::bound, scan_macro_clocks::edges);
 
     $display("%0d shifts at %0.1f ns", total, PERIOD);
     if (failures == 0) begin

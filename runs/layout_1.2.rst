@@ -1,0 +1,90 @@
+Release 1.2 layout
+==================
+
+Release 1.2 adds 24 clock gates in all to the root slot: the fourteen SRAM
+port gates and the five register group gates join the five of release 1.1.
+The floorplan, pins, macro placement and grid are release 1.1's, and the core
+is held at 6,794 sites by 766 rows (46% would give 6,795.00 sites). The
+starting utilization is 0.46013. Every run below was made at four threads
+from the floorplan on, and the flow repeats exactly at that count.
+
+The runs that decided the layout, in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Run
+     - Seen
+     - Kept or dropped
+   * - SRAM port gates on the release 1.1 tree
+     - setup +0.134 ns at ss, three slew misses. The survivor RAM's trunk ran 1.83 mm, 1.43 mm of it on met2 through the middle channel, and its far end saw 1.0 ns at ss. ``clk0`` came at 3.369 ns against 3.0.
+     - the tree, with the port branches named after their memories
+   * - Trunks of the SRAM branches halfway to their leaves
+     - trunk cells fell into the row gaps, the PIDS and store port trunks lost met4 there (0.92 ns), and the rebalancing added 503 delay cells; 25 slew misses
+     - dropped
+   * - Slow trunk wires routed again at twice the width
+     - extracted arrivals up to 3.40 ns, 174 slew misses
+     - dropped
+   * - Register group gates added
+     - 26 gcell edges over capacity after global routing. 1,901 cells stood in the 100 um gap between the twiddle and survivor RAMs (1,471 in release 1.1), and two-pin nets of 60 um spread detoured by 2 mm at its foot; setup -0.19 ns on global routes
+     - the gates
+   * - Soft blockage over that gap
+     - the cells moved under the survivor RAM, and the first repair on global routes put 396 gcell edges over capacity
+     - dropped
+   * - Routability-driven placement, and a placement density of 0.50
+     - 142 gcell edges over after global routing; trunk ends up to 0.9 ns and arrivals up to 3.42 ns
+     - dropped
+   * - Second test clock mux for the SRAM port gates
+     - the one mux had driven 25 clock pins and 0.17 pF with 0.45 ns edges at ss, and each gate behind it took 0.6 ns
+     - kept
+   * - Clock wires over 400 um held to met3 and met4 and routed first (route hook), delayed trunks no longer counted as free when the tree is evened out
+     - trunk ends at 0.50 to 0.66 ns after the first detailed route; the latest sink from 3.24 to 2.98 ns
+     - kept
+   * - Repeaters on trunk ends over 0.6 ns
+     - 22 repeaters and 66 gcell edges over capacity
+     - kept at 0.7 ns, where none was needed
+   * - A leaf that is its trunk's only load delayed at the root; up to three repair rounds on extracted wires, with the nets still over a limit routed again under a length bound
+     - the survivor RAM's trunk is no longer routed again. Slew misses 8, 1, 0 after the three rounds
+     - kept
+
+Final layout (``make gds``, commit d5eed25 with the tools of 863d325):
+
+.. code-block:: text
+
+   route: 14 gcell edges over the adjusted capacity after global routing
+   clock tree: 0 repeaters on slow trunk wires
+   clock tree: 10 delay cells faster, 3 removed, 241 added; foreseen arrivals 2.651 to 2.976 ns
+   route: 0 limit violations after the repair on extracted wires, round 3
+   route: 0 router violations, 0 antenna violations
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (own reports, ss unless noted)
+     - Release 1.1
+     - Release 1.2
+   * - Setup, func ss / ff
+     - +0.401 / +1.398 ns
+     - +0.367 / +1.390 ns
+   * - Hold, func ss / ff
+     - +0.528 / +0.140 ns
+     - +0.498 / +0.147 ns
+   * - ``core_clk`` insertion, skew
+     - 2.639 ns, 0.341 ns
+     - 2.983 ns, 0.448 ns
+   * - Slowest clock pin at tt
+     - 144.5 ps
+     - 141 ps (own report), 144.9 ps (sign-off)
+   * - Slew and load misses
+     - 0
+     - 0
+
+The insertion has 17 ps to spare against 3.0 ns. The latest sinks are those
+of the PIDS decoder and the survivor RAM, whose trunks run the farthest, and
+the rebalancing lifts the rest to within 0.2 ns of them. The clock-pin slew at
+tt stays above the 130 ps aimed at: the slowest pin is on the FFT store port
+branch, whose trunks end at 0.66 ns, and the leaves behind trunks slower than
+0.5 ns are not made larger, because a larger leaf loads its trunk past the
+0.75 ns limit. Cloning the gates of the farthest branches was not tried.

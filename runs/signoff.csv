@@ -14,18 +14,3 @@ bsm,setup_slack_ns,0.400709
 bsm,synth_cells,33054
 bsm,timed_endpoints,32528
 bsm,wire_length_um,2.91711e+06
-bsm_eco1,bench_cycles,1.27772e+06
-bsm_eco1,bench_fft_cycles,11837
-bsm_eco1,cell_area_um2,462302
-bsm_eco1,core_area_um2,6.5115e+06
-bsm_eco1,die_area_um2,6.62212e+06
-bsm_eco1,excepted_endpoints,349
-bsm_eco1,exceptions,20
-bsm_eco1,hold_slack_ns,0.140146
-bsm_eco1,max_delays_ns,7.8
-bsm_eco1,period_ns,11.997
-bsm_eco1,power_mw,136.799
-bsm_eco1,setup_slack_ns,0.400709
-bsm_eco1,synth_cells,33559
-bsm_eco1,timed_endpoints,32528
-bsm_eco1,wire_length_um,2.91712e+06

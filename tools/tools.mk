@@ -120,8 +120,8 @@ $(BUILD)/repair.odb: $(BUILD)/$(TREE_STAGE).odb $(call hashed,flow/repair.tcl fl
 	@cat $(BUILD)/repair_corners.txt
 
 route: $(BUILD)/final.def
-$(BUILD)/final.def: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/modes.tcl constraints/bsm_shift.sdc $(TOOLS_DIR)route_hook.tcl) $(STAGE_INPUTS)
-	$(call logged,env ROUTE_HOOK=$(TOOLS_DIR)route_hook.tcl $(PNR_RUN) flow/route.tcl,$(BUILD)/route.log)
+$(BUILD)/final.def: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/modes.tcl constraints/bsm_shift.sdc tools/route_hook.tcl) $(STAGE_INPUTS)
+	$(call logged,env ROUTE_HOOK=tools/route_hook.tcl $(PNR_RUN) flow/route.tcl,$(BUILD)/route.log)
 	@grep -h "^route:" $(BUILD)/route.log
 	@cat $(BUILD)/final_corners.txt
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/bsm_top.lef: $(BUILD)/final.def

@@ -48,6 +48,28 @@ The runs that decided the layout, in order:
      - the survivor RAM's trunk is no longer routed again. Slew misses 8, 1, 0 after the three rounds
      - kept
 
+After the first whole-flow run of the release candidate the pin map check
+found 88 of the 129 signal pins moved along their edges, because the pin
+placer follows the netlist. Two runs then held the pins at release 1.1's
+places, written from its DEF into ``place_pin`` commands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Run
+     - Seen
+     - Kept or dropped
+   * - Pins held at release 1.1's places
+     - 8 gcell edges over after global routing, 55 and 63 after the two repair rounds, at the foot of the gap between the twiddle and survivor RAMs and along the middle channel; the first detailed route left four shorts, and the extraction refused the layout
+     - dropped
+   * - The same with a soft blockage over the foot of that gap
+     - 25 gcell edges over; 18 trunk repeaters, arrivals up to 3.34 ns and 250 slew misses after the first repair on extracted wires
+     - dropped
+
+Release 1.2 keeps the placed pins, and the integration notes give the new pin
+map. Holding the pins stays open.
+
 Final layout (``make gds``, commit d5eed25 with the tools of 863d325):
 
 .. code-block:: text

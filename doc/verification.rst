@@ -205,25 +205,31 @@ together:
    signoff run signoff/bsm.toml --only coverage --out build/signoff/coverage -j 4
    signoff run signoff/bsm.toml --only mutants --out build/signoff/mutants -j 8
 
-The figures below are for the RTL of commit ``2796580`` with the bench and
-cases of this revision.
+The figures below are for the release 1.2 RTL (commit 82d8e23) with the held
+bench, from a run with eight jobs; those of the RTL of commit ``2796580`` are
+given beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Measure
-     - Result
+     - Release 1.2
+     - Commit 2796580
      - Bar
    * - Lines
+     - 98.5% (1,860 of 1,889)
      - 98.4% (1,835 of 1,864)
      - 90%
    * - Branches
+     - 98.2% (922 of 939)
      - 98.2% (909 of 926)
      - 90%
    * - Mutants, all modules
+     - 28 of 30 caught (survivors 17 and 28, see SRAM port clocks)
      - 30 of 30 caught
      - 26 of 30
    * - Mutants, control logic
+     - 20 of 20 caught
      - 20 of 20 caught
      - 14 of 20
 

@@ -127,3 +127,21 @@ and are estimates.
      - incremental, 6 nets
      - 0
      - 0.462 mm2 cells, 48.6%
+   * - Release 1.2 layout (``layout_1.2.rst``)
+     - d5eed25
+     - GDS, partial sign-off (PASS on the parts run)
+     - 0.367
+     - 0
+     - 0.147
+     - 14 gcell edges after global routing, 1 after the last repair
+     - 0
+     - 96.6 mW, insertion 2.983 ns
+   * - Release 1.2 record run (``release_1.2.rst``)
+     - 3f296de
+     - whole sign-off with ``--record`` (PASS)
+     - 0.384
+     - 0
+     - 0.140
+     - 1 gcell edge after the last repair
+     - 0
+     - 0.473 mm2 cells, 48.7%

@@ -49,9 +49,13 @@ Floorplan
 Outline
 ~~~~~~~
 
-Utilization counts standard cells and macros over the core. The core is sized
-from the synthesized netlist at 46% and 1.5 times as wide as it is tall, then
-rounded to whole sites (0.46 um) and rows (2.72 um). For the current netlist:
+Utilization counts standard cells and macros over the core. Up to release
+1.1 the core was sized from the synthesized netlist at 46% and 1.5 times as
+wide as it is tall, then rounded to whole sites (0.46 um) and rows (2.72 um).
+Release 1.2's clock gates add enough area that 46% now gives 6,795.00 sites,
+one more than release 1.1 and a die over the area goal, so the floorplan holds
+release 1.1's core of 6,794 sites by 766 rows and reports the utilization that
+results, 46.01%. For the release 1.2 netlist:
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +63,7 @@ rounded to whole sites (0.46 um) and rows (2.72 um). For the current netlist:
    * - Item
      - Value
    * - Standard cells after synthesis
-     - 0.337 mm2 (33,089 cells)
+     - 0.338 mm2 (33,066 cells)
    * - Macros, 8 x 683.10 x 416.54 um and 2 x 479.78 x 397.50 um
      - 2.658 mm2
    * - Core at 46%

@@ -433,7 +433,8 @@ workload:
 
 The plan expected about 104.5 mW from the port clocks alone. The goal of
 release 1.2 is at most 110 mW on the workload at tt, set in the sign-off
-configuration before the first layout run.
+configuration before the first layout run. Release 1.2 draws 96.6 mW there
+(record run of its release, ``runs/release_1.2.rst``).
 
 .. list-table:: Gated register groups
    :header-rows: 1

@@ -50,8 +50,10 @@ The runs that decided the layout, in order:
 
 After the first whole-flow run of the release candidate the pin map check
 found 88 of the 129 signal pins moved along their edges, because the pin
-placer follows the netlist. Two runs then held the pins at release 1.1's
-places, written from its DEF into ``place_pin`` commands:
+placer follows the netlist. Four runs then held the pins at release 1.1's
+places, written from its DEF. The first three held them from the floorplan
+on, and the fourth placed the cells against the pin placer's pins and then
+set the pins back, each with its port buffer beside it:
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +68,24 @@ places, written from its DEF into ``place_pin`` commands:
    * - The same with a soft blockage over the foot of that gap
      - 25 gcell edges over; 18 trunk repeaters, arrivals up to 3.34 ns and 250 slew misses after the first repair on extracted wires
      - dropped
+   * - Pins held, and the PIDS region widened west to 50 um east of the centre line
+     - The region had held 96,100 um2 of cells in 140,500 um2 of rows (68%, in release 1.1 too), so the placer raised its density to 0.69 and packed the gap between the twiddle and survivor RAMs. Widened, the region filled to 46% at the design's 0.55. The host receive logic then straddled the ring row, and global routing put 307 gcell edges over capacity in the 61 um west gap of that row.
+     - dropped
+   * - Cells placed against the placer's pins, then the pins set back and 64 port buffers moved beside them
+     - The trial tree and placement equalled the release layout's (``core_clk`` 2.668 ns, skew 0.319 ns, setup +0.097 ns). Global routing put 16, 13 and 14 gcell edges over, setup +0.359 ns, and the first detailed route was clean. But 11 trunks then ended over 0.7 ns at ss: the router ran 628 um of the PIDS decoder's trunk 3 on met2 (0.79 ns), and detoured demapper trunks to 2.5 to 2.7 mm (0.71 to 0.73 ns). Their repeaters made those leaves the latest, the rebalanced tree took 700 delay cells and reached 3.462 ns against 3.0, and 260 limit misses followed.
+     - dropped
 
+The first runs wrote the pins as ``place_pin`` commands, which round a pin's
+size to even nanometres. Each south pin (485 nm high in release 1.1) then
+reached 3 nm below the die edge, and the fourth run's first route marked 210
+off-grid violations at them. Set as shapes in the database instead, the
+pins of the placed DEF equalled release 1.1's exactly.
+
+Holding the pins moves the placement, and a placement held close moves the
+routed trunks: the tree of this release has 17 ps of insertion to spare at
+ss, and any trunk that the router lengthens past 0.7 ns takes it over.
 Release 1.2 keeps the placed pins, and the integration notes give the new pin
-map. Holding the pins stays open.
+map. Holding the pins stays open (``tb/pending``).
 
 Final layout (``make gds``, commit d5eed25 with the tools of 863d325):
 
@@ -109,4 +126,16 @@ the rebalancing lifts the rest to within 0.2 ns of them. The clock-pin slew at
 tt stays above the 130 ps aimed at: the slowest pin is on the FFT store port
 branch, whose trunks end at 0.66 ns, and the leaves behind trunks slower than
 0.5 ns are not made larger, because a larger leaf loads its trunk past the
-0.75 ns limit. Cloning the gates of the farthest branches was not tried.
+0.75 ns limit.
+
+Cloning the PIDS gates was not tried, because it cannot shorten the wires
+that set this slew. Each gate of this tree stands in the root slot, and its
+gated net runs a few microns to the hubs beside it. The long wires are the
+trunks, and the farthest already drive one or two leaves each: at ss the
+store port trunks 0 to 3 each drive one leaf 2.3 to 2.5 mm away and end at
+0.45 to 0.56 ns, and the tracker symbol trunks 11 to 14 drive two leaves 2.0
+to 2.1 mm away and end at 0.50 to 0.55 ns (own query on the routed release
+layout). A clone in
+the root slot would start another trunk of the same length. What shortens
+them, a repeater or a wider wire, was tried above and lifted the insertion
+instead. The slowest pins at tt stay listed (``tb/pending``).

@@ -145,3 +145,21 @@ and are estimates.
      - 1 gcell edge after the last repair
      - 0
      - 0.473 mm2 cells, 48.7%
+   * - Release 1.2 pins held, PIDS region widened (``layout_1.2.rst``)
+     - 21f2ae7 with a held pin list (not kept)
+     - global routing (stopped)
+     - 0.404 before routing
+     - 0
+     - 0.150
+     - 307 gcell edges, in the west gap of the ring row
+     - not reached
+     - PIDS region 46% full, from 68%
+   * - Release 1.2 pins set back after placement (``layout_1.2.rst``)
+     - 21f2ae7 with a held pin list (not kept)
+     - detailed route and one repair round on extracted wires (stopped)
+     - 0.359 on global routes
+     - 0
+     - 0.150
+     - 16 gcell edges after global routing, 5 after the tree changes
+     - 0 after the first route
+     - insertion 3.462 ns after 11 trunk repeaters, 260 limit misses

@@ -314,6 +314,52 @@ seed 4 was the quality unit's instant code in the run before, where it
 survived, and a register address compare in the run after, where it was
 caught.
 
+We ran the three draws again on the release 1.2 RTL with the held bench
+(``signoff run --only mutants --seed N``, seeds 2 and 3 side by side with
+``-j 4``, seed 4 with ``-j 8``; 1,266 s, 1,396 s and 624 s). The draw follows
+each expression's text, so the port gates and register groups moved part of
+it, and the survivors below are new draws as often as old ones. None of them
+has been answered by a test or a proof yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 13 64
+
+   * - Draw
+     - All logic, of 30 (bar 26)
+     - Control, of 20 (bar 14)
+     - Survivors on the release 1.2 RTL
+   * - ``--seed 2``
+     - 25 (miss)
+     - 18
+     - 5 (``event_enable`` never reset), 6 (quality ``valid`` held at 1),
+       19 (decoder gate test enable held at 1), 25 (scan out 9), 26 (first
+       flop of the blend write reset never reset); control 95 (symbol count
+       bit 17) and 101 (block event code bit 2)
+   * - ``--seed 3``
+     - 23 (miss)
+     - 15
+     - 4 (FFT ``index`` never reset), 7 and 22 (decoder), 13 (divider), 14
+       (``~scan_mode`` dropped from ring bank 2's port A gate), 19 (scan out
+       14), 23 (sample FIFO full); control 90 (quality ``symbol_pending`` never
+       reset), 95 (twiddle port A closing flag held at 1), 99 and 105 (host
+       transmit), 104 (CRC abort)
+   * - ``--seed 4``
+     - 22 (miss)
+     - 18
+     - 7 (tuner monitor quiet count), 8 (divider), 12 (decoder), 17 (store
+       bank 0 port A closing flag never reset), 19 (quality instant code), 21
+       and 23 (decoder gate test enable held at 0, at scan out 15 and at the
+       FFT datapath gate), 25 (sample FIFO read pointer synchronizer); control
+       91 (decoder) and 96 (``~scan_mode`` dropped from store bank 1's port B
+       gate)
+
+Four of them touch only the release 1.2 clock gates: 14 of seed 3 and 96 of
+seed 4 clock a macro port in scan shift, which the scan run's macro clock
+count looks for on a netlist, and 95 of seed 3 and 17 of seed 4 change the
+closing edge, which ``tests/unit/sram`` and ``tests/sramclock`` look for.
+None of our own checks was run on these mutants.
+
 The new test is a check of the clock phase in scan mode. Every domain then
 runs on the rising edge of ``scan_clk``, so the host and blend outputs read a
 quarter period after a falling edge must equal those read a quarter period

@@ -72,7 +72,41 @@ set the pins back, each with its port buffer beside it:
      - The region had held 96,100 um2 of cells in 140,500 um2 of rows (68%, in release 1.1 too), so the placer raised its density to 0.69 and packed the gap between the twiddle and survivor RAMs. Widened, the region filled to 46% at the design's 0.55. The host receive logic then straddled the ring row, and global routing put 307 gcell edges over capacity in the 61 um west gap of that row.
      - dropped
    * - Cells placed against the placer's pins, then the pins set back and 64 port buffers moved beside them
-     - The trial tree and placement equalled the release layout's (``core_clk`` 2.668 ns, skew 0.319 ns, setup +0.097 ns). Global routing put 16, 13 and 14 gcell edges over, setup +0.359 ns, and the first detailed route was clean. But 11 trunks then ended over 0.7 ns at ss: the router ran 628 um of the PIDS decoder's trunk 3 on met2 (0.79 ns), and detoured demapper trunks to 2.5 to 2.7 mm (0.71 to 0.73 ns). Their repeaters made those leaves the latest, the rebalanced tree took 700 delay cells and reached 3.462 ns against 3.0, and 260 limit misses followed.
+     - The trial tree and placement equalled the release layout's (``core_clk`` 2.668 ns, skew 0.319 ns, setup +0.097 ns). Global routing put 16, 13 and 14 gcell edges over, setup +0.359 ns, and the first detailed route was clean. But four trunks then gave 11 of their loads over 0.7 ns at ss: the router ran 628 um of the PIDS decoder's trunk 3 on met2 (0.79 ns), and detoured demapper trunks to 2.5 to 2.7 mm (0.71 to 0.73 ns). With a repeater before each of those loads the extracted arrivals reached 3.462 ns, the rebalanced tree took 700 delay cells, and 260 limit misses followed.
+     - dropped
+
+Four more runs worked on the clock tree. The first two started from the
+fourth run's placement, with the pins held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Run
+     - Seen
+     - Kept or dropped
+   * - Slow trunk wires routed again first, bound to their span, up to three rounds, and repeaters only after that
+     - Two rounds left no trunk end over 0.7 ns and no repeater. The latest sinks without a delay cell, under the tracker symbol branch's trunk 12, came at 3.058 ns, so the tree was evened out to that, and a delay cell in front of a twiddle RAM leaf, placed on estimates, ended at 3.119 ns against 3.0. All else passed: setup +0.354 ns at ss, hold +0.146 ns at ff, skew 0.598 ns, no limit or router violation.
+     - dropped
+   * - The same with the SRAM port gates on two copies of the test clock mux and the register group gates on a third, at most seven clock pins a mux
+     - The trial tree reached 2.649 ns (2.668 before) and global routing put no gcell edge over, but setup missed by 0.277 ns on global routes and the flow stopped. On the pin placer's pins the same tree needed a repeater and reached 3.224 ns before it was evened out.
+     - dropped
+
+The other two ran on the release layout's placement and pins, to see
+whether the trunks could be kept short from the start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Run
+     - Seen
+     - Kept or dropped
+   * - Each clock wire over 400 um bound from the start to its span plus a tenth, the spread of its loads and 50 um
+     - 25 trunk repeaters, where the release layout needed none
+     - dropped
+   * - Those wires drawn 0.38 um wide on met3 and 0.62 um on met4, inside one track pitch, from the start
+     - the router moved 450 to 1,100 um of the slowest trunks onto met2, and their ends saw up to 1.39 ns; at 0.36 and 0.60 um, 25 trunks ended over 0.7 ns
      - dropped
 
 The first runs wrote the pins as ``place_pin`` commands, which round a pin's
@@ -81,9 +115,14 @@ reached 3 nm below the die edge, and the fourth run's first route marked 210
 off-grid violations at them. Set as shapes in the database instead, the
 pins of the placed DEF equalled release 1.1's exactly.
 
-Holding the pins moves the placement, and a placement held close moves the
-routed trunks: the tree of this release has 17 ps of insertion to spare at
-ss, and any trunk that the router lengthens past 0.7 ns takes it over.
+Holding the pins moves the placement, and even a placement held close moves
+the routed trunks. The latest branches of this tree, to the PIDS region, the
+tracker's far registers and the twiddle and store RAMs, all lie within about
+0.1 ns of the 3.0 ns limit at ss, and which of them is the latest changes
+with each route: the release layout has 17 ps to spare, and the runs above
+ended 0.06 to 0.46 ns over. A tree with margin needs shorter ways to those
+branches, which this floorplan, with the clock pin on the south edge and
+these 2.0 to 2.5 mm trunks, does not give.
 Release 1.2 keeps the placed pins, and the integration notes give the new pin
 map. Holding the pins stays open (``tb/pending``).
 
@@ -137,5 +176,5 @@ store port trunks 0 to 3 each drive one leaf 2.3 to 2.5 mm away and end at
 to 2.1 mm away and end at 0.50 to 0.55 ns (own query on the routed release
 layout). A clone in
 the root slot would start another trunk of the same length. What shortens
-them, a repeater or a wider wire, was tried above and lifted the insertion
-instead. The slowest pins at tt stay listed (``tb/pending``).
+them was tried above: repeaters lifted the insertion past 3.0 ns, and wider
+wires drove the router onto met2. The slowest pins at tt stay listed (``tb/pending``).

@@ -123,7 +123,7 @@ sign-off run's instance list. Release 1.1's figures are those of its records.
 Not met or not checked
 ----------------------
 
-- The pins are not held at release 1.1's places. Four layouts that held them
+- The pins are not held at release 1.1's places. Six layouts that held them
   missed (``runs/layout_1.2.rst``), and the item is listed in ``tb/pending``.
 - The slowest clock pin at tt is 144.9 ps, over the 130 ps aimed at, and is
   listed in ``tb/pending``.

@@ -163,3 +163,12 @@ and are estimates.
      - 16 gcell edges after global routing, 5 after the tree changes
      - 0 after the first route
      - insertion 3.462 ns after 11 trunk repeaters, 260 limit misses
+   * - Release 1.2 pins set back, slow trunks routed again (``layout_1.2.rst``)
+     - 21f2ae7 with a held pin list (not kept)
+     - routed and filled; own clock report fails
+     - 0.354
+     - 0
+     - 0.146
+     - 16 gcell edges after global routing, 2 after the tree changes
+     - 0
+     - insertion 3.119 ns at ss against 3.0

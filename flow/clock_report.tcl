@@ -45,20 +45,22 @@ foreach clock {core_clk tuner_clk audio_clk} {
         "[get_full_name [lindex $arrivals 0 0]] to [get_full_name [lindex $arrivals end 0]]"
 }
 
-# MACRO CLOCK EDGES
-# The edge of core_clk that reaches each macro clock pin, found by walking the netlist back to the clock
-# pin and counting inverting cells. A clock gate in a leaf's place would see the inverted clock and
-# clock its macro on the falling edge, which the timing view alone does not show.
-proc clock_source {iterm depth} {
-    set net [$iterm getNet]
+# CLOCK EDGES AT THE SINKS
+# The edge of core_clk that reaches each sink, found by walking the netlist back to the clock port and
+# counting inverting cells. A register behind an inverting hub on an inverter leaf, or a gate in a
+# leaf's place, is clocked half a period late, which the timing view shows only as a late arrival.
+proc net_source {net depth} {
     if {$net eq "NULL" || $depth > 40} { return {} }
+    if {[dict exists $::net_sources $net]} { return [dict get $::net_sources $net] }
+    set found {}
     foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] 0 0] }
+        if {[$bterm getIoType] eq "INPUT"} { set found [list [$bterm getName] 0 0 "" {}] }
     }
     foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
+        if {[llength $found] || ![$driver isOutputSignal]} continue
         set cell [$driver getInst]
         set master [[$cell getMaster] getName]
+        set found [list "" 0 0 $master {}]
         if {[regexp {__(clk)?inv_} $master]} {
             set flip 1
             set inputs {A}
@@ -72,46 +74,169 @@ proc clock_source {iterm depth} {
             set flip [string match *mux2i* $master]
             set inputs {A0 A1}
         } else {
-            return [list "" 0 0 $master]
+            continue
         }
         foreach input $inputs {
-            set found [clock_source [$cell findITerm $input] [expr {$depth + 1}]]
-            if {[lindex $found 0] eq "core_clk"} {
-                lassign $found port inversions cells
-                return [list $port [expr {$inversions + $flip}] [expr {$cells + 1}]]
+            lassign [net_source [[$cell findITerm $input] getNet] [expr {$depth + 1}]] port inversions cells stop inverting
+            if {$stop ne "" && $port eq ""} { lset found 3 $stop }
+            if {$port eq "core_clk"} {
+                if {$flip} { lappend inverting [string map {\\ {}} [$cell getName]] }
+                set found [list $port [expr {$inversions + $flip}] [expr {$cells + 1}] "" $inverting]
+                break
             }
         }
-        return [list "" 0 0 $master]
     }
-    return {}
+    dict set ::net_sources $net $found
+    return $found
 }
+set net_sources {}
 
-lappend lines "" [format "%-52s %-8s %6s %10s" "macro clock pin" edge cells inverters]
-set falling 0
-set macro_pins 0
+# The sinks are the clock pins that the timing view puts on core_clk, and every macro clock pin of the
+# netlist, so that a macro that has lost its clock is still counted. Each sink expects the clock at
+# true polarity, so a negative-edge register or a low latch acts on the falling edge of core_clk.
+set sinks {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    dict set sinks [sta::sta_to_db_pin $pin] $pin
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin_name {clk0 clk1} {
         set iterm [$inst findITerm $pin_name]
-        set name "[string map {\\ {}} [$inst getName]]/$pin_name"
-        lassign [clock_source $iterm 0] port inversions cells stop
-        if {$port ne "core_clk"} {
-            miss clock_edge "$name does not trace back to core_clk[expr {$stop ne "" ? " (stopped at $stop)" : ""}]"
-            continue
-        }
-        set edge [expr {$inversions % 2 ? "falling" : "rising"}]
-        lappend lines [format "%-52s %-8s %6d %10d" $name $edge $cells $inversions]
-        incr macro_pins
-        if {$edge eq "falling"} {
-            miss clock_edge "$name is clocked by the falling edge of core_clk ($inversions inverters)"
-            incr falling
+        if {![dict exists $sinks $iterm]} {
+            dict set sinks $iterm [get_pins -quiet [$inst getName]/$pin_name]
         }
     }
 }
-if {!$falling && $macro_pins == 20} {
-    lappend verdicts "PASS clock_edge: every one of the 20 macro clock pins is clocked by the rising edge of core_clk"
-} elseif {$macro_pins != 20} {
+set kinds {
+    CLK    {register rise}
+    CLK_N  {negative-edge register fall}
+    GATE   {latch rise}
+    GATE_N {low latch fall}
+    clk0   {macro rise}
+    clk1   {macro rise}
+}
+
+proc count_of {key} { expr {[dict exists $::counts $key] ? [dict get $::counts $key] : 0} }
+
+set rows {}
+set counts {}
+set wrong {}
+dict for {iterm pin} $sinks {
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    set name "[string map {\\ {}} [$inst getName]]/$pin_name"
+    set master [[$inst getMaster] getName]
+    if {![dict exists $kinds $pin_name] || ([[$inst getMaster] isBlock] != [string match clk? $pin_name])} {
+        miss clock_edge "$name is a clock pin of a kind that the report does not know ($master)"
+        continue
+    }
+    lassign [dict get $kinds $pin_name] kind transition
+    lassign [net_source [$iterm getNet] 0] port inversions cells stop inverting
+    if {$port ne "core_clk"} {
+        miss clock_edge "$name does not trace back to core_clk[expr {$stop ne "" ? " (stopped at $stop)" : ""}]"
+        continue
+    }
+    set expected [expr {$transition eq "rise" ? "rising" : "falling"}]
+    set edge [expr {($transition eq "rise") == ($inversions % 2 == 0) ? "rising" : "falling"}]
+    if {$pin eq "" || ![string is double -strict [get_property $pin arrival_max_$transition]]} {
+        miss clock_edge "$name has no arrival of core_clk"
+        continue
+    }
+    set arrival [get_property $pin arrival_max_$transition]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set driver -
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [string map {\\ {}} [[$other getInst] getName]] }
+    }
+    lappend rows [format "%-64s %-22s %-36s %-8s %4d %5d %8.3f %8.3f  %s" $name $kind $master $edge \
+        $inversions $cells $arrival $slew $driver]
+    dict incr counts "$kind $edge"
+    if {$edge ne $expected} {
+        lappend wrong [list $name $kind $edge $expected $inversions $inverting]
+    }
+}
+
+# Every failing sink is in the table, and the first ten are named here.
+set wrong [lsort -index 0 $wrong]
+foreach sink [lrange $wrong 0 9] {
+    lassign $sink name kind edge expected inversions inverting
+    set text "$name is clocked by the $edge edge of core_clk ($inversions inverters: [join $inverting {, }])"
+    miss clock_edge [expr {$expected eq "rising" ? $text : "$text, where a $kind expects the $expected edge"}]
+}
+if {[llength $wrong] > 10} {
+    miss clock_edge "[expr {[llength $wrong] - 10}] more sinks are clocked by the wrong edge of core_clk, listed in ${stage}_sinks_$corner.txt"
+}
+
+set macro_pins [expr {[count_of {macro rising}] + [count_of {macro falling}]}]
+if {$macro_pins != 20} {
     miss clock_edge "$macro_pins macro clock pins traced to core_clk, 20 expected"
+} elseif {![dict exists $counts {macro falling}]} {
+    lappend verdicts "PASS clock_edge: every one of the 20 macro clock pins is clocked by the rising edge of core_clk"
+}
+
+# Negative-edge registers and latches act on their own edges, and are counted in the verdict so that
+# one added to the domain is seen.
+set registers [count_of {register rising}]
+set special 0
+set others {}
+foreach {key text} {
+    {negative-edge register falling} "negative-edge registers on the falling edge"
+    {latch rising} "latches opening on the rising edge"
+    {low latch falling} "low latches opening on the falling edge"
+} {
+    incr special [count_of $key]
+    lappend others "[count_of $key] $text"
+}
+set wrong_registers [llength [lsearch -all -index 1 -not -exact $wrong macro]]
+if {!$registers} {
+    miss clock_edge "no register clock pin traced to core_clk"
+} elseif {!$wrong_registers && $special} {
+    lappend verdicts "PASS clock_edge: every one of the [expr {$registers + $special}] register and latch clock pins is clocked by the edge that it expects ($registers registers on the rising edge, [join $others {, }])"
+} elseif {!$wrong_registers} {
+    lappend verdicts "PASS clock_edge: every one of the $registers register clock pins is clocked by the rising edge of core_clk, and core_clk reaches no negative-edge register or latch"
+}
+
+set table [list [lindex $lines 0] [lindex $lines 1] \
+    "arrival is that of the transition the sink acts on, slew the larger of rise and fall at the pin" "" \
+    [format "%-64s %-22s %-36s %-8s %4s %5s %8s %8s  %s" sink kind cell edge inv cells arrival slew driver] \
+    {*}[lsort $rows]]
+file mkdir $out
+set file [open $out/${stage}_sinks_$corner.txt w]
+puts $file [join $table \n]
+close $file
+lappend lines "" "edges at [llength $rows] core_clk sinks: [join [lmap {key count} $counts { format "%d %s" $count $key }] {, }] (${stage}_sinks_$corner.txt)"
+
+# SLOWEST CLOCK PINS
+# The ten clock pins of every domain with the slowest edge, rise or fall, and the cell that drives them
+set slews {}
+foreach clock {core_clk tuner_clk audio_clk} {
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        lappend slews [list $pin $clock [expr {max($rise, $fall)}] [expr {$rise >= $fall ? "rise" : "fall"}]]
+    }
+}
+lappend lines "" [format "%-56s %-10s %7s %-10s %-36s %-32s %6s %8s" "clock pin" clock slew transition driver cell fanout distance]
+foreach entry [lrange [lsort -real -decreasing -index 2 $slews] 0 9] {
+    lassign $entry pin clock slew edge
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver -
+    set master -
+    set fanout 0
+    set distance 0.0
+    lassign [$iterm getAvgXY] placed sink_x sink_y
+    foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal]} {
+            incr fanout
+            continue
+        }
+        set driver [string map {\\ {}} [[$other getInst] getName]]
+        set master [[[$other getInst] getMaster] getName]
+        lassign [$other getAvgXY] placed driver_x driver_y
+        set distance [expr {(abs($driver_x - $sink_x) + abs($driver_y - $sink_y)) / double($dbu)}]
+    }
+    lappend lines [format "%-56s %-10s %7.3f %-10s %-36s %-32s %6d %8.1f" [get_full_name $pin] $clock $slew $edge \
+        $driver [string map {sky130_fd_sc_hd__ {}} $master] $fanout $distance]
 }
 
 # SYNCHRONIZER PAIRS

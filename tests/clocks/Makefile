@@ -23,7 +23,9 @@ databases:
 	@test -f $(FLOORPLAN) || $(MAKE) -f Makefile $(FLOORPLAN)
 
 good: databases
-	$(EXPECT) pass "clock_report: 12 passed, 0 failed" -- $(call CLOCKS,good,$(TRIAL))
+	$(EXPECT) pass "clock_report: 13 passed, 0 failed" -- $(call CLOCKS,good,$(TRIAL))
+	test "$$(grep -c '/CLK \|/clk[01] ' $(OUT)/good/cts_trial_sinks_ss.txt)" = \
+	    "$$(awk '$$1 == "core_clk" && $$2 == "all" { print $$3 }' $(OUT)/good/cts_trial_clocks_ss.txt)"
 	$(EXPECT) pass "reset_timing: 6 passed, 0 failed" -- $(call RESETS,good,$(TRIAL))
 
 # LIMITS TIGHTER THAN THE FIGURES
@@ -60,7 +62,7 @@ parasitics: databases
 	$(call logged,$(PNR_RUN) $(HERE)/route_one_net.tcl,$(OUT)/route_one_net.log)
 	rm -rf build/checks/eco
 	$(call logged,$(PNR_RUN) $(HERE)/copy_routed.tcl,$(OUT)/copy_routed.log)
-	$(EXPECT) pass "wires extracted (build/checks/eco/final_ss.spef)" "clock_report: 12 passed" -- \
+	$(EXPECT) pass "wires extracted (build/checks/eco/final_ss.spef)" "clock_report: 13 passed" -- \
 	    env CLOCK_CORNER=ss CHECK_DB=build/checks/eco/final.odb $(PNR_RUN) flow/clock_report.tcl
 	$(EXPECT) pass "wires extracted (build/checks/eco/final_ss.spef)" "reset_timing: 6 passed" -- \
 	    env CLOCK_CORNER=ss CHECK_DB=build/checks/eco/final.odb $(PNR_RUN) flow/reset_timing.tcl

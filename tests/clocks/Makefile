@@ -40,8 +40,8 @@ limits: databases
 	$(EXPECT) fail "FAIL limits: CHECK_LIMIT_skew=0.9 is looser" -- $(call CLOCKS,looser,$(TRIAL),CHECK_LIMIT_skew=0.9)
 
 # LAYOUT FAULTS
-# A core_clk sink far from its tree, synchronizers that the checks can no longer find by name, and a
-# macro port gate behind an inverter
+# A core_clk sink far from its tree, synchronizers that the checks can no longer find by name, a macro
+# port gate behind an inverter, and registers on inverter leaves below an inverting hub
 layout: databases
 	$(call logged,$(PNR_RUN) $(HERE)/move_sink.tcl,$(OUT)/move_sink.log)
 	$(EXPECT) fail "FAIL clock_skew core_clk" "FAIL clock_insertion core_clk" "FAIL synchronizer_delay" -- \
@@ -54,6 +54,11 @@ layout: databases
 	$(EXPECT) fail "FAIL clock_edge: u_fft.u_twiddle_ram.u_macro/clk0 is clocked by the falling edge" \
 	    "FAIL clock_edge: u_fft.u_twiddle_ram.u_macro/clk1 is clocked by the falling edge" -- \
 	    $(call CLOCKS,inverted_gate,build/checks/inverted_gate.odb)
+	$(call logged,$(PNR_RUN) $(HERE)/invert_hub.tcl,$(OUT)/invert_hub.log)
+	$(EXPECT) fail 'FAIL clock_edge: u_blend_fifo.drop_count[0]$$_DFFE_PP0P_/CLK is clocked by the falling edge' \
+	    "PASS clock_edge: every one of the 20 macro clock pins" -- \
+	    $(call CLOCKS,inverted_hub,build/checks/inverted_hub.odb)
+	test -s $(OUT)/inverted_hub/inverted_hub_sinks_ss.txt
 
 # PARASITICS
 # A routed database without its own parasitics, parasitics older than the database, and a routed

@@ -109,9 +109,9 @@ foreach inst [$block getInsts] {
 }
 set kinds {
     CLK    {register rise}
-    CLK_N  {negative-edge register fall}
+    CLK_N  {{negative-edge register} fall}
     GATE   {latch rise}
-    GATE_N {low latch fall}
+    GATE_N {{low latch} fall}
     clk0   {macro rise}
     clk1   {macro rise}
 }

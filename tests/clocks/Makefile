@@ -41,7 +41,8 @@ limits: databases
 
 # LAYOUT FAULTS
 # A core_clk sink far from its tree, synchronizers that the checks can no longer find by name, a macro
-# port gate behind an inverter, and registers on inverter leaves below an inverting hub
+# port gate behind an inverter, registers on inverter leaves below an inverting hub, and a negative-edge
+# register on the tree as built, which is counted, and below that hub, where it sees the rising edge
 layout: databases
 	$(call logged,$(PNR_RUN) $(HERE)/move_sink.tcl,$(OUT)/move_sink.log)
 	$(EXPECT) fail "FAIL clock_skew core_clk" "FAIL clock_insertion core_clk" "FAIL synchronizer_delay" -- \
@@ -59,6 +60,12 @@ layout: databases
 	    "PASS clock_edge: every one of the 20 macro clock pins" -- \
 	    $(call CLOCKS,inverted_hub,build/checks/inverted_hub.odb)
 	test -s $(OUT)/inverted_hub/inverted_hub_sinks_ss.txt
+	$(call logged,$(PNR_RUN) $(HERE)/negative_edge.tcl,$(OUT)/negative_edge.log)
+	$(EXPECT) pass "PASS clock_edge: every one of the 7180 register and latch clock pins is clocked by the edge that it expects (7179 registers on the rising edge, 1 negative-edge registers on the falling edge" \
+	    "clock_report: 13 passed, 0 failed" -- $(call CLOCKS,negative_edge,build/checks/negative_edge.odb)
+	$(call logged,env FAULT_SOURCE=build/checks/inverted_hub.odb FAULT_TARGET=build/checks/negative_edge_inverted.odb $(PNR_RUN) $(HERE)/negative_edge.tcl,$(OUT)/negative_edge_inverted.log)
+	$(EXPECT) fail 'FAIL clock_edge: u_blend_fifo.drop_count[0]$$_DFFE_PP0P_/CLK_N is clocked by the rising edge' -- \
+	    $(call CLOCKS,negative_edge_inverted,build/checks/negative_edge_inverted.odb)
 
 # PARASITICS
 # A routed database without its own parasitics, parasitics older than the database, and a routed

@@ -126,34 +126,40 @@ dict for {iterm pin} $sinks {
     set pin_name [[$iterm getMTerm] getName]
     set name "[string map {\\ {}} [$inst getName]]/$pin_name"
     set master [[$inst getMaster] getName]
-    if {![dict exists $kinds $pin_name] || ([[$inst getMaster] isBlock] != [string match clk? $pin_name])} {
-        miss clock_edge "$name is a clock pin of a kind that the report does not know ($master)"
-        continue
-    }
-    lassign [dict get $kinds $pin_name] kind transition
-    lassign [net_source [$iterm getNet] 0] port inversions cells stop inverting
-    if {$port ne "core_clk"} {
-        miss clock_edge "$name does not trace back to core_clk[expr {$stop ne "" ? " (stopped at $stop)" : ""}]"
-        continue
-    }
-    set expected [expr {$transition eq "rise" ? "rising" : "falling"}]
-    set edge [expr {($transition eq "rise") == ($inversions % 2 == 0) ? "rising" : "falling"}]
-    if {$pin eq "" || ![string is double -strict [get_property $pin arrival_max_$transition]]} {
-        miss clock_edge "$name has no arrival of core_clk"
-        continue
-    }
-    set arrival [get_property $pin arrival_max_$transition]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set driver -
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} { set driver [string map {\\ {}} [[$other getInst] getName]] }
     }
-    lappend rows [format "%-64s %-22s %-36s %-8s %4d %5d %8.3f %8.3f  %s" $name $kind $master $edge \
-        $inversions $cells $arrival $slew $driver]
+
+    # Unknown and untraced sinks stay in the table, with dashes for what is missing.
+    set row [list $name - $master - - - - - $driver]
+    if {![dict exists $kinds $pin_name] || ([[$inst getMaster] isBlock] != [string match clk? $pin_name])} {
+        miss clock_edge "$name is a clock pin of a kind that the report does not know ($master)"
+        lappend rows [lreplace $row 3 3 unknown]
+        continue
+    }
+    lassign [dict get $kinds $pin_name] kind transition
+    lset row 1 $kind
+    lassign [net_source [$iterm getNet] 0] port inversions cells stop inverting
+    if {$port ne "core_clk"} {
+        miss clock_edge "$name does not trace back to core_clk[expr {$stop ne "" ? " (stopped at $stop)" : ""}]"
+        lappend rows [lreplace $row 3 3 untraced]
+        continue
+    }
+    set expected [expr {$transition eq "rise" ? "rising" : "falling"}]
+    set edge [expr {($transition eq "rise") == ($inversions % 2 == 0) ? "rising" : "falling"}]
+    set row [lreplace $row 3 5 $edge $inversions $cells]
     dict incr counts "$kind $edge"
     if {$edge ne $expected} {
         lappend wrong [list $name $kind $edge $expected $inversions $inverting]
     }
+    if {$pin eq "" || ![string is double -strict [get_property $pin arrival_max_$transition]]} {
+        miss clock_edge "$name has no arrival of core_clk"
+        lappend rows $row
+        continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend rows [lreplace $row 6 7 [format %.3f [get_property $pin arrival_max_$transition]] [format %.3f $slew]]
 }
 
 # Every failing sink is in the table, and the first ten are named here.
@@ -198,8 +204,9 @@ if {!$registers} {
 
 set table [list [lindex $lines 0] [lindex $lines 1] \
     "arrival is that of the transition the sink acts on, slew the larger of rise and fall at the pin" "" \
-    [format "%-64s %-22s %-36s %-8s %4s %5s %8s %8s  %s" sink kind cell edge inv cells arrival slew driver] \
-    {*}[lsort $rows]]
+    {*}[lmap row [concat {{sink kind cell edge inv cells arrival slew driver}} [lsort -index 0 $rows]] {
+        format "%-64s %-22s %-36s %-8s %4s %5s %8s %8s  %s" {*}$row
+    }]]
 file mkdir $out
 set file [open $out/${stage}_sinks_$corner.txt w]
 puts $file [join $table \n]

@@ -42,7 +42,8 @@ limits: databases
 # LAYOUT FAULTS
 # A core_clk sink far from its tree, synchronizers that the checks can no longer find by name, a macro
 # port gate behind an inverter, registers on inverter leaves below an inverting hub, and a negative-edge
-# register on the tree as built, which is counted, and below that hub, where it sees the rising edge
+# register on the tree as built, which is counted, and below that hub, where it sees the rising edge.
+# A register clocked through an AND gate cannot be traced and stays in the sink table.
 layout: databases
 	$(call logged,$(PNR_RUN) $(HERE)/move_sink.tcl,$(OUT)/move_sink.log)
 	$(EXPECT) fail "FAIL clock_skew core_clk" "FAIL clock_insertion core_clk" "FAIL synchronizer_delay" -- \
@@ -66,6 +67,10 @@ layout: databases
 	$(call logged,env FAULT_SOURCE=build/checks/inverted_hub.odb FAULT_TARGET=build/checks/negative_edge_inverted.odb $(PNR_RUN) $(HERE)/negative_edge.tcl,$(OUT)/negative_edge_inverted.log)
 	$(EXPECT) fail 'FAIL clock_edge: u_blend_fifo.drop_count[0]$$_DFFE_PP0P_/CLK_N is clocked by the rising edge' -- \
 	    $(call CLOCKS,negative_edge_inverted,build/checks/negative_edge_inverted.odb)
+	$(call logged,$(PNR_RUN) $(HERE)/and_clock.tcl,$(OUT)/and_clock.log)
+	$(EXPECT) fail 'FAIL clock_edge: u_blend_fifo.drop_count[1]$$_DFFE_PP0P_/CLK does not trace back to core_clk' -- \
+	    $(call CLOCKS,and_clock,build/checks/and_clock.odb)
+	grep -q 'drop_count\[1\].* untraced ' $(OUT)/and_clock/and_clock_sinks_ss.txt
 
 # PARASITICS
 # A routed database without its own parasitics, parasitics older than the database, and a routed

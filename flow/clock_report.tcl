@@ -61,7 +61,7 @@ proc net_source {net depth} {
         set cell [$driver getInst]
         set master [[$cell getMaster] getName]
         set found [list "" 0 0 $master {}]
-        if {[regexp {__(clk)?inv_} $master]} {
+        if {[regexp {__(clk)?inv(lp)?_} $master]} {
             set flip 1
             set inputs {A}
         } elseif {[regexp {__(clkbuf|buf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} $master]} {

@@ -41,6 +41,7 @@ class Design:
         self.rows = []
         self.components = {}
         self.pins = {}
+        self.pin_shapes = {}
         self.nets = {}
         self.blockages = []
         self.wire_layers = set()
@@ -108,6 +109,9 @@ class Design:
             place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", record)
             if layer and place:
                 self.pins[name] = (layer.group(1), int(place.group(2)) / self.units, int(place.group(3)) / self.units)
+                x, y = int(place.group(2)), int(place.group(3))
+                x0, y0, x1, y1 = (int(layer.group(n)) for n in range(2, 6))
+                self.pin_shapes[name] = (layer.group(1), x + x0, y + y0, x + x1, y + y1)
         elif section == "NETS":
             name = record.split()[1]
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", record)
@@ -265,6 +269,23 @@ def check_pins(design, check, boxes):
             check.expect(False, f"pin {name} has no side rule")
 
 
+def check_pin_table(design, check, path):
+    table = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        name, _, layer, *box = line.split()
+        table[name] = (layer, *(int(value) for value in box))
+    signal = {name: shape for name, shape in design.pin_shapes.items() if name not in ("VPWR", "VGND")}
+    moved = sorted(name for name in table if signal.get(name) != table[name])
+    extra = sorted(set(signal) - set(table))
+    for name in moved[:5]:
+        check.expect(False, f"pin {name} is {signal.get(name, 'missing')}, the pin table has {table[name]}")
+    check.expect(len(moved) <= 5, f"{len(moved)} pins differ from the pin table")
+    check.expect(not extra, f"{len(extra)} pins are not in the pin table, first {extra[:1]}")
+    check.expect(len(table) == 129, f"the pin table holds {len(table)} pins, 129 expected")
+
+
 def check_chains(design, check, chains):
     loads = {}
     drivers = {}
@@ -333,6 +354,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", default="flow")
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--pins", help="pin table that every signal pin must equal")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/sky130hd/lef"
@@ -349,6 +371,8 @@ def main():
     check_keepouts(design, check, boxes)
     check_reach(design, check, chains)
     check_pins(design, check, boxes)
+    if args.pins:
+        check_pin_table(design, check, args.pins)
     check_chains(design, check, chains)
     check_layers(design, check, args.settings)
 

@@ -266,25 +266,34 @@ dict for {inst kind} $unit {
 puts "floorplan: pids region, [dict get $gates pids] gates; tuner region, [dict get $gates tuner] gates"
 
 # PINS
-set channel_y0 [expr {$ring_top + 20.0}]
-set channel_y1 [expr {$store_y - 20.0}]
-place_pin -pin_name core_clk -layer met2 -location [list $core_center 0] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer met2 -location [list [expr {$core_center + 4.6}] 0] -force_to_die_boundary
-
-set tuner_pins [get_ports {tuner_*}]
-set audio_pins [get_ports {audio_* blend_*}]
-set scan_pins [get_ports {scan_*}]
-set host_in_pins [get_ports {host_in_*}]
-set host_out_pins [get_ports {host_out_*}]
-set_io_pin_constraint -pin_names $tuner_pins -region left:$channel_y0-$channel_y1
-set_io_pin_constraint -pin_names $audio_pins -region right:$channel_y0-$channel_y1
-set_io_pin_constraint -pin_names $scan_pins \
-    -region bottom:[expr {$core_center - 160}]-[expr {$core_center + 160}]
-set_io_pin_constraint -pin_names $host_in_pins \
-    -region bottom:[expr {$core_x0 + 200}]-[expr {$core_center - 200}]
-set_io_pin_constraint -pin_names $host_out_pins \
-    -region bottom:[expr {$core_center + 200}]-[expr {$core_x1 - 200}]
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 50 -min_distance 4
+# Every signal pin keeps release 1.1's layer and shape, read from the pin table and set as a database
+# shape. The pin placer is not used: it follows the netlist, and it rounds pin sizes, which put some of
+# release 1.2's trial pins 3 nm outside the die.
+set tech [[ord::get_db] getTech]
+set table [open flow/pins.txt]
+set placed 0
+foreach line [split [read $table] \n] {
+    if {[regexp {^# units (\d+) per um} $line -> units] && $units != $dbu} {
+        error "floorplan: the pin table has $units units a micron, the database $dbu"
+    }
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name direction layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne $direction} {
+        error "floorplan: pin $name $direction of the table is no such port"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+    incr placed
+}
+close $table
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} {
+        error "floorplan: port [$bterm getName] is not in the pin table"
+    }
+}
+puts "floorplan: $placed pins from the pin table"
 
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo

@@ -12,6 +12,25 @@ foreach port {scan_mode scan_en} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.55 -random_seed 1
 
+# Each port buffer stands beside its pin, which the floorplan set at release 1.1's place, so that the
+# pin's wire stays a few microns long and the port timing of the parent does not move. Timing-driven
+# placement may have replaced the buffer by another cell, which is moved instead.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[$buffer isFixed]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    incr moved
+}
+puts "place: $moved port buffers moved beside their pins"
+
 # REPAIR
 # -case_ports builds the trees of scan_mode and scan_en as well.
 estimate_parasitics -placement

@@ -52,7 +52,7 @@ $(BUILD)/synth/synth.v: $(call hashed,$(RTL) design.json constraints/bsm_func.sd
 # PLACE AND ROUTE
 STAGE_INPUTS := $(call hashed,flow/setup.tcl constraints/bsm_func.sdc)
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.odb: $(BUILD)/synth/synth.v $(call hashed,flow/floorplan.tcl) $(STAGE_INPUTS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth/synth.v $(call hashed,flow/floorplan.tcl flow/pins.txt) $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/floorplan.tcl,$(BUILD)/floorplan.log)
 
 pdn: $(BUILD)/pdn.odb
@@ -89,7 +89,7 @@ check-place: $(BUILD)/place.odb flow/check_place.tcl constraints/bsm_shift.sdc
 
 check-floorplan: $(BUILD)/place.odb flow/check_floorplan.py
 	python3 flow/check_floorplan.py $(BUILD)/place.def --floorplan $(BUILD)/floorplan.def \
-	    --chains $(BUILD)/scan_chains.txt --settings flow
+	    --chains $(BUILD)/scan_chains.txt --settings flow --pins flow/pins.txt
 	sh tests/flow/run.sh
 
 # EQUIVALENCE

@@ -281,7 +281,7 @@ def check_pin_table(design, check, path):
     extra = sorted(set(signal) - set(table))
     for name in moved[:5]:
         check.expect(False, f"pin {name} is {signal.get(name, 'missing')}, the pin table has {table[name]}")
-    check.expect(len(moved) <= 5, f"{len(moved)} pins differ from the pin table")
+    check.expect(not moved, f"{len(moved)} pins differ from the pin table")
     check.expect(not extra, f"{len(extra)} pins are not in the pin table, first {extra[:1]}")
     check.expect(len(table) == 129, f"the pin table holds {len(table)} pins, 129 expected")
 

@@ -116,6 +116,57 @@ def injected_case(name, symbols, control_word, data, offset_hz, snr_db, nco_offs
         print("  slips (symbol, code): " + ", ".join(f"{n} {code:02b}" for n, code in slips))
 
 
+# The threshold case sends the 22 references alone and never changes their state, so that each
+# symbol repeats the one before, the noise estimate is exactly 0 and the filtered code is 0xFF.
+# From symbol 6 two references drop to 0.6 of their amplitude, and from symbol 7 a third, which
+# takes the code into the band of the written thresholds and then below it.
+THRESHOLD_SYMBOLS = 8
+THRESHOLD_WRITE_SYMBOL = 5
+THRESHOLD_WRITTEN = (0xA0 << 16) | 0x8F
+THRESHOLD_STEPS = {6: tracker.REFERENCE_BINS[:2], 7: tracker.REFERENCE_BINS[5:6]}
+THRESHOLD_STEP_AMPLITUDE = 0.6
+THRESHOLD_FLAGS = [0, 0, 0, 0, 0, 1, 1, 0]
+
+
+def threshold_case():
+    """THRESHOLDS at its reset value up to symbol 4, the first locked one, and written before symbol 5."""
+    spectra = np.zeros((THRESHOLD_SYMBOLS, signal.POINTS), dtype=np.complex128)
+    for index in tracker.REFERENCE_BINS:
+        spectra[:, index] = tracker.reference_value(index, 0, 1.0)
+    for first, bins in THRESHOLD_STEPS.items():
+        spectra[first:, bins] *= THRESHOLD_STEP_AMPLITUDE
+    words = signal.to_words(signal.time_signal(spectra), 0.5 * signal.FULL_SCALE)
+
+    control = 0x7
+    receiver = top.Receiver(control=control)
+    split = THRESHOLD_WRITE_SYMBOL * signal.SYMBOL_SAMPLES
+    receiver.push_all(words[:split])
+    receiver.threshold_high = THRESHOLD_WRITTEN >> 16
+    receiver.threshold_low = THRESHOLD_WRITTEN & 0xFFFF
+    receiver.push_all(words[split:])
+
+    # the case must hold what the testbench claims of it
+    codes = [word & 0xFF for word in receiver.blend]
+    flags = [word >> 15 for word in receiver.blend]
+    locked = [int(entry["tracker"].locked) for entry in receiver.symbols]
+    high, low = THRESHOLD_WRITTEN >> 16, THRESHOLD_WRITTEN & 0xFFFF
+    if (flags != THRESHOLD_FLAGS or locked != [0, 0, 0, 0, 1, 1, 1, 1] or codes[1:6] != [0xFF] * 5
+            or not low == codes[6] < high or not codes[7] < low):
+        raise SystemExit(f"threshold: codes {codes}, flags {flags}, lock {locked}")
+
+    words_out = receiver.packet_words()
+    meta = dict.fromkeys(META_FIELDS, 0)
+    meta.update(samples=len(words), symbols=len(receiver.symbols), result_words=len(words_out),
+                reports=len(receiver.report_samples), blend_words=len(receiver.blend), control=control,
+                nco_offset=receiver.nco_offset, thresholds=THRESHOLD_WRITTEN, status=1 << 2)
+    write_hex("threshold_meta.hex", [meta[field] for field in META_FIELDS])
+    write_hex("threshold_samples.hex", words)
+    write_hex("threshold_results.hex", words_out + [0])
+    write_hex("threshold_reports.hex", receiver.report_samples)
+    write_hex("threshold_blend.hex", receiver.blend)
+    print(f"threshold: {len(words)} samples, codes " + " ".join(f"{code:02x}" for code in codes))
+
+
 def tuner_case():
     """Live tuner stimulus: a noisy off-air-like signal, and CRC vectors of its first words."""
     control_word = tracker.control_word(9, 5, 1)
@@ -155,6 +206,7 @@ def main():
     injected_case("retune_b", 5, tracker.control_word(12, 7, 3), 0x3C3C3C3C3C3C3C3C3, offset_hz=-40.0,
                   snr_db=25.0, nco_offset=signal.nco_word(-30.0), thresholds=(0x70 << 16) | 0x68, seed=12,
                   restart=True, noise_symbols=8)
+    threshold_case()
 
 
 if __name__ == "__main__":

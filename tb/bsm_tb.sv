@@ -1482,6 +1482,7 @@ module bsm_tb;
     read_reg(REG_CONTROL, status);
     check_value(status, 32'h7, "CONTROL after restart (restart reads 0)");
     check_config("after the host's restart");
+    run_threshold_station();
 
     // A restart leaves a written THRESHOLDS as it is too
     write_regs(REG_THRESHOLDS, '{case_meta[META_THRESHOLDS]});
@@ -1489,6 +1490,36 @@ module bsm_tb;
     config_expected[2] = case_meta[META_THRESHOLDS];
     check_config("after a restart behind a THRESHOLDS write");
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // THRESHOLD STATION
+  // The case sends its references alone, so its filtered code is 0xFF up to symbol 5. THRESHOLDS
+  // keeps its reset value through the lock at symbol 4 and is written at the first packet boundary
+  // 1,800 samples into the window of symbol 5, about 2,000 cycles after the word of symbol 4 and
+  // 1,700 before that window ends. Written below 0xFF, the flag then sets, holds while the code
+  // falls into the band at its low edge, and clears below it.
+  localparam int THRESHOLD_WRITE_SYMBOL = 5;
+
+  task automatic run_threshold_station();
+    int held_words;
+    load_case("threshold");
+    write_config_keep_thresholds(32'h0000_0100 | case_meta[META_CONTROL], case_meta[META_NCO_OFFSET]);
+    clear_results();
+    inject_thresholds_write_at = THRESHOLD_WRITE_SYMBOL * SYMBOL_SAMPLES + 1800;
+    thresholds_written_sample = -1;
+    held_words = -1;
+    fork
+      begin
+        wait (thresholds_written_sample >= 0);
+        while (inject_take_cycle[thresholds_written_sample] < 0)
+          @(posedge core_clk);
+        held_words = blend_received.size();
+      end
+    join_none
+    run_case("threshold station", 30000);
+    check(held_words == THRESHOLD_WRITE_SYMBOL, $sformatf("threshold station: %0d blend words before the THRESHOLDS write, expected %0d",
+                                                         held_words, THRESHOLD_WRITE_SYMBOL));
+    check_blend_flags(held_words, case_meta[META_THRESHOLDS], "threshold station");
   endtask
 
   // RUN: CLOCK STOP

@@ -172,9 +172,9 @@ about 30% with its load.
      - 6,000
      - 0.1
    * - ``+test=retune``
-     - Station A injected until lock with both result kinds disabled: no packet, ``RESULTS_DROPPED`` unchanged. ``CONTROL`` then enables events without changing ``source``: no event and still locked 300 cycles later. A ``tuner_clk`` stop: a loss-of-lock event within a few cycles of the hold, ``STATUS.tuner_clock`` and ``locked`` low. Station B is injected while the clock is still stopped (3,000 samples must be taken before it returns) and must give the model's results from a fresh start, with the output held across two reports (``RESULTS_DROPPED`` counted, the reports received in order) and a loss of lock after 8 noise symbols. Then the host's restart command.
+     - Station A injected until lock with both result kinds disabled: no packet, ``RESULTS_DROPPED`` unchanged. ``CONTROL`` then enables events without changing ``source``: no event and still locked 300 cycles later. A ``tuner_clk`` stop: a loss-of-lock event within a few cycles of the hold, ``STATUS.tuner_clock`` and ``locked`` low. Station B is injected while the clock is still stopped (3,000 samples must be taken before it returns) and must give the model's results from a fresh start, with the output held across two reports (``RESULTS_DROPPED`` counted, the reports received in order) and a loss of lock after 8 noise symbols. Then the host's restart command and the threshold station (Threshold reset bench).
      - R12
-     - 360,365
+     - 513,348
      - 6.0
    * - ``+test=scan_mode``
      - ``scan_mode`` 1 and ``scan_en`` 0 with ``scan_clk`` at 40 ns and the functional clocks stopped. The three resets released together: ``host_in_ready`` by the second edge, every register at its reset value. Registers written and read back, 25 tuner words with the counters and CRC, blend words delivered in order, ``audio_rst_n`` alone clearing the blend output at once and dropping and counting a post, ``STATUS`` 0x13.
@@ -633,18 +633,112 @@ lines:
    after the restart at the tuner clock stop: THRESHOLDS is 00000000, expected 01000000
    host: reset values: THRESHOLDS is 00000000, expected 01000000
 
-Weaknesses of these checks:
+Threshold station
+~~~~~~~~~~~~~~~~~
 
-- The held codes reach 0x7B in the workload and 0x78 in the retune, above the
-  retune case's ``high`` of 0x70 but below the workload's 0x7C. No held code
-  is far above a written threshold, which would take a new, stronger case.
-- That the flag can never rise for codes 0 to 255 rests on the 16-bit compare
-  and on the held codes 0x4B to 0x7B. The other codes are not simulated.
-- The retune's held words are the model's words for the case thresholds with
-  bit 15 cleared. That this equals the model run at the reset value was
-  checked once outside the bench.
-- As in release 1.0, no code falls between ``low`` and ``high`` while the flag
-  is set, so the band of the hysteresis is not exercised.
+The retune run ends with a third acquisition, after the host's restart
+command and with ``THRESHOLDS`` still at its reset value. Its case,
+``threshold``, sends the 22 references alone at a constant state with
+``NCO_OFFSET`` 0, so every symbol repeats the one before, the noise estimate
+is exactly 0 and the filtered code is 0xFF from the first estimate on. From
+symbol 6 two references drop to 0.6 of their amplitude, and from symbol 7 a
+third. ``THRESHOLDS`` is written to 0x00A0_008F at the first packet boundary at
+least 1,800 samples into the window of symbol 5 (sample 1,950). That is
+about 3,000 cycles after the word of symbol 4 and 1,700 before the window
+ends, and the bench checks that exactly five blend words came before the
+write took effect. The model takes the same write between symbols 4 and 5,
+and every blend word and ``QUALITY`` report is compared with it. The flags
+are also checked against the hysteresis rule, as in the other two runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 8 54
+
+   * - Symbol
+     - Code
+     - ``THRESHOLDS``
+     - Flag
+     - Shows
+   * - 0 to 3
+     - 0, 0xFF
+     - 0x0100_0000
+     - 0
+     - No estimate, then not locked
+   * - 4
+     - 0xFF
+     - 0x0100_0000
+     - 0
+     - The reset value holds the flag at the top of the code range, in the first locked symbol
+   * - 5
+     - 0xFF
+     - 0x00A0_008F
+     - 1
+     - Set 95 codes above a written ``high``
+   * - 6
+     - 0x8F
+     - 0x00A0_008F
+     - 1
+     - Held in the band, at ``low``
+   * - 7
+     - 0x8D
+     - 0x00A0_008F
+     - 0
+     - Cleared below the band
+
+``tests/gen_cases.py`` stops if the model's codes, lock or flags leave this
+pattern. The case adds 152,353 core cycles to the retune run (360,995 to
+513,348) and none to the workload. The longer retune run also passes in the
+four-state simulator on the RTL, in 17 s.
+
+We built the bench on four faulty copies of one RTL file each and ran the
+whole list on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Faulty copy
+     - Runs that fail
+     - Threshold station
+   * - ``bsm_quality.sv``, the set flag compared with ``high`` instead of ``low``
+     - retune only
+     - Word 6 has flag 0 (3 errors)
+   * - ``bsm_quality.sv``, ``>`` instead of ``>=`` against ``low``
+     - retune only
+     - Word 6 has flag 0 (3 errors)
+   * - ``bsm_config.sv``, ``THRESHOLDS`` reset to 0x00FF_0000
+     - retune, host, reset_core, scan_mode, clock_stop seed 1
+     - Word 4 has flag 1 (3 errors)
+   * - ``bsm_config.sv``, the release 1.0 reset value 0
+     - as above and workload
+     - Word 4 has flag 1 (3 errors)
+
+On the first two copies every check outside the threshold station passes,
+because no code of the other cases falls into the band while the flag is
+set, so the held bench passes them. On the reset value 0x00FF_0000 the flag
+checks of the workload and of stations A and B pass too, and besides the
+station only the readback of the reset value fails. The station's lines on
+that copy:
+
+.. code-block:: text
+
+   threshold station QUALITY word 4 is ff01a8ff, the model gives ff0128ff
+   threshold station blend word 4 is 0000a8ff, the model gives 000028ff
+   threshold station: blend word 4 is a8ff, the flag must be 0 with THRESHOLDS 01000000
+
+These weaknesses remain:
+
+- The codes held at the reset value are 0x4B to 0x7B and 0xFF. The compare is
+  monotonic in the code, so 0xFF is the deciding case, but the codes between
+  0x7C and 0xFE are not simulated at the reset value.
+- The band is entered from above, at ``low``, and left downwards. No code
+  enters it from below or leaves it upwards with written thresholds. With
+  the reset value every held code lies inside the band (``low`` 0,
+  ``high`` 0x100) with the flag at 0.
+- The retune's station A and B words are the model's words for the case
+  thresholds with bit 15 cleared. That this equals the model run at the reset
+  value was checked once outside the bench. The threshold station's words
+  come from the model run at the reset value.
 
 Not covered
 -----------

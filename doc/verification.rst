@@ -175,7 +175,7 @@ about 30% with its load.
      - Station A injected until lock with both result kinds disabled: no packet, ``RESULTS_DROPPED`` unchanged. ``CONTROL`` then enables events without changing ``source``: no event and still locked 300 cycles later. A ``tuner_clk`` stop: a loss-of-lock event within a few cycles of the hold, ``STATUS.tuner_clock`` and ``locked`` low. Station B is injected while the clock is still stopped (3,000 samples must be taken before it returns) and must give the model's results from a fresh start, with the output held across two reports (``RESULTS_DROPPED`` counted, the reports received in order) and a loss of lock after 8 noise symbols. Then the host's restart command and the threshold station (Threshold reset bench).
      - R12
      - 513,348
-     - 6.0
+     - 10.1 to 11.8
    * - ``+test=scan_mode``
      - ``scan_mode`` 1 and ``scan_en`` 0 with ``scan_clk`` at 40 ns and the functional clocks stopped. The three resets released together: ``host_in_ready`` by the second edge, every register at its reset value. Registers written and read back, 25 tuner words with the counters and CRC, blend words delivered in order, ``audio_rst_n`` alone clearing the blend output at once and dropping and counting a post, ``STATUS`` 0x13.
      -
@@ -687,8 +687,15 @@ are also checked against the hysteresis rule, as in the other two runs.
 
 ``tests/gen_cases.py`` stops if the model's codes, lock or flags leave this
 pattern. The case adds 152,353 core cycles to the retune run (360,995 to
-513,348) and none to the workload. The longer retune run also passes in the
-four-state simulator on the RTL, in 17 s.
+513,348) and none to the workload. On one core at a load of 5 to 10, with
+the two builds run by run in turn, the retune run took 7.0 s to 8.3 s with
+the held bench and 10.1 s to 11.8 s with the station, and the whole list
+44.8 s and 47.7 s against 53.4 s and 49.7 s. The longer retune run also
+passes in the four-state simulator on the RTL, in 17 s.
+
+We also ran the mutant draw of seed 4 on this bench (``-j 2``, 1,951 s). It
+catches 22 of 30 and 18 of 20 with the same survivors as before, so the
+station answers none of them.
 
 We built the bench on four faulty copies of one RTL file each and ran the
 whole list on them:

@@ -1560,6 +1560,7 @@ module bsm_tb;
     note($sformatf("%0d tuner_clk stops (%0d in mid-word) and %0d audio_clk stops in %0d core cycles",
                    tuner_stops, tuner_mid_word_stops, audio_stops, int'(cycle) - first_cycle));
     check(int'(cycle) - first_cycle <= 50000, "the stops took more than 50,000 core cycles");
+    fill_sample_fifo(8);
     check_tuner_counters("clock_stop");
     wait_blend_quiet();
     read_regs(REG_BLEND_OVERWRITES, 2);
@@ -2235,6 +2236,8 @@ module bsm_tb;
     end
     $display("FIGURE cycles %0d", cycle);
   endtask
+
+`include "tb/bsm_tb_fifo_fill.svh"
 
   task automatic run_test();
     case (test_name)

@@ -251,6 +251,11 @@ module tb_tracker;
   end
 
   // STIMULUS
+  // Worst case from fft_done to post_done for a port that answers in LATENCY cycles, with both
+  // divisions running their full 11 cycles.
+  localparam int READ_SPACING = (LATENCY + 2 > 8) ? LATENCY + 2 : 8;
+  localparam int SYMBOL_CYCLES = 22 * (READ_SPACING + 10) + 4 * (READ_SPACING + 1) + 38;
+
   int tracker_cycles = 0;
   int quality_cycles = 0;
 
@@ -318,6 +323,9 @@ module tb_tracker;
       end
     end
     tracker_cycles = (cycles > tracker_cycles) ? cycles : tracker_cycles;
+    if (!jitter && cycles > SYMBOL_CYCLES) begin
+      fail($sformatf("symbol %0d: post_done %0d cycles after fft_done, at most %0d", symbol, cycles, SYMBOL_CYCLES));
+    end
     while (!report_valid) begin
       @(posedge clk);
       cycles++;

@@ -142,9 +142,9 @@ about 30% with its load.
      - 1,277,719
      - 23.8 to 28.1
    * - ``+test=clock_stop +seed=1``, ``+seed=2``
-     - Live tuner words, 40 ``tuner_clk`` stops (40 to 300 core cycles, most in mid-word) and 40 ``audio_clk`` stops within 50,000 core cycles, forced blend words posted at random and in bursts into a stopped blend. ``SAMPLES_ACCEPTED``, ``SAMPLES_DROPPED``, ``PARTIAL_WORDS`` and ``SAMPLE_CRC`` against the bench's own list of words sent, blend words delivered once and in order with ``BLEND_OVERWRITES`` making up the rest, configuration read back unchanged during and after the stops, no unknown output.
+     - Live tuner words, 40 ``tuner_clk`` stops (40 to 300 core cycles, most in mid-word) and 40 ``audio_clk`` stops within 50,000 core cycles, forced blend words posted at random and in bursts into a stopped blend. Then eight ``core_clk`` stops that fill the sample FIFO (see Sample FIFO fill). ``SAMPLES_ACCEPTED``, ``SAMPLES_DROPPED``, ``PARTIAL_WORDS`` and ``SAMPLE_CRC`` against the bench's own list of words sent, blend words delivered once and in order with ``BLEND_OVERWRITES`` making up the rest, configuration read back unchanged during and after the stops, no unknown output.
      - R2, R8
-     - 33,691, 34,777
+     - 34,374, 34,310
      - 0.6
    * - ``+test=ring_stop``
      - A full live window of 2,160 samples after a restart, then a ``tuner_clk`` stop just after a word completes, while the FFT's first stage holds the ring port. Counters and CRC, and no report from the abandoned window.
@@ -501,6 +501,130 @@ These change outputs, but no run within the time budget reaches them:
   exactly 1, which differs only with a zero numerator.
 - Mutant 105 of seed 3 takes a second control word over a held one. That
   needs two control words, 31 symbols apart, behind a held output.
+
+Sample FIFO, divider and decoder on the release 1.2 RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These survivors of the release 1.2 draws sit in the sample FIFO's full flag,
+the tuner monitor, the tracker's divider, the decoder and the CRC abort. We
+applied each by hand to a copy of the RTL and ran it against the checks named
+below. Mutants 23 of seed 3 and 25 of seed 4 were also run from the sign-off's
+own mutated netlist of their draw, built with this bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Mutant
+     - Change
+     - Answer
+   * - seed 3, 23
+     - ``read_gray_tuner[3]`` stuck at 0 in the full compare of the sample FIFO
+     - Caught by ``+test=clock_stop``, both seeds (Sample FIFO fill)
+   * - seed 4, 25
+     - Bit 3 of the read pointer synchronizer in the tuner domain stuck at 1
+     - Caught by ``+test=clock_stop``, both seeds
+   * - seed 4, 7
+     - Bit 3 of the quiet count increment inverted
+     - Proved by ``tuner_monitor_quiet_count``, whose mutant is this one. Rerun on this RTL, equal, with its fault found in cycle 21
+   * - seed 3, 13
+     - The next state of the divider's ``busy`` inverted
+     - Caught by the tracker unit bench (symbol time). Open at the top level
+   * - seed 4, 8
+     - ``denominator <= 0`` read as ``denominator <= 1`` in the divider's saturation
+     - Open, only the latency of a division of 0 by 1 changes
+   * - seed 3, 7 and 22, seed 4, 12
+     - A label bit of butterfly 6 stuck at 1, an odd branch bit of butterfly 3 stuck at 1, and an odd sum bit of butterfly 4 stuck at 0 in the compare
+     - Caught by the PIDS unit bench. Open at the top level
+   * - seed 4, control 91
+     - Decision bit 7 loaded in the wrong cycles of a step, so it holds the decision of state 31
+     - Caught by the PIDS unit bench. Open at the top level
+   * - seed 3, control 104
+     - ``candidate_valid`` never set, so the search keeps no best state and the traceback starts from the state that the last one left
+     - Caught by the PIDS unit bench. Open at the top level
+
+Sample FIFO fill
+^^^^^^^^^^^^^^^^
+
+At the end of both ``clock_stop`` runs the bench stops ``core_clk`` at the pin
+eight times while the tuner goes on sending. Each stop starts 30 core cycles
+after a tuner word completes, with the FIFO empty. The FIFO must take the next
+eight words and drop the 1 to 3 words after them, and ``core_clk`` returns
+just after the last dropped word, which leaves the following word 16 tuner
+edges to find room. The bench takes the dropped words out of its list of words
+sent, so the counters and the CRC check every word that was kept. Each stop
+moves the read pointer by 9 or 10 places, so the eight stops reach both halves
+of its 16 values.
+
+The interface never stops ``core_clk``. We stop it because no specified input
+keeps the core from reading for eight words (a sample waits at most 8 cycles
+for the ring), and only a full FIFO exercises the full flag and the read
+pointer that the tuner end compares with. The stops add 1,478 and 1,695 core
+cycles and 75 and 77 tuner words to the runs of seeds 1 and 2, and about
+0.05 s of CPU time to each (0.52 s against 0.56 s and 0.58 s, mean of five
+runs on one core at a machine load of about 8).
+
+Mutant 23 of seed 3 declares the FIFO full too early or too late whenever the
+read pointer is in the upper half of its range, and mutant 25 of seed 4 does
+the same in the lower half. Both fail both runs, from the hand copy built
+without assertions and from the sign-off's mutated netlist:
+
+.. code-block:: text
+
+   clock_stop: SAMPLES_ACCEPTED 248 + SAMPLES_DROPPED 18 and SAMPLE_CRC b9f55d69 do not match the 277 words sent (0 of them may be lost)
+
+A hand copy built with assertions, as ``tests/bench/run.sh`` builds, stops
+earlier at the FIFO's own ``read_fill_bounded``.
+
+Divider
+^^^^^^^
+
+Mutant 13 of seed 3 inverts the whole next state of ``busy``. The idle divider
+then toggles ``busy``, and a division that does not saturate runs its ten
+steps on every other cycle. The quotient is the same, but ``done`` comes after
+21 cycles instead of 11. The sign-off's log of this mutant in the workload
+shows every result equal and ``FIGURE fft_cycles`` 11,857 against 11,837,
+well within the 12,000 of the specification. The tracker section gives 470
+cycles from ``fft_done`` to ``post_done`` as the worst case for the bench's
+bin port, with up to 11 cycles for each division. The tracker unit bench now
+fails a symbol that takes longer, in its five cases with a fixed read latency.
+On mutant 13 all five fail, for example:
+
+.. code-block:: text
+
+   symbol 8: post_done 490 cycles after fft_done, at most 470
+
+At the top level the bench cannot see ``fft_done``, and only a bound on
+``fft_cycles`` at the workload's own figure would catch the 20 cycles. We did
+not add such a bound, because the specification does not give one.
+
+Mutant 8 of seed 4 saturates a division of 0 by exactly 1. The quotient is 0
+either way, and ``done`` comes after 1 cycle instead of 11, which the tracker
+section allows. No check against the specification can tell the two apart,
+and the earlier ``done`` is a change at the divider's output, so no proof of
+ours applies. The mutant passes the tracker unit bench with the new check.
+
+Decoder and CRC abort
+^^^^^^^^^^^^^^^^^^^^^
+
+The PIDS unit bench (``tests/unit/pids``, ``ACS_UNITS`` 16 in Verilator)
+fails all five decoder mutants without a change. It compares every decision
+word with the model, so mutants 7, 22, 12 and 91 fail at the first step that
+they change in its first decode, and mutant 104 fails on a frame of a
+noise-only block:
+
+.. code-block:: text
+
+   decode 1 step 0 decisions e45b27d81ba4d827, model e41b27d81be4d827
+   frame cd3c3b986d0788b26045 crc_ok 0, model cd3c3b986d073229736e 0
+
+The sign-off's mutants check runs the top-level bench alone, where a decode
+needs lock, block sync and 25 demapped symbols. That is 33 symbols, about
+580,000 core cycles at the workload's rate or about 9 s in Verilator, more
+than the quarter of the bench's 32.8 s that new runs may add. So the draws
+still count these mutants. A run that stops the tuner clock just at the quiet
+count would not show mutant 7 of seed 4 either, because the proof shows it
+equal, so we did not add one.
 
 SRAM port clocks
 ----------------

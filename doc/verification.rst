@@ -610,8 +610,9 @@ Decoder and CRC abort
 The PIDS unit bench (``tests/unit/pids``, ``ACS_UNITS`` 16 in Verilator)
 fails all five decoder mutants without a change. It compares every decision
 word with the model, so mutants 7, 22, 12 and 91 fail at the first step that
-they change in its first decode, and mutant 104 fails on a frame of a
-noise-only block:
+they change in its first decode. Mutant 104 decodes the clean and the
+correctable blocks right and fails on the frame of the block with too many
+errors to correct (46 hard errors):
 
 .. code-block:: text
 
@@ -625,6 +626,33 @@ than the quarter of the bench's 32.8 s that new runs may add. So the draws
 still count these mutants. A run that stops the tuner clock just at the quiet
 count would not show mutant 7 of seed 4 either, because the proof shows it
 equal, so we did not add one.
+
+Draws after these checks
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+We reran the draws of seeds 3 and 4 on this bench, one at a time with
+``-j 3`` (1,558 s and 1,156 s). The unit bench checks do not count there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Draw
+     - All logic, of 30 (bar 26), before and after
+     - Control, of 20 (bar 14), before and after
+     - Newly caught
+   * - ``--seed 3``
+     - 23, 24 (miss)
+     - 15, 15
+     - 23, by ``+test=clock_stop +seed=1``
+   * - ``--seed 4``
+     - 22, 23 (miss)
+     - 18, 18
+     - 25, by ``+test=clock_stop +seed=1``
+
+Both ``clock_stop`` runs also pass in the four-state simulator on the RTL and
+on the synthesized netlist of the release 1.2 RTL, with the same counters as in
+Verilator.
 
 SRAM port clocks
 ----------------

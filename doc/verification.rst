@@ -652,7 +652,8 @@ We reran the draws of seeds 3 and 4 on this bench, one at a time with
 
 Both ``clock_stop`` runs also pass in the four-state simulator on the RTL and
 on the synthesized netlist of the release 1.2 RTL, with the same counters as in
-Verilator.
+Verilator. The macro clock monitor of ``tests/sramclock`` passes them too, so
+no core clock stop cuts an SRAM burst.
 
 SRAM port clocks
 ----------------

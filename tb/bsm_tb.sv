@@ -2236,12 +2236,17 @@ module bsm_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  `include "tb/bsm_tb_written_reset.svh"
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "clock_stop": test_clock_stop();
       "ring_stop": test_ring_stop();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_written_state();
+      end
       "reset_tuner": test_reset_tuner();
       "reset_audio": test_reset_audio();
       "host": test_host();

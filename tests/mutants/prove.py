@@ -454,6 +454,7 @@ def main():
         os.makedirs(work)
         with open(os.path.join(ROOT, "design.json")) as handle:
             files = [os.path.join(ROOT, path) for path in json.load(handle)["files"]]
+        files += [os.path.join(ROOT, path) for path in proof.get("files", [])]
         with open(os.path.join(work, "models.v"), "w") as handle:
             handle.write(CELL_MODELS)
             for name, width in RAMS.items():

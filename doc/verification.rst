@@ -502,6 +502,152 @@ These change outputs, but no run within the time budget reaches them:
 - Mutant 105 of seed 3 takes a second control word over a held one. That
   needs two control words, 31 symbols apart, behind a held output.
 
+Release 1.2 draws: resets, quality unit and host output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This part answers the survivors of the release 1.2 draws that leave a
+register without reset, touch the quality unit or the block event, or hold
+the host output.
+
+The bench already has twelve runs, the most that the sign-off command
+accepts, so the new checks continue the ``+test=reset_core`` run after its
+own (``tb/bsm_tb_written_reset.svh``). We did not start the registers from
+random values. The sign-off command gives every run its own start value
+(all ones in the mutant check, random values and all ones on the netlists),
+and a ``+verilator+rand+reset+2`` entry in ``design.json`` would override it
+for that run, because the simulator takes the last such argument. A random
+start would also reach a register without reset only where its start value
+differs from the reset value, so the run resets from a written state
+instead, which reaches the same faults on every start.
+
+- Core reset from a written state. ``CONTROL`` 0x1 (injected samples,
+  reports and events off), random ``NCO_OFFSET`` and ``THRESHOLDS`` and
+  ``BLEND_FORCE`` 0x3 are written and read back, then a core reset follows
+  and every register must read its reset value. The earlier core resets of
+  the run all came from ``CONTROL`` with ``event_enable`` set and
+  ``BLEND_FORCE`` 0.
+- Reset pulse as a symbol is done. The run enters scan mode with the three
+  resets asserted, where the reset pins reach the registers without the
+  synchronizers. It injects one symbol of 2,160 random samples after a
+  restart and times its ``QUALITY`` header from the last sample (11,785
+  cycles). After a reset it injects the same symbol again and pulses the
+  three resets for 10 ns, inside one ``scan_clk`` cycle, 4 cycles before the
+  header would come. That is the cycle after the quality unit marks the
+  symbol done. No ``QUALITY`` report and no blend word may follow, and
+  ``BLEND_DROPPED`` and ``RESULTS_DROPPED`` must read 0.
+
+Notes on the scan mode part:
+
+- Every reset there takes the three pins together. In scan mode a core reset
+  alone clears the blend FIFO's write end under a running reader, which the
+  FIFO's ``read_fill_bounded`` assertion stops.
+- The span is measured in scan mode. In functional mode the same symbol's
+  header came 6 cycles later (11,791), so a span taken there missed the
+  cycle.
+- The SRAM macros get no clock in scan mode, so the symbol is transformed
+  from whatever their outputs hold. In Verilator that is a fixed two-state
+  value and both passes see the same data. In the four-state simulator
+  (``tools/simulate -f build/bench/bench.f --top bsm_tb +test=reset_core``)
+  it is unknown, the quality unit's normalizer never ends, and the run
+  fails with ``scan mode: 0 QUALITY reports for one injected symbol``. The
+  rest of the run passes there.
+- The offset of 4 cycles from the pending flag to the header (report,
+  packetizer holding register, issue, output register) is taken from the
+  RTL. A deeper packetizer would move the pulse off the cycle without any
+  check failing on the design, so the figure must follow such a change.
+
+The draw of seed 2 on this bench (``signoff run signoff/bsm.toml --only
+mutants --seed 2 -j 3``, 1,451 s) catches 26 of 30 (bar 26) and 18 of 20
+control mutants, where the held bench caught 25 and 18. Mutant 5 now fails
+the ``reset_core`` run, and the survivors are 6, 19, 25 and 26 and control
+95 and 101. The draw of seed 3 (``-j 2``, 2,330 s) catches 23 of 30, as
+before, and 16 of 20 control mutants, one more than the held bench: control
+90 fails ``reset_core``. Its survivors are 4, 7, 13, 14, 19, 22 and 23 and
+control 95, 99, 104 and 105. The draw of seed 4 was not rerun.
+
+``make mutant-proofs`` passes with the ``files`` key added (5 proofs and
+their faults, 10 of 10), ``host_tx_issue`` among them. In a build with
+``--x-initial unique`` the extended ``reset_core`` run passes from a random
+start (``+verilator+rand+reset+2 +verilator+seed+3``). From all ones, and
+from the random start of seed 11, the RTL assertions ``window_intact`` and
+``bin_port_latency`` fire at the first core edge (6 ns), before the reset
+has acted, and the ``host`` run stops there too, so that is not due to the
+new part. The sign-off command's mutant build has no assertions.
+
+The run grew from 20,613 to 87,772 core cycles. With ``tests/bench/run.sh``
+the twelve runs took 43.5 s before (load about 5, ``reset_core`` 0.27 s) and
+47.2 s after (load about 8, ``reset_core`` 2.50 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Draw, mutant
+     - Change
+     - Answer
+   * - seed 2, 5
+     - ``event_enable`` never reset
+     - Caught by the core reset from a written state. On an RTL copy with
+       the flop's reset removed: ``core reset from a written state: CONTROL
+       is 00000002, expected 00000006``.
+   * - seed 3, control 90
+     - quality ``symbol_pending`` never reset
+     - Caught by the reset pulse in scan mode. On an RTL copy with the
+       flag's reset removed: ``BLEND_DROPPED ... is 00000001, expected
+       00000000`` and one ``QUALITY`` report after the pulse.
+   * - seed 3, control 99
+     - ``state == IDLE`` stuck at 1 in the packetizer's issue
+     - Proved by ``host_tx_issue``, whose edit is this mutant (line 64). It
+       passes on the release 1.2 RTL. The draw keeps 99 as a survivor,
+       because its own proof gives up after about a minute.
+   * - seed 2, 26
+     - first flop of the blend write reset synchronizer never reset
+     - Open, argued: the write end leaves reset one core cycle early. In
+       functional mode its reset needs both reset pins low, which also holds
+       ``blend_open`` and ``blend_clear`` low through the core reset and
+       clears the read end. In the early cycle no word is posted or
+       published, and the read pointer synchronizer takes the read pointer,
+       which is 0, so every register but the synchronizer's own flops holds
+       the design's value. In scan mode the synchronizer is bypassed. The proof
+       ``blend_write_reset_first`` of ``tests/mutants/open.toml`` takes the
+       clock and reset logic, the blend FIFO and the blend output register
+       together and swaps in the mutated synchronizer. It was undecided after
+       600 s, and again after 1,500 s (``python3 tests/mutants/prove.py blend_write_reset_first
+       --table tests/mutants/open.toml``). A proof entry may name further
+       sources with ``files``, here the proof tops of
+       ``tests/mutants/harness.sv``.
+   * - seed 4, 19
+     - ``log_done`` stuck at 1 where the instant code is taken
+     - Open, argued: the code takes the normalizer's passing values, and its
+       last one is the design's. The packetizer reads the report only with
+       ``report_valid``, one cycle after the symbol is done, and a
+       ``BLEND_FORCE`` post delays that by one cycle at most, because the
+       host parser cannot post in two cycles running. Passing values exist
+       only while the next symbol's code is normalized, at least five cycles
+       later and in practice thousands. A proof over the quality unit and
+       the packetizer alone cannot hold, because with ``force_post`` free a
+       report can wait that long, and one with the host parser and the
+       register file too was not tried.
+   * - seed 2, 6
+     - quality ``valid`` held at 1 in the blend decision
+     - Open, argued as mutant 5 of seed 2 above: lock needs four measured
+       symbols and ``valid`` rises at the first.
+   * - seed 3, 4
+     - FFT ``index`` never reset
+     - Open, argued as mutant 3 of seed 3 above.
+   * - seed 2, control 95
+     - ``symbol_count`` bit 17 stuck at 0
+     - Open: shows after 131,072 symbols.
+   * - seed 2, control 101
+     - ``block_event_code`` bit 2 stuck at 0
+     - Open: only the block-sync-lost event (code 4) sets bit 2, which
+       needs two missed control words after block sync, 97 symbols or about
+       1.7 million core cycles.
+   * - seed 3, control 105
+     - ``scch_full`` stuck at 0
+     - Open: two control words behind a held output, 65 symbols or about
+       1.1 million core cycles.
+
 SRAM port clocks
 ----------------
 
@@ -541,8 +687,10 @@ Status
   from random initial values (``--x-initial unique`` with
   ``+verilator+rand+reset+1``, the sign-off's own mutant build).
 - Four-state simulator: every run of the list passes on the RTL and on the
-  synthesized netlist of ``build/bsm/synth/synth.v``. On the netlist the
-  workload takes 3.9 minutes and the others 1 s to 60 s. The 73-symbol
+  synthesized netlist of ``build/bsm/synth/synth.v``, except the scan mode
+  part of ``reset_core`` (Release 1.2 draws: resets, quality unit and host
+  output), which fails on the RTL and was not run on the netlist. On the
+  netlist the workload takes 3.9 minutes and the others 1 s to 60 s. The 73-symbol
   workload has so far run on the RTL alone, where it passes in 9.0 s.
 - ``+test=restart_order`` failed on the RTL before commit 29ce65f: the last
   sample of the ``INJECT`` packet before the restart command still waited in

@@ -576,7 +576,10 @@ new part. The sign-off command's mutant build has no assertions.
 
 The run grew from 20,613 to 87,772 core cycles. With ``tests/bench/run.sh``
 the twelve runs took 43.5 s before (load about 5, ``reset_core`` 0.27 s) and
-47.2 s after (load about 8, ``reset_core`` 2.50 s).
+47.2 s after (load about 8, ``reset_core`` 2.50 s). The sign-off command's
+own check (``--only design,bench``) passes on this bench and reports 41 s
+for the runs in all, with its note that more than 40 s slows the netlist
+and mutant checks.
 
 .. list-table::
    :header-rows: 1

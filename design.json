@@ -75,6 +75,7 @@
   "bench": {
     "top": "bsm_tb",
     "files": [
+      "tb/bsm_pin_checks.sv",
       "tb/bsm_tb.sv"
     ],
     "inc": [],

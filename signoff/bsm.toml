@@ -132,14 +132,18 @@ name = "shift"
 sdc = ["constraints/bsm_shift.sdc"]
 
 # SRAMS
-# The layout was made with copies of the kit's LEFs that give every input an antenna gate area.
+# The layout was made with copies of the kit's LEFs that give every input an antenna gate area. The
+# simulation models are the project's own, with the kit model's timing, and check the clock and
+# select pins against the wrapper's rules.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/bsm/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/bsm_sram_models.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/bsm/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/bsm_sram_models.v"]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]

@@ -257,6 +257,21 @@ module bsm_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // PIN CHECKS
+  bsm_pin_checks u_pin_checks (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .tuner_rst_n (tuner_rst_n),
+    .audio_rst_n (audio_rst_n),
+    .core_run    (core_run),
+    .core_period (core_period),
+    .scan_clk    (scan_clk),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
   // SAMPLE CRC
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
@@ -542,6 +557,8 @@ module bsm_tb;
     if (!core_rst_n && cycle >= 2) begin
       check(host_out_valid === 1'b0, "host_out_valid high during core reset");
       check(host_in_ready === 1'b0, "host_in_ready high during core reset");
+      rx_prev_stalled = 1'b0;
+    end else if (scan_en) begin
       rx_prev_stalled = 1'b0;
     end else begin
       if (rx_prev_stalled) begin
@@ -843,6 +860,7 @@ module bsm_tb;
     #500;
     foreach (unknown_count[name])
       $display("%s unknown at %0d checks", name, unknown_count[name]);
+    errors += u_pin_checks.summary();
     $display("%s: %0d checks, %0d errors, %0d core cycles", test_name, checks, errors, cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -2124,10 +2142,53 @@ module bsm_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // SCAN ENTRY AND SHIFT
+  // The core reset cuts the twiddle fill that follows every release, and scan_mode rises after
+  // exactly one core_clk edge in it, the fewest that the interface allows. The shift then runs with
+  // every reset released, as on a tester, and ends by asserting them again, because in a netlist
+  // it leaves every flop at a random value.
+  localparam int SCAN_SHIFTS = 700;
+
+  task automatic scan_entry_and_shift();
+    int ready_percent;
+    wait_cycles(4);
+    @(posedge core_clk);
+    #(DRIVE_DELAY + 1.0);
+    core_rst_n = 1'b1;
+    wait_cycles(random_range(RANDOM_TEST, 100, 1500));
+    #(DRIVE_DELAY + 1.0);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    note("scan mode raised after one core_clk edge in a core reset cut into the twiddle fill");
+
+    ready_percent = host_ready_percent;
+    host_ready_percent = 0;
+    wait_cycles(2);
+    #(DRIVE_DELAY + 1.0);
+    core_rst_n = 1'b1;
+    tuner_rst_n = 1'b1;
+    audio_rst_n = 1'b1;
+    wait_cycles(2);
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    wait_cycles(SCAN_SHIFTS);
+    #(DRIVE_DELAY + 1.0);
+    core_rst_n = 1'b0;
+    tuner_rst_n = 1'b0;
+    audio_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    scan_en = 1'b0;
+    host_ready_percent = ready_percent;
+  endtask
+
   // RUN: SCAN MODE
-  // Functional traffic with scan_mode high and scan_en low. scan_clk (40 ns) clocks all three domains
-  // and every reset synchronizer passes its pin straight through. Tuner words, host packets and blend
-  // words all move on scan_clk, and the counters are checked as in functional mode.
+  // Scan entry and a shift, then functional traffic with scan_mode high and scan_en low. scan_clk
+  // (40 ns) clocks all three domains and every reset synchronizer passes its pin straight through.
+  // Tuner words, host packets and blend words all move on scan_clk, and the counters are checked as
+  // in functional mode.
   task automatic test_scan_mode();
     int first_posted;
     int first_delivered;
@@ -2138,8 +2199,7 @@ module bsm_tb;
     tuner_enable = 1'b0;
     host_gap_percent = 10;
     host_ready_percent = 80;
-    @(negedge core_clk);
-    scan_mode = 1'b1;
+    scan_entry_and_shift();
     wait_cycles(4);
 
     @(posedge core_clk);

@@ -6,15 +6,8 @@ cd "$(dirname "$0")/../.."
 export TMPDIR
 
 BUILD=build/bench
-SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
 CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-mkdir -p "$BUILD/kit"
-
-# The kit's SRAM models print every access unless VERBOSE is 0, which the testbench may not
-# override inside the design, so the build uses copies with that default changed.
-for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
-  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$SRAM/$macro.v" > "$BUILD/kit/$macro.v"
-done
+mkdir -p "$BUILD"
 
 if [ $# -gt 0 ]; then
   RUNS=$(printf "%s\n" "$@")
@@ -23,11 +16,12 @@ else
 fi
 
 # FILE LIST, also for the four-state simulator
+# The SRAM models are the project's own, which check the macro pins, as in the sign-off's runs.
 {
+  echo tb/models/bsm_sram_models.v
+  echo tb/bsm_pin_checks.sv
   echo tb/bsm_tb.sv
   ls rtl/bsm_*.sv
-  echo "$BUILD/kit/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  echo "$BUILD/kit/sky130_sram_1kbyte_1rw1r_32x256_8.v"
   echo "$CELLS/primitives.v"
   echo "$CELLS/sky130_fd_sc_hd.v"
 } > "$BUILD/bench.f"

@@ -36,16 +36,12 @@ if [ -n "$FAULT" ] && [ ! -f "$FAULT" ]; then
   echo "clockstop: no fault file $FAULT"
   exit 2
 fi
-mkdir -p "$OUT/kit"
+mkdir -p "$OUT"
 
 # SRAM MODELS
-# The kit's models print every access unless VERBOSE is 0, and neither the RTL wrappers nor a
-# netlist leave a place to override it, so the run uses copies with that default changed.
-SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+# The bench runs with the project's own SRAM models, which it gives the context of their pin checks.
+SRAM_MODELS=tb/models/bsm_sram_models.v
 CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
-  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$SRAM/$macro.v" > "$OUT/kit/$macro.v"
-done
 
 # FILE LIST
 # In a netlist, flops and latches switch one unit after their clock and every other cell at once,
@@ -58,8 +54,7 @@ done
   else
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN"
   fi
-  echo "$OUT/kit/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  echo "$OUT/kit/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+  echo "$SRAM_MODELS"
   echo "$CELLS/primitives.v"
   echo "$CELLS/sky130_fd_sc_hd.v"
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$DESIGN"

@@ -50,17 +50,12 @@ else
   : "${OUT:=build/sramclock/$TEST/rtl}"
 fi
 rm -rf "$OUT/kit" "$OUT/rtl" "$OUT/files.f" "$OUT/sim.log"
-mkdir -p "$OUT/kit" || exit 1
+mkdir -p "$OUT" || exit 1
 
 # SRAM MODELS
-# The kit's models print every access unless VERBOSE is 0, and a netlist leaves no place for a
-# parameter override, so the run uses copies with that default changed.
-SRAM=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+# The bench runs with the project's own SRAM models, which it gives the context of their pin checks.
+SRAM_MODELS=tb/models/bsm_sram_models.v
 CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-for macro in sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8; do
-  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$SRAM/$macro.v" > "$OUT/kit/$macro.v" || exit 1
-  grep -q 'parameter VERBOSE = 0' "$OUT/kit/$macro.v" || { echo "sramclock: VERBOSE not found in $macro.v"; exit 1; }
-done
 
 # PATCHED RTL
 # A patch (a deliberate fault for the selftest) is applied to a copy of rtl/ in the output folder.
@@ -85,8 +80,7 @@ PERIOD_NS=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cl
     python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$DESIGN" |
       sed "s|^rtl/|$RTL_DIR/|"
   fi
-  echo "$OUT/kit/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  echo "$OUT/kit/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+  echo "$SRAM_MODELS"
   echo "$CELLS/primitives.v"
   echo "$CELLS/sky130_fd_sc_hd.v"
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$DESIGN"

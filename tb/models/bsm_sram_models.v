@@ -1,6 +1,6 @@
-// Models of the kit's two SRAM macros that also check the rules of their clock and select pins.
 `ifndef BSM_SRAM_MODELS
 `define BSM_SRAM_MODELS
+// Both macro entries of the sign-off configuration name this file, so it may be read twice.
 `timescale 1ns/1ps
 
 // PIN RULE CONTEXT AND RESULTS

@@ -38,13 +38,11 @@ module bsm_pin_checks (
     end
   end
 
-  always @(negedge core_rst_n) begin
-    bsm_sram_pins::reset_rises = 0;
-    bsm_sram_pins::core_reset = 1'b1;
-  end
+  always @(negedge core_rst_n)
+    bsm_sram_pins::reset_asserted();
 
   always @(posedge core_rst_n)
-    bsm_sram_pins::core_reset = 1'b0;
+    bsm_sram_pins::reset_released();
 
   always @(scan_mode)
     bsm_sram_pins::scan_mode = scan_mode === 1'b1;
@@ -58,7 +56,7 @@ module bsm_pin_checks (
   // The bench stops its clocks 500 ns before its verdict.
   always @(negedge core_run) begin
     #400;
-    bsm_sram_pins::run_ended = 1'b1;
+    bsm_sram_pins::run_ended();
   end
 
   // SCAN OUT STREAM

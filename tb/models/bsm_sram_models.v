@@ -4,9 +4,19 @@
 `timescale 1ns/1ps
 
 // PIN RULE CONTEXT AND RESULTS
-// A testbench that sets watched gives the core reset, scan mode and core period. Without it the
-// models only store data.
+// A testbench that sets watched gives the core reset, scan mode and core period, and calls the
+// release and end-of-run checks. Without it the models only store data.
+//
+// The macro drives its wordline from the select flop while its clock is low, so a port may stop only
+// after an edge that loaded csb = 1. A gap of more than one and a half core periods is a stop. Outside
+// scan mode a port is clocked at every core_clk rise of a core reset, and otherwise only in selected
+// cycles and once after each burst. The reset synchronizer holds the ports in reset for two edges
+// after the pin is released, and the flag of the cycle before adds one more. A port whose select
+// never falls in a run is port B of a single-port RAM or a RAM that the run leaves idle, and is not
+// held to the last rule. Scan mode clocks no port.
 package bsm_sram_pins;
+  localparam int MAX_PORTS = 32;
+
   bit      watched = 1'b0;
   bit      core_reset = 1'b1;
   bit      scan_mode = 1'b0;
@@ -14,7 +24,6 @@ package bsm_sram_pins;
   realtime armed_time = 0.0;
   real     period_ns = 0.0;
   longint  reset_rises = 0;             // core_clk rises outside scan mode in the current core reset
-  bit      run_ended = 1'b0;
 
   int      errors = 0;
   int      ports = 0;
@@ -24,10 +33,104 @@ package bsm_sram_pins;
   longint  releases = 0;
   longint  scan_edges = 0;
 
+  // PORT STATE
+  // Kept here rather than in the model instances, so that the release and end checks run once per
+  // event and not as a process of every port.
+  string   name [MAX_PORTS];
+  bit      open [MAX_PORTS];            // the last edge loaded csb low, or no edge yet
+  bit      edge_seen [MAX_PORTS];
+  bit      selected_seen [MAX_PORTS];
+  int      release_edges [MAX_PORTS];   // edges still due to a reset release
+  realtime last_edge [MAX_PORTS];
+  longint  reset_edges [MAX_PORTS];
+  longint  idle_edges [MAX_PORTS];
+  realtime first_idle [MAX_PORTS];
+
   function automatic void fail(input string message);
     errors++;
     if (errors <= 20)
       $display("%12.1f ns  ERROR  %s", $realtime, message);
+  endfunction
+
+  function automatic int add_port(input string port_name);
+    int id;
+    id = ports;
+    ports++;
+    if (id >= MAX_PORTS) begin
+      fail($sformatf("macro pins: more than %0d ports", MAX_PORTS));
+      return MAX_PORTS - 1;
+    end
+    name[id] = port_name;
+    open[id] = 1'b1;
+    return id;
+  endfunction
+
+  function automatic void port_edge(input int id, input logic csb);
+    if (watched) begin
+      if (scan_mode) begin
+        scan_edges++;
+        fail($sformatf("%s: clock rose in scan mode", name[id]));
+      end else if (armed && $realtime > armed_time) begin
+        if ($isunknown(csb))
+          fail($sformatf("%s: clock rose with csb = %b", name[id], csb));
+        if (open[id] && edge_seen[id]) begin
+          if ($realtime - last_edge[id] > 1.5 * period_ns)
+            fail($sformatf("%s: clock stopped for %.1f ns after the edge at %.1f ns loaded csb low", name[id],
+                           $realtime - last_edge[id], last_edge[id]));
+          else if (csb === 1'b1)
+            closing_edges++;
+        end
+        if (csb === 1'b0)
+          selected_seen[id] = 1'b1;
+        if (core_reset) begin
+          reset_edges[id]++;
+        end else if (!open[id] && csb === 1'b1 && release_edges[id] == 0) begin
+          if (idle_edges[id] == 0)
+            first_idle[id] = $realtime;
+          idle_edges[id]++;
+        end
+      end
+    end
+    open[id] = csb !== 1'b1;
+    if (release_edges[id] > 0)
+      release_edges[id]--;
+    edge_seen[id] = 1'b1;
+    last_edge[id] = $realtime;
+    edges++;
+  endfunction
+
+  function automatic void reset_asserted();
+    reset_rises = 0;
+    core_reset = 1'b1;
+    for (int id = 0; id < ports && id < MAX_PORTS; id++)
+      reset_edges[id] = 0;
+  endfunction
+
+  function automatic void reset_released();
+    core_reset = 1'b0;
+    for (int id = 0; id < ports && id < MAX_PORTS; id++) begin
+      if (armed) begin
+        releases++;
+        if (open[id])
+          fail($sformatf("%s: core_rst_n released while the last edge (%.1f ns) loaded csb low", name[id], last_edge[id]));
+        if (reset_edges[id] != reset_rises)
+          fail($sformatf("%s: clock rose at %0d of the %0d core_clk rises of the core reset released now", name[id],
+                         reset_edges[id], reset_rises));
+      end
+      release_edges[id] = 3;
+    end
+  endfunction
+
+  function automatic void run_ended();
+    for (int id = 0; id < ports && id < MAX_PORTS; id++) begin
+      if (open[id])
+        fail($sformatf("%s: the run ends with the clock stopped after an edge (%.1f ns) that loaded csb low", name[id],
+                       last_edge[id]));
+      if (selected_seen[id] && idle_edges[id] > 0)
+        fail($sformatf("%s: clock rose in %0d idle cycles, the first at %.1f ns", name[id], idle_edges[id], first_idle[id]));
+      if (selected_seen[id])
+        ports_selected++;
+    end
   endfunction
 
   // The ten macros have two clocked ports each, port B of the unused ones on port A's clock.
@@ -42,14 +145,6 @@ package bsm_sram_pins;
   endfunction
 endpackage
 
-// PORT CLOCK RULES
-// The macro drives its wordline from the select flop while its clock is low, so a port may stop only
-// after an edge that loaded csb = 1. A gap of more than one and a half core periods is a stop. Outside
-// scan mode a port is clocked at every core_clk rise of a core reset, and otherwise only in selected
-// cycles and once after each burst. The reset synchronizer holds the ports in reset for two edges
-// after the pin is released, and the flag of the cycle before adds one more. A port whose select
-// never falls in a run is port B of a single-port RAM or a RAM that the run leaves idle, and is not
-// held to the last rule. Scan mode clocks no port.
 module bsm_sram_port_rules #(
   parameter int PORT = 0
 ) (
@@ -57,81 +152,13 @@ module bsm_sram_port_rules #(
   input csb
 );
 
-  bit      open = 1'b1;                 // the last edge loaded csb low, or no edge yet
-  bit      edge_seen = 1'b0;
-  bit      selected_seen = 1'b0;
-  int      release_edges = 0;           // edges still due to a reset release
-  realtime last_edge = 0.0;
-  longint  reset_edges = 0;
-  longint  idle_edges = 0;
-  realtime first_idle = 0.0;
-  string   name;
+  int id;
 
-  initial begin
-    name = $sformatf("%m");
-    bsm_sram_pins::ports++;
-  end
+  initial
+    id = bsm_sram_pins::add_port($sformatf("%m (port %0d)", PORT));
 
-  always @(posedge clk) begin
-    if (bsm_sram_pins::watched) begin
-      if (bsm_sram_pins::scan_mode) begin
-        bsm_sram_pins::scan_edges++;
-        bsm_sram_pins::fail($sformatf("%s: clk%0d rose in scan mode", name, PORT));
-      end else if (bsm_sram_pins::armed && $realtime > bsm_sram_pins::armed_time) begin
-        if ($isunknown(csb))
-          bsm_sram_pins::fail($sformatf("%s: clk%0d rose with csb%0d = %b", name, PORT, PORT, csb));
-        if (open && edge_seen) begin
-          if ($realtime - last_edge > 1.5 * bsm_sram_pins::period_ns)
-            bsm_sram_pins::fail($sformatf("%s: clk%0d stopped for %.1f ns after the edge at %.1f ns loaded csb%0d low",
-                                          name, PORT, $realtime - last_edge, last_edge, PORT));
-          else if (csb === 1'b1)
-            bsm_sram_pins::closing_edges++;
-        end
-        if (csb === 1'b0)
-          selected_seen = 1'b1;
-        if (bsm_sram_pins::core_reset) begin
-          reset_edges++;
-        end else if (!open && csb === 1'b1 && release_edges == 0) begin
-          if (idle_edges == 0)
-            first_idle = $realtime;
-          idle_edges++;
-        end
-      end
-    end
-    open = csb !== 1'b1;
-    if (release_edges > 0)
-      release_edges--;
-    edge_seen = 1'b1;
-    last_edge = $realtime;
-    bsm_sram_pins::edges++;
-  end
-
-  always @(posedge bsm_sram_pins::core_reset)
-    reset_edges = 0;
-
-  always @(negedge bsm_sram_pins::core_reset) begin
-    if (bsm_sram_pins::watched && bsm_sram_pins::armed) begin
-      bsm_sram_pins::releases++;
-      if (open)
-        bsm_sram_pins::fail($sformatf("%s: core_rst_n released while the last clk%0d edge (%.1f ns) loaded csb%0d low",
-                                      name, PORT, last_edge, PORT));
-      if (reset_edges != bsm_sram_pins::reset_rises)
-        bsm_sram_pins::fail($sformatf("%s: clk%0d rose at %0d of the %0d core_clk rises of the core reset released now",
-                                      name, PORT, reset_edges, bsm_sram_pins::reset_rises));
-    end
-    release_edges = 3;
-  end
-
-  always @(posedge bsm_sram_pins::run_ended) begin
-    if (open)
-      bsm_sram_pins::fail($sformatf("%s: the run ends with clk%0d stopped after an edge (%.1f ns) that loaded csb%0d low",
-                                    name, PORT, last_edge, PORT));
-    if (selected_seen && idle_edges > 0)
-      bsm_sram_pins::fail($sformatf("%s: clk%0d rose in %0d idle cycles, the first at %.1f ns", name, PORT, idle_edges,
-                                    first_idle));
-    if (selected_seen)
-      bsm_sram_pins::ports_selected++;
-  end
+  always @(posedge clk)
+    bsm_sram_pins::port_edge(id, csb);
 
 endmodule
 

@@ -53,10 +53,13 @@ The bench is one module with these parts.
   ``blend_valid`` must be low during audio reset.
 - Unknown outputs. From the first reset on, every output is checked at every
   falling edge of ``core_clk`` (host ports, ``scan_out``) and ``audio_clk``
-  (blend ports). ``scan_out`` must be 0 outside scan mode and is not checked
-  in it, because the stitched chains end there. The first unknown value of
+  (blend ports). ``scan_out`` must be 0 outside scan mode. In scan mode it
+  is checked only during the shift of the scan mode run, because the
+  stitched chains end there. The first unknown value of
   each output is reported and all are counted. This check only bites in a
   four-state simulator.
+- SRAM pins. The project's own SRAM models check the clock and select pins
+  of every macro port in every run (see Pin checks in the bench).
 - Watchdog. A run that is still going after 20 ms of simulated time fails.
 
 The bench drives its core-domain inputs 1 ns after the rising edge of
@@ -177,10 +180,10 @@ about 30% with its load.
      - 360,365
      - 6.0
    * - ``+test=scan_mode``
-     - ``scan_mode`` 1 and ``scan_en`` 0 with ``scan_clk`` at 40 ns and the functional clocks stopped. The three resets released together: ``host_in_ready`` by the second edge, every register at its reset value. Registers written and read back, 25 tuner words with the counters and CRC, blend words delivered in order, ``audio_rst_n`` alone clearing the blend output at once and dropping and counting a post, ``STATUS`` 0x13.
+     - Scan entry with one ``core_clk`` edge in a core reset cut into the twiddle fill, then a shift of 700 bits with every ``scan_out`` returning its ``scan_in`` stream and no macro clock edge. Then ``scan_mode`` 1 and ``scan_en`` 0 with ``scan_clk`` at 40 ns and the functional clocks stopped. The three resets released together: ``host_in_ready`` by the second edge, every register at its reset value. Registers written and read back, 25 tuner words with the counters and CRC, blend words delivered in order, ``audio_rst_n`` alone clearing the blend output at once and dropping and counting a post, ``STATUS`` 0x13.
      -
-     - 3,077
-     - 0.1
+     - 4,909
+     - 0.2
 
 All twelve runs take 42.6 s together in Verilator with this build on a
 machine with a load of about 4, where the runs of the previous revision took
@@ -358,7 +361,9 @@ Four of them touch only the release 1.2 clock gates: 14 of seed 3 and 96 of
 seed 4 clock a macro port in scan shift, which the scan run's macro clock
 count looks for on a netlist, and 95 of seed 3 and 17 of seed 4 change the
 closing edge, which ``tests/unit/sram`` and ``tests/sramclock`` look for.
-None of our own checks was run on these mutants.
+The pin checks in the bench now catch all four, and the scan mode run's
+shift catches the scan out mutants 25 of seed 2, 19 of seed 3 and 21 of
+seed 4 (SRAM port clocks, Pin checks in the bench).
 
 The new test is a check of the clock phase in scan mode. Every domain then
 runs on the rising edge of ``scan_clk``, so the host and blend outputs read a
@@ -505,10 +510,10 @@ These change outputs, but no run within the time budget reaches them:
 SRAM port clocks
 ----------------
 
-The bench is held for release 1.2, so the port clock gates of the SRAM
-wrappers (design review, P1) are checked by two benches of their own. The
-kit's SRAM model shows no open row, so a wrapper without the closing edge
-passes the held bench.
+The port clock gates of the SRAM wrappers (design review, P1) are checked by
+two benches of their own and, from this revision, in every run of the
+top-level bench. The kit's SRAM model shows no open row, so a wrapper without
+the closing edge passes a bench that looks only at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -524,15 +529,160 @@ passes the held bench.
      - A monitor bound into both macro models, in the bench's workload on the RTL or a netlist: every rising edge with ``csb`` low must be followed within 1.5 core periods by another, the last edge before every stop and before every reset release must load ``csb`` high, and no clock or select is unknown after reset. On the RTL: 8.7 million edges, 3.4 million closing edges, 400,404 stops, 0 errors, 30 s to 40 s. ``make signoff`` runs it on the final netlist.
      - a store wrapper whose port B drops the closing edge, a small RAM with its pins crossed, and the flags of the cycle before reset to 0 (``selftest.sh``)
 
-The sign-off draw on the release 1.2 RTL catches 28 of 30 mutants (bar 26)
-and 20 of 20 control mutants. Its two survivors, 17 (``a_select_last``
-inverted in a store wrapper) and 28 (the twiddle RAM's ``a_select_last``
-stuck at 0), drop the closing edge. Both are caught by the two checks above,
-and they stand in ``tb/pending`` because only a bench change could answer
-them. Scan mode is not checked at the top level: the bench raises
-``scan_mode`` after a single core clock edge in reset, which is unknown in the
-four-state RTL run, so the scan entry rule (Memories, in the specification)
-is checked by the unit bench alone.
+With the held bench, the sign-off draw on the release 1.2 RTL caught 28 of
+30 mutants (bar 26) and 20 of 20 control mutants. Its two survivors, 17
+(``a_select_last`` inverted in a store wrapper) and 28 (the twiddle RAM's
+``a_select_last`` stuck at 0), drop the closing edge. Both are caught by the
+two checks above and now by the bench itself.
+
+Pin checks in the bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench runs with our own models of the two SRAM macros,
+``tb/models/bsm_sram_models.v``. They keep the timing of the kit's model
+(inputs registered at the rising edge, data unknown 1 ns later, a read 3 ns
+after the falling edge) and check the clock and select pins of each port. The
+bench gives them the core reset, scan mode and core period through the
+package ``bsm_sram_pins``, adds their errors to its own and prints one
+``macro pins`` line per run. ``signoff/bsm.toml`` names the same file as the
+model of both macros, so the sign-off's bench, gate-level and mutant runs
+check the pins too. The sign-off does not accept a bench that binds into the
+design, which is why the checks sit in the models and not in a bound monitor.
+``tests/sramclock`` and ``tests/clockstop`` build the bench with the same
+models, and ``tests/sramclock`` keeps its own monitor as the check on the
+final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule at each port
+     - Checked
+   * - An edge that loads ``csb`` low is followed by another within 1.5 core periods, and the last edge before a core reset release and before the end of the run loads ``csb`` high.
+     - every edge and release
+   * - Outside scan mode, a port is clocked at every ``core_clk`` rise of a core reset.
+     - every release
+   * - Otherwise a port is clocked only with ``csb`` low and once after each burst. The reset synchronizer keeps the ports in reset for two edges after the pin is released, and the flag of the cycle before adds a third, so three edges after a release are allowed. A port whose ``csb`` never falls in a run is not held to this rule (port B of the ring banks, the twiddle RAM and the survivor RAM, and RAMs that the run leaves idle).
+     - end of the run
+   * - No edge while ``scan_mode`` is 1, and no unknown ``csb`` at an edge.
+     - every edge
+
+The checks start at the second ``core_clk`` rise of the power-up reset,
+because the bench holds ``core_rst_n`` low from time 0 and the gates' latches
+hold an unknown enable through the first high phase. In the workload they see
+8.7 million edges and 3.4 million closing edges.
+
+The scan mode run now enters scan mode as the interface gives it. After the
+power-up reset the core reset is released, which starts the twiddle fill, and
+asserted again 100 to 1,500 cycles later. Exactly one ``core_clk`` edge
+passes in that reset, and ``scan_mode`` rises at the next falling edge. With
+every reset released and ``scan_en`` high, the bench then shifts 700 bits of
+random ``scan_in``. Each ``scan_out`` bit must return its ``scan_in`` stream at
+one delay for the whole shift: 0 in the RTL, where ``scan_out`` is ``scan_in``
+gated by ``scan_mode``, and up to 600 shifts for a stitched netlist, whose
+chains return it after 36 to 519 shifts (below). The resets are asserted before ``scan_en``
+falls, because in a netlist the shift leaves every flop at a random value,
+and the functional traffic in scan mode follows as before. The host output
+monitor pauses while ``scan_en`` is 1. The run now takes 4,909 core cycles
+instead of 3,077. The list already holds twelve runs, the most that the
+sign-off takes, so the entry and the shift are part of this run and not a run
+of their own.
+
+The checks and the longer scan run add about 6% to the bench's time. In six
+passes of the twelve runs, each run side by side with the same pass of the
+previous revision's bench on the shared machine (load 3 to 8), the previous
+bench took 43.1 s on average and this one 45.6 s, single pairs ranging from
+2% faster to 17% slower.
+
+We ran the bench on the final netlist of the release 1.2 sign-off run (the
+run recorded at commit d755737) in Verilator, built as the sign-off's gate
+runs build it, but with these models. The scan mode run passes from two
+random starts, and the chains return ``scan_in`` after 519, 512, 512, 512,
+513, 519, 512, 512, 512, 512, 512, 512, 512, 509, 36 and 310 shifts (chains
+0 to 15). The host, ``reset_core``, ``retune`` and workload runs pass on it
+from one random start each, with the same edge counts as on the RTL plus 20
+edges of the first reset cycle. These netlist runs used the models of commit
+1c29469, which apply the same rules as the ones now in the file. The scan
+mode run (two starts) and ``reset_core`` were repeated with the models of
+commit 8cb3f9e and pass. In the four-state simulator the scan mode, host and
+``reset_core`` runs pass on the RTL with these models, the scan entry with no
+unknown pin, and ``tests/sramclock/selftest.sh`` and the ``tests/clockstop``
+selftest pass with them as well. The other runs were not repeated there.
+
+We saw each check fail on mutants applied by hand to a copy of the RTL,
+built with random initial values as in the sign-off's mutant runs. The copy
+without a mutant passes all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 14 40
+
+   * - Mutant
+     - Change
+     - Runs failed
+     - First error
+   * - default, 17
+     - store bank 0, ``a_select_last`` inverted
+     - all 12
+     - ``u_store_bank0 ... (port 0): core_rst_n released while the last edge (6.0 ns) loaded csb low``, then ``clock rose at 0 of the 10 core_clk rises of the core reset released now``
+   * - default, 28
+     - twiddle RAM, ``a_select_last`` stuck at 0
+     - all 12
+     - ``u_twiddle_ram ... (port 0): core_rst_n released while the last edge (6.0 ns) loaded csb low``
+   * - seed 4, 17
+     - store bank 0, ``a_select_last`` never reset
+     - all 12
+     - ``u_store_bank0 ... (port 0): clock rose at 0 of the 10 core_clk rises of the core reset released now``
+   * - seed 3, 95
+     - twiddle RAM, ``a_select_last`` stuck at 1 in the port A gate enable
+     - all 12
+     - ``u_twiddle_ram ... (port 0): clock rose in 604425 idle cycles, the first at 186.0 ns`` (workload)
+   * - seed 3, 14
+     - ring bank 2, ``~scan_mode`` stuck at 1 in the port A gate enable
+     - scan mode
+     - ``u_ring_bank2 ... clock rose in scan mode``, at both ports
+   * - seed 4, 96
+     - store bank 1, ``~scan_mode`` stuck at 1 in the port B gate enable
+     - scan mode
+     - ``u_store_bank1 ... (port 1): clock rose in scan mode``
+   * - seed 2, 25
+     - ``scan_chain_tail[9]`` stuck at 1
+     - scan mode
+     - ``scan_out[9] does not return scan_in[9] at any delay up to 600 shifts``
+   * - seed 3, 19
+     - ``scan_chain_tail[14]`` stuck at 0
+     - scan mode
+     - the same for bit 14
+   * - seed 4, 21
+     - ``scan_mode`` stuck at 0 at the A pin of ``u_scan_out_gate[15]``
+     - scan mode
+     - the same for bit 15
+   * - seed 2, 19
+     - decoder clock gate, test enable stuck at 1
+     - none
+     -
+   * - seed 4, 23
+     - FFT datapath clock gate, test enable stuck at 0
+     - none
+     -
+
+Past the power-up release the closing rule alone finds both default mutants
+in the workload: 399,168 stops of store bank 0 port A 24.0 ns after an edge
+that loaded ``csb`` low, and 74,866 of the twiddle RAM 96.0 ns after one.
+
+The sign-off's own draw (``signoff run signoff/bsm.toml --only mutants -j
+3``, default seed) on commit 8cb3f9e catches 30 of 30 mutants and 20 of 20
+control mutants in 1,104 s. It records 17 and 28 as caught by ``host``, with
+the errors of the table above. The same draw on commit 1c29469, the first
+version of the models, gave the same figures.
+
+Mutants 19 of seed 2 and 23 of seed 4 stay survivors. They change only when
+a register clock gate passes the clock: the decoder's gate also outside scan
+mode while the decoder is idle, and the FFT datapath's gate no longer in scan
+mode while the FFT is idle. No run shows either at a port, and the RTL has no
+chains through those flops. They show at the gate's test pin, where the bench
+may not look, and in the chains of a netlist built from the mutant, which we
+did not build.
 
 Status
 ------

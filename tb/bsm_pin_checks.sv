@@ -1,8 +1,5 @@
 `timescale 1ns/1ps
 
-// The SRAM models check their own clock and select pins against the rules of the wrapper, given
-// the core reset, scan mode and core period from here, and the scan outputs are checked against
-// the scan inputs while the bench shifts.
 module bsm_pin_checks (
   input logic        core_clk,
   input logic        core_rst_n,

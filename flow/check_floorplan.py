@@ -27,7 +27,7 @@ ROW_HEIGHT = 2.72
 # DEF orientations: R0 is N, R180 is S, MX is FS
 ORIENTATION = {f"u_ring_bank{n}": "S" if n < 2 else "FS" for n in range(4)}
 ORIENTATION.update({f"u_store_bank{n}": "S" if n < 2 else "FS" for n in range(4)})
-ORIENTATION.update({"u_twiddle_ram": "N", "u_survivor_ram": "N"})
+ORIENTATION.update({"u_twiddle_ram": "N", "u_survivor_ram": "FN"})
 
 
 class Design:

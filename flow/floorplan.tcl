@@ -134,7 +134,11 @@ set ram_top [align_top [expr {$store_top + $main_gap + $ram_height}]]
 set ram_y [expr {$ram_top - $ram_height}]
 set twiddle_x [expr {$core_center - $ram_width / 2}]
 lappend macros [put_macro u_twiddle_ram $twiddle_x $ram_y R0]
-lappend macros [put_macro u_survivor_ram [expr {$twiddle_x + $ram_width + 100.0}] $ram_y R0]
+
+# The survivor RAM is mirrored, which brings its clk1 to within 30 um of the trimmed rows, where a port
+# gate can stand, and takes its port 0 pins away from the foot of the gap between the two RAMs. Unmirrored,
+# as in release 1.1, global routing overflowed at that foot and detoured nets of 100 um by 2 mm.
+lappend macros [put_macro u_survivor_ram [expr {$twiddle_x + $ram_width + 100.0}] $ram_y MY]
 
 # ROW TRIM
 # Every core_clk sink lies within 2.2 mm of the clock pin (Manhattan distance), which keeps the tree's
@@ -349,12 +353,96 @@ foreach port {core_clk tuner_clk audio_clk scan_clk} {
     }
 }
 
-# The core clock gates head their own branches of the tree, so they stand beside the core mux as well.
-# A soft blockage keeps room around them for the root, hub and trunk cells of the tree, about 140
-# cells and 3,800 um2.
+# SRAM PORT GATES
+# Each SRAM port gate stands beside the macro clock pin that it drives, among the registers of its
+# port, and hangs on a trunk of the tree in the place of a leaf. The wrappers clock an unused port B
+# from port A's gate, but clk0 and clk1 stand at opposite corners, 820 to 1,030 um apart, and one gate
+# driving both would see a 1.0 ns edge at ss. Port A's gate is therefore cloned, on the same enable,
+# beside each such clk1. A clk1 with no row within 100 um would have its clone in the root slot, at the
+# head of a branch of its own.
+proc nearest_row_point {x y} {
+    set best {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set row_x [expr {min(max($x, [um [$box xMin]]), [um [$box xMax]] - 10.0)}]
+        set row_y [expr {min(max($y, [um [$box yMin]]), [um [$box yMax]])}]
+        set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $row $row_x]
+        }
+    }
+    return [lrange $best 1 end]
+}
+
+proc place_beside {inst x y} {
+    lassign [nearest_row_point $x $y] row x
+    set row_box [$row getBBox]
+    set x [expr {[um [$row_box xMin]] + floor(($x - [um [$row_box xMin]]) / $::site_width) * $::site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [dbu $x] [$row_box yMin]
+    while {[set blocking [overlapping $inst]] ne ""} {
+        $inst setLocation [[$blocking getBBox] xMax] [$row_box yMin]
+    }
+
+    # At the end of a row the cell goes the other way.
+    if {[[$inst getBBox] xMax] > [$row_box xMax]} {
+        $inst setLocation [expr {[$row_box xMax] - [[$inst getMaster] getWidth]}] [$row_box yMin]
+        while {[set blocking [overlapping $inst]] ne ""} {
+            $inst setLocation [expr {[[$blocking getBBox] xMin] - [[$inst getMaster] getWidth]}] [$row_box yMin]
+        }
+    }
+    $inst setPlacementStatus FIRM
+}
+
+proc clone_gate {gate name} {
+    set clone [odb::dbInst_create $::block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $::block ${name}_gclk]
+    [$clone findITerm GCLK] connect $net
+    return $clone
+}
+
+set port_gates 0
+set clones 0
+foreach macro $macros {
+    foreach pin {clk0 clk1} {
+        set iterm [$macro findITerm $pin]
+        set gate {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal] && [string match *dlclkp* [[[$load getInst] getMaster] getName]]} {
+                set gate [$load getInst]
+            }
+        }
+        if {$gate eq ""} {
+            error "floorplan: [$macro getName]/$pin is not driven by a clock gate"
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {[$gate isPlaced]} {
+            set gate [clone_gate $gate [$gate getName]_$pin]
+            $iterm disconnect
+            $iterm connect [[$gate findITerm GCLK] getNet]
+            incr clones
+        }
+        lassign [nearest_row_point [um $pin_x] [um $pin_y]] row row_x
+        set row_box [$row getBBox]
+        set row_y [expr {min(max([um $pin_y], [um [$row_box yMin]]), [um [$row_box yMax]])}]
+        if {abs($row_x - [um $pin_x]) + abs($row_y - [um $pin_y]) > 100.0} {
+            place_beside_pin $gate core_clk
+        } else {
+            place_beside $gate [um $pin_x] [um $pin_y]
+            incr port_gates
+        }
+    }
+}
+puts "floorplan: $port_gates clock gates beside their macro clock pins, $clones of them clones of port A's"
+
+# The other core clock gates head their own branches of the tree, so they stand beside the core mux.
+# A soft blockage keeps room around them for the root, hub and trunk cells of the tree.
 foreach iterm [[[$core_mux findITerm X] getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} { place_beside_pin $inst core_clk }
+    if {[string match *dlclkp* [[$inst getMaster] getName]] && ![$inst isPlaced]} { place_beside_pin $inst core_clk }
 }
 set root_width 160.0
 set root_height 50.0

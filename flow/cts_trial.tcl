@@ -26,7 +26,9 @@ set_wire_rc -clock -layers {met3 met4}
 # a root clkbuf_16, and those of a gated branch on its clock gate, which the floorplan puts beside the
 # mux too. Every sink is thus four cells below the mux, and a gate takes the place of the root. Trunk
 # and leaf are inverters because a clkinv_16 drives a long wire in about half the time of a clkbuf_16,
-# and the pair keeps the polarity.
+# and the pair keeps the polarity. An SRAM port gate stands at its macro and hangs on a trunk in the
+# place of a leaf. Its hub is then a clkinv_16, so that the gate sees the rising edge, and every leaf
+# under that hub a clkbuf_8 or clkbuf_16. A non-inverting trunk would take 0.3 ns longer at 0.5 pF.
 proc clock_root_net {port} {
     set net [[$::block findBTerm $port] getNet]
     for {set depth 0} {$depth < 4} {incr depth} {
@@ -47,6 +49,10 @@ proc output_of {inst} {
         if {[$iterm isOutputSignal]} { return $iterm }
     }
     error "clock tree: [$inst getName] has no output"
+}
+
+proc clock_input {inst} {
+    expr {[string match *dlclkp* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}
 }
 
 proc um {value} { expr {double($value) / $::dbu} }
@@ -207,6 +213,7 @@ proc build_branch {prefix net skip head} {
 
 set root_net [clock_root_net core_clk]
 set gates {}
+set port_gates {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
@@ -215,41 +222,99 @@ foreach iterm [$root_net getITerms] {
     }
     if {[string match *dlclkp* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-
-# SECOND TEST CLOCK MUX
-# With the SRAM port and register group gates the mux drove 25 clock pins and 0.17 pF, and its 0.45 ns
-# edge at ss slowed every gate behind it by another 0.15 ns. A copy of the mux on the same inputs takes
-# the SRAM port gates, so each sink stays four cells below a mux.
-set mux_copy [odb::dbInst_create $block [$mux getMaster] clock_core_mux_1]
-foreach pin {A0 A1 S} {
-    [$mux_copy findITerm $pin] connect [[$mux findITerm $pin] getNet]
-}
-set copy_net [odb::dbNet_create $block clock_core_mux_1_clock]
-$copy_net setSigType CLOCK
-[$mux_copy findITerm X] connect $copy_net
-$mux_copy setOrient [$mux getOrient]
-$mux_copy setLocation [expr {$mux_x + [[$mux getMaster] getWidth]}] $mux_y
-$mux_copy setPlacementStatus PLACED
-set moved 0
 foreach gate $gates {
-    if {![string match *u_clock_gate_port_* [$gate getName]]} continue
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $copy_net
-    incr moved
+    lassign [$gate getLocation] x y
+    if {abs($x - $mux_x) + abs($y - $mux_y) > 200 * $dbu} { lappend port_gates $gate }
 }
-puts "clock tree: $moved SRAM port gates on the second test clock mux"
+set root_gates [lmap gate $gates { expr {$gate in $port_gates ? [continue] : $gate} }]
+puts "clock tree: [llength $port_gates] SRAM port gates at their macros, [llength $root_gates] gates in the root slot"
 
-set hubs [build_branch clock_core $root_net $gates [list $mux_x $mux_y]]
-move_members [build_level $hubs clock_core root {clkbuf_16 1e9} 1000 1e9 [list $mux_x $mux_y]] $root_net
+# FREE BRANCH
+# The port gates join the leaves, each at its own place, before the trunks are formed.
+set points [build_level [branch_sinks $root_net $gates] clock_core leaf {clkinv_8 0.07 clkinv_16 0.10} 48 200]
+foreach gate $port_gates {
+    lassign [$gate getLocation] x y
+    lappend points [point $x $y [pin_load [[$gate getMaster] getName] CLK] [list [$gate findITerm CLK]]]
+}
+set points [build_level $points clock_core trunk {clkinv_16 0.55} 12 1e9 [list $mux_x $mux_y]]
+build_level $points clock_core hub {clkbuf_16 1e9} 5 1e9 [list $mux_x $mux_y]
 
-# A branch takes its gate's name, and an SRAM port gate the name of its memory too.
-foreach gate $gates {
+proc level_cells {level} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[regexp "^clock_\[a-z0-9_\]+_${level}_\[0-9\]+\$" [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc loads_of {inst} {
+    set found {}
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend found [$iterm getInst] }
+    }
+    return $found
+}
+
+# POLARITY
+# An inverter and a buffer name their outputs differently, so a cell is replaced, not swapped.
+proc replace_master {inst master} {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    set input [[$inst findITerm A] getNet]
+    set output [[output_of $inst] getNet]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$input ne "NULL"} { [$inst findITerm A] connect $input }
+    [output_of $inst] connect $output
+    return $inst
+}
+
+set inverted 0
+set buffered 0
+foreach hub [level_cells hub] {
+    if {![string match clock_core_hub_* [$hub getName]]} continue
+    set trunks [loads_of $hub]
+    set carries 0
+    foreach trunk $trunks {
+        foreach load [loads_of $trunk] {
+            if {$load in $port_gates} { set carries 1 }
+        }
+    }
+    if {!$carries} continue
+    replace_master $hub sky130_fd_sc_hd__clkinv_16
+    incr inverted
+    foreach trunk $trunks {
+        foreach leaf [loads_of $trunk] {
+            if {$leaf in $port_gates} continue
+            replace_master $leaf [string map {clkinv clkbuf} [[$leaf getMaster] getName]]
+            incr buffered
+        }
+    }
+}
+puts "clock tree: $inverted hubs inverted for the port gates, $buffered leaves under them made buffers"
+
+# The hubs stand at the mux, and an inverting hub loads the root five times as much as a buffer does,
+# so the root buffers are sized by the hubs' pins alone. One root for 16 hubs gave 0.78 ns edges at ss.
+set hub_points {}
+foreach hub [level_cells hub] {
+    if {![string match clock_core_hub_* [$hub getName]]} continue
+    lassign [$hub getLocation] x y
+    lappend hub_points [point $x $y [pin_load [[$hub getMaster] getName] A] [list [$hub findITerm A]]]
+}
+move_members [build_level $hub_points clock_core root {clkbuf_16 0.2} 1000 1e9 [list $mux_x $mux_y]] $root_net
+
+# GATED BRANCHES
+# A branch takes its gate's name, and the survivor RAM's clk1 the name of its pin.
+foreach gate $root_gates {
     set name [string map {\\ {}} [$gate getName]]
-    if {![regexp {u_([a-z0-9_]+)\.(?:g_port_b\.)?u_clock_gate_(port_[ab])\.} $name -> memory port]} {
-        regexp {u_clock_gate_([a-z_]+)} $name -> branch
+    if {[regexp {u_([a-z0-9_]+)\.u_clock_gate_port_a\.u_cell_(clk1)$} $name -> memory pin]} {
+        set branch ${memory}_$pin
     } else {
-        set branch ${memory}_$port
+        regexp {u_clock_gate_([a-z_]+)} $name -> branch
     }
     set net [[$gate findITerm GCLK] getNet]
     move_members [build_branch clock_$branch $net {} [$gate getLocation]] $net
@@ -259,7 +324,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A leaf whose sinks see more than 0.18 ns at ss becomes a clkinv_16: one at the end of a long trunk,
+# A leaf whose sinks see more than 0.18 ns at ss becomes a clkinv_16 or clkbuf_16: one at the end of a long trunk,
 # or the one that legalization took 360 um from the survivor RAM's clk1, which lies beyond the rows.
 set resized 0
 foreach inst [$block getInsts] {
@@ -268,7 +333,7 @@ foreach inst [$block getInsts] {
         if {[$iterm isOutputSignal]} continue
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {[get_property $pin slew_max_rise] > 0.18} {
-            $inst swapMaster [$db findMaster sky130_fd_sc_hd__clkinv_16]
+            $inst swapMaster [$db findMaster [regsub {_8$} [[$inst getMaster] getName] _16]]
             incr resized
             break
         }
@@ -286,7 +351,7 @@ proc subtree_sinks {inst} {
     foreach iterm [[[output_of $inst] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set load [$iterm getInst]
-        if {[string match clock_* [$load getName]]} {
+        if {[string match clock_* [$load getName]] || [string match *dlclkp* [[$load getMaster] getName]]} {
             lappend pins {*}[subtree_sinks $load]
         } else {
             lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
@@ -295,37 +360,30 @@ proc subtree_sinks {inst} {
     return $pins
 }
 
-proc level_cells {level} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {[regexp "^clock_\[a-z0-9_\]+_${level}_\[0-9\]+\$" [$inst getName]]} { lappend found $inst }
-    }
-    return $found
-}
-
 proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }] }
 
 # The slowest delay cells give edges of 0.6 ns and more at ss, which slow the leaves behind them, so a
 # delay cell may leave at most 0.45 ns at the input of the cell it feeds, about what a trunk gives.
 proc edge_at {cell} {
-    set pin [get_pins [$cell getName]/A]
+    set pin [get_pins [$cell getName]/[[[clock_input $cell] getMTerm] getName]]
     expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
 }
 
-proc delay_early {level margin} {
+proc delay_early {cells level margin} {
     set target [latest [all_registers -clock [get_clocks core_clk] -clock_pins]]
     set added 0
-    foreach cell [level_cells $level] {
+    foreach cell $cells {
         set pins [subtree_sinks $cell]
         for {set step 0} {$step < 3 && [latest $pins] < $target - $margin} {incr step} {
+            set prefix [expr {[string match clock_* [$cell getName]] ? [$cell getName] : "clock_[regsub -all {\W+} [$cell getName] _]"}]
             set index 0
-            while {[$::block findInst [$cell getName]_delay_$index] ne "NULL"} { incr index }
+            while {[$::block findInst ${prefix}_delay_$index] ne "NULL"} { incr index }
             lassign [$cell getLocation] x y
-            set delay [add_cell [$cell getName]_delay_$index clkbuf_1 $x $y]
-            set input [[$cell findITerm A] getNet]
-            [$cell findITerm A] disconnect
+            set delay [add_cell ${prefix}_delay_$index clkbuf_1 $x $y]
+            set input [[clock_input $cell] getNet]
+            [clock_input $cell] disconnect
             [$delay findITerm A] connect $input
-            [$cell findITerm A] connect [[$delay findITerm X] getNet]
+            [clock_input $cell] connect [[$delay findITerm X] getNet]
             estimate_parasitics -placement
             set fits 0
             foreach master {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} {
@@ -336,11 +394,11 @@ proc delay_early {level margin} {
                 }
             }
             if {!$fits} {
-                [$cell findITerm A] disconnect
+                [clock_input $cell] disconnect
                 set net [[$delay findITerm X] getNet]
                 odb::dbInst_destroy $delay
                 odb::dbNet_destroy $net
-                [$cell findITerm A] connect $input
+                [clock_input $cell] connect $input
                 estimate_parasitics -placement
                 break
             }
@@ -352,9 +410,9 @@ proc delay_early {level margin} {
 
 # A delay cell loads its parent less than the cell it feeds, which speeds up its siblings, so the
 # leaves take a second round.
-delay_early trunk 0.2
-delay_early leaf 0.2
-delay_early leaf 0.2
+delay_early [level_cells trunk] trunk 0.2
+delay_early [level_cells leaf] leaf 0.2
+delay_early [level_cells leaf] leaf 0.2
 detailed_placement
 estimate_parasitics -placement
 

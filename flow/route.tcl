@@ -25,6 +25,52 @@ foreach inst [$block getInsts] {
         $net setDoNotTouch $kept
     }
 }
+
+# PORT GATES DURING ROUTING
+# The router keeps a clock net to met3 and met4 only while it reaches no register clock pin, and a port
+# gate's clock pin counts as one. It ran up to 1.8 mm of the trunks that carry port gates on met2, whose
+# far ends then saw 0.8 ns edges at ss. While trunks are routed, each such gate's clock pin is taken
+# off its trunk and a buffer beside the gate stands in for it as the trunk's load. The repairs on global
+# routes see the SRAM clock pins unclocked, and those on extracted wires see them clocked.
+set stand_ins {}
+proc stand_in_for_gates {{nets all}} {
+    set block [ord::get_db_block]
+    foreach gate [$block getInsts] {
+        if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL" || ![string match clock_* [$net getName]]} continue
+        if {$nets ne "all" && [$net getName] ni $nets} continue
+        set name clock_[regsub -all {\W+} [$gate getName] _]_stand_in
+        set stand_in [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] $name]
+        $stand_in setLocation {*}[$gate getLocation]
+        $stand_in setPlacementStatus PLACED
+        $net setDoNotTouch 0
+        $clock_pin disconnect
+        [$stand_in findITerm A] connect $net
+        $net setDoNotTouch 1
+        $stand_in setDoNotTouch 1
+        lappend ::stand_ins $gate $stand_in $net
+    }
+    puts "route: [expr {[llength $::stand_ins] / 3}] port gates stood in for"
+}
+
+# Each gate goes back once its trunk is routed in detail, outside an incremental session, so that the
+# global router does not route the trunk again. Another detailed route then joins the gate to its
+# trunk's wire beside the stand-in and keeps the rest of the wire.
+proc return_gates {} {
+    foreach {gate stand_in net} $::stand_ins {
+        $net setDoNotTouch 0
+        $stand_in setDoNotTouch 0
+        odb::dbInst_destroy $stand_in
+        [$gate findITerm CLK] connect $net
+        $net setDoNotTouch 1
+    }
+    set ::stand_ins {}
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit 3600 \
+        -output_drc build/bsm/route_drc.rpt -verbose 1 {*}[detailed_route_options]
+}
+stand_in_for_gates
 global_connect
 detailed_placement
 
@@ -144,6 +190,7 @@ proc extract_corners {stage} {
 # A route that is still short of clean after an hour is stopped and fails.
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit 3600 \
     -output_drc build/bsm/route_drc.rpt -verbose 1 {*}[detailed_route_options]
+return_gates
 write_stage route
 
 # SLOW TRUNK WIRES
@@ -152,20 +199,54 @@ write_stage route
 # evened out. Even held to met3 and met4, the router ran 1.4 mm of the survivor RAM's trunk on met2
 # through the crowded middle channel, and its far end saw 1.0 ns against the 0.75 ns limit. Most trunk
 # ends see 0.5 to 0.66 ns, and repeaters on all above 0.6 ns put 66 gcell edges over capacity.
-extract_corners route
-set slow {}
-foreach trunk [$block getInsts] {
-    if {![regexp {^clock_[a-z0-9_]+_trunk_[0-9]+$} [$trunk getName]]} continue
-    foreach iterm [$trunk getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isOutputSignal]} continue
-            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.7} {
-                lappend slow $trunk $load
+#
+# A slow trunk is first routed again on its own, from its global route on, as the first net of the
+# detailed route. The detailed router put one or two trunks on met2 in most runs, each a different one,
+# where the trunks leave the root slot through the central gap of the ring row.
+proc slow_trunks {} {
+    set slow {}
+    foreach trunk [[ord::get_db_block] getInsts] {
+        if {![regexp {^clock_[a-z0-9_]+_trunk_[0-9]+$} [$trunk getName]]} continue
+        foreach iterm [$trunk getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+                if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 0.7} {
+                    lappend slow $trunk $load
+                }
             }
         }
     }
+    return $slow
+}
+extract_corners route
+set slow [slow_trunks]
+for {set round 1} {$round <= 2 && [llength $slow]} {incr round} {
+    set nets [lsort -unique [lmap {trunk load} $slow { [$load getNet] getName }]]
+    unset_dont_touch [get_cells clock_*]
+    unset_dont_touch [get_nets clock_*]
+    global_route -start_incremental
+    foreach name $nets {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    stand_in_for_gates $nets
+    set_dont_touch [get_cells clock_*]
+    set_dont_touch [get_nets clock_*]
+    global_route -end_incremental -congestion_report_file build/bsm/route_congestion.rpt
+    check_overflow "the slow trunks' new routes, round $round"
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit 3600 \
+        -output_drc build/bsm/route_drc.rpt -verbose 1 {*}[detailed_route_options]
+    return_gates
+    extract_corners route
+    set slow [slow_trunks]
+    puts "clock tree: [llength $nets] slow trunks routed again, [llength [lsort -unique [lmap {trunk load} $slow { set trunk }]]] still slow"
 }
 if {[llength $slow]} {
     unset_dont_touch [get_cells clock_*]
@@ -174,7 +255,9 @@ if {[llength $slow]} {
     foreach {trunk load} $slow {
         lassign [$trunk getLocation] trunk_x trunk_y
         lassign [[$load getInst] getLocation] load_x load_y
-        set name [[$load getInst] getName]_repeater
+        set name [[$load getInst] getName]
+        if {![string match clock_* $name]} { set name clock_[regsub -all {\W+} $name _] }
+        set name ${name}_repeater
         set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
         $repeater setLocation [expr {($trunk_x + $load_x) / 2}] [expr {($trunk_y + $load_y) / 2}]
         $repeater setPlacementStatus PLACED
@@ -186,13 +269,15 @@ if {[llength $slow]} {
         [$repeater findITerm X] connect $repeated
         $load connect $repeated
     }
+    set_dont_touch [get_cells clock_*]
+    set_dont_touch [get_nets clock_*]
+    stand_in_for_gates [concat {*}[lmap {trunk load} $slow { list [[[$trunk findITerm Y] getNet] getName] [[$load getNet] getName] }]]
     detailed_placement
     global_route -end_incremental -congestion_report_file build/bsm/route_congestion.rpt
     check_overflow "the repeaters"
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_limit 3600 \
         -output_drc build/bsm/route_drc.rpt -verbose 1 {*}[detailed_route_options]
-    set_dont_touch [get_cells clock_*]
-    set_dont_touch [get_nets clock_*]
+    return_gates
 }
 puts "clock tree: [expr {[llength $slow] / 2}] repeaters on slow trunk wires"
 
@@ -213,12 +298,18 @@ proc output_net {inst} {
     }
 }
 
+proc is_gate {inst} { string match *dlclkp* [[$inst getMaster] getName] }
+
+proc clock_input {inst} { expr {[is_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]} }
+
+proc input_pin {inst} { get_pins [$inst getName]/[[[clock_input $inst] getMTerm] getName] }
+
 proc clock_sinks {inst} {
     set pins {}
     foreach iterm [[output_net $inst] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set load [$iterm getInst]
-        if {[string match clock_* [$load getName]]} {
+        if {[string match clock_* [$load getName]] || [is_gate $load]} {
             lappend pins {*}[clock_sinks $load]
         } elseif {![string match *diode* [[$load getMaster] getName]]} {
             lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
@@ -238,13 +329,22 @@ proc tree_cells {pattern} {
 proc arrival {pin} { expr {[get_property $pin arrival_max_rise] + [dict get $::offset [get_full_name $pin]]} }
 proc latest {pins} { tcl::mathfunc::max {*}[lmap pin $pins { arrival $pin }] }
 
+# The SRAM port gates at their macros hang on trunks and count as leaves.
 set leaves [tree_cells {^clock_[a-z0-9_]+_leaf_[0-9]+$}]
+foreach inst [$block getInsts] {
+    if {![is_gate $inst]} continue
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_* [[$iterm getInst] getName]]} {
+            lappend leaves $inst
+        }
+    }
+}
 set sinks [concat {*}[lmap leaf $leaves { clock_sinks $leaf }]]
 set extracted {}
 set extracted_slew {}
 foreach leaf $leaves {
-    set pin [get_pins [$leaf getName]/A]
-    dict set extracted_slew [get_full_name $pin] [get_property $pin slew_max_fall]
+    set pin [input_pin $leaf]
+    dict set extracted_slew [get_full_name $pin] [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 foreach pin $sinks {
     dict set extracted [get_full_name $pin] [get_property $pin arrival_max_rise]
@@ -260,22 +360,10 @@ foreach pin $sinks {
 set before [dict values $extracted]
 puts [format "clock tree: extracted arrivals %.3f to %.3f ns" [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
 
-# Leaves whose sinks see more than 0.18 ns at ss, about 0.12 ns at tt, become clkinv_16, unless their
-# trunk gives more than 0.5 ns at their input already: sign-off's extraction put such a trunk 12% above
-# ours, over the 0.75 ns limit, once its leaves had grown. The slews are those of the extraction.
-set resized 0
-foreach leaf $leaves {
-    if {[[$leaf getMaster] getName] ne "sky130_fd_sc_hd__clkinv_8"} continue
-    if {[dict get $extracted_slew [get_full_name [get_pins [$leaf getName]/A]]] > 0.5} continue
-    set slews [lmap pin [clock_sinks $leaf] { dict get $extracted_slew [get_full_name $pin] }]
-    if {[tcl::mathfunc::max {*}$slews] > 0.18} {
-        $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-        incr resized
-    }
-}
-estimate_parasitics -placement
-puts "clock tree: $resized leaves made larger"
-
+# Every change below is made at the root slot, in front of a trunk, and leaves the trunks' wires and
+# their loads as they are. The router takes a clock net that it routes again in an incremental session
+# onto any layer: leaves grown and delay cells put in front of leaves in release 1.2's way touched most
+# trunks, and the survivor RAM's clk1 trunk came back with 1.8 mm of met2 and a 1.3 ns edge.
 # Delay cells in the order of their delay in front of a leaf, the slowest first
 set delay_masters {clkdlybuf4s50_1 clkdlybuf4s25_1 clkdlybuf4s18_1 clkdlybuf4s15_1 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 
@@ -293,31 +381,32 @@ proc remove_delay {delay} {
 
 proc add_delay {cell} {
     set block [ord::get_db_block]
+    set prefix [expr {[string match clock_* [$cell getName]] ? [$cell getName] : "clock_[regsub -all {\W+} [$cell getName] _]"}]
     set index 0
-    while {[$block findInst [$cell getName]_delay_$index] ne "NULL"} { incr index }
-    set name [$cell getName]_delay_$index
+    while {[$block findInst ${prefix}_delay_$index] ne "NULL"} { incr index }
+    set name ${prefix}_delay_$index
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1] $name]
     lassign [$cell getLocation] x y
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    set input [[$cell findITerm A] getNet]
-    [$cell findITerm A] disconnect
+    set input [[clock_input $cell] getNet]
+    [clock_input $cell] disconnect
     [$delay findITerm A] connect $input
     [$delay findITerm X] connect $net
-    [$cell findITerm A] connect $net
+    [clock_input $cell] connect $net
     return $delay
 }
 
-# A delay cell whose sinks now come after the latest sink of the free branches gets a faster master,
-# or goes. A leaf is free when no delay cell stands in front of it or of its trunk: the trial tree put
-# delay cells in front of the PIDS trunks on estimates, and their leaves came out 0.1 to 0.3 ns the
-# latest once routed.
+# A delay cell in front of a trunk whose sinks now come after the latest sink of the free branches gets
+# a faster master, or goes. A leaf is free when no delay cell stands in front of it or of its trunk: the
+# trial tree put delay cells in front of the PIDS trunks on estimates, and their leaves came out 0.1 to
+# 0.3 ns the latest once routed.
 proc delayed {cell} {
     for {set level 0} {$level < 2} {incr level} {
         set driver {}
-        foreach iterm [[[$cell findITerm A] getNet] getITerms] {
+        foreach iterm [[[clock_input $cell] getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq ""} { return 0 }
@@ -325,6 +414,12 @@ proc delayed {cell} {
         set cell $driver
     }
     return 0
+}
+proc in_front_of_trunk {delay} {
+    foreach iterm [[output_net $delay] getITerms] {
+        if {![$iterm isOutputSignal] && ![regexp {_trunk_[0-9]+(_delay_[0-9]+)?$} [[$iterm getInst] getName]]} { return 0 }
+    }
+    return 1
 }
 set free_latest 0.0
 foreach leaf $leaves {
@@ -335,6 +430,7 @@ set faster 0
 set removed 0
 foreach delay [lsort -decreasing [lmap cell [tree_cells {_delay_[0-9]+$}] { $cell getName }]] {
     set delay [[ord::get_db_block] findInst $delay]
+    if {![in_front_of_trunk $delay]} continue
     set pins [clock_sinks $delay]
     if {[latest $pins] <= $free_latest} continue
     set master [string range [[$delay getMaster] getName] 16 end]
@@ -354,36 +450,22 @@ foreach delay [lsort -decreasing [lmap cell [tree_cells {_delay_[0-9]+$}] { $cel
     }
 }
 
-# Leaves whose sinks all come more than 0.2 ns before the latest get a delay cell in front, the slowest
-# that keeps them behind the latest and leaves at most 0.45 ns at the leaf's input. A delay cell loads
-# its trunk far less than the leaf did, which speeds up the other leaves of that trunk, so the leaves
-# take three rounds. A leaf that is its trunk's only load, as on the SRAM port branches, is delayed in
-# front of the trunk at the root instead, so that the long wire is not routed again: rerouted, the
-# survivor RAM's trunk went to met2 and its far end saw 1.0 ns.
-proc only_load_of {leaf} {
-    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {![regexp {_trunk_[0-9]+$} [$driver getName]]} { return $leaf }
-    set loads 0
-    foreach iterm [[output_net $driver] getITerms] {
-        if {![$iterm isOutputSignal]} { incr loads }
-    }
-    expr {$loads == 1 ? $driver : $leaf}
-}
+# Trunks whose sinks all come more than 0.2 ns before the latest get a delay cell in front, the slowest
+# that keeps them behind the latest and leaves at most 0.45 ns at the trunk's input, in up to three
+# rounds.
 set target [latest $sinks]
 set added 0
 for {set round 0} {$round < 3} {incr round} {
-    foreach leaf $leaves {
-        set pins [clock_sinks $leaf]
-        if {[latest $pins] >= $target - 0.2} continue
-        set cell [only_load_of $leaf]
-        set delay [add_delay $cell]
+    foreach trunk [tree_cells {^clock_[a-z0-9_]+_trunk_[0-9]+$}] {
+        set pins [clock_sinks $trunk]
+        if {![llength $pins] || [latest $pins] >= $target - 0.2} continue
+        set delay [add_delay $trunk]
         set fits 0
         estimate_parasitics -placement
         foreach master $delay_masters {
             $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
-            if {[latest $pins] <= $target - 0.02 && [get_property [get_pins [$cell getName]/A] slew_max_fall] <= 0.45} {
+            set edge [input_pin $trunk]
+            if {[latest $pins] <= $target - 0.02 && max([get_property $edge slew_max_rise], [get_property $edge slew_max_fall]) <= 0.45} {
                 set fits 1
                 break
             }
@@ -396,6 +478,54 @@ for {set round 0} {$round < 3} {incr round} {
         }
     }
 }
+# A port gate whose macro pins still come more than 0.25 ns before the latest gets a delay cell behind
+# it, on its own short net to the macro, the slowest that keeps the pins 0.12 ns behind the latest with
+# an edge of at most 0.22 ns at ss. Kept to within 0.02 ns, one such pin came out the latest once routed,
+# 0.03 ns past the foreseen arrival.
+set behind 0
+foreach gate $leaves {
+    if {![is_gate $gate]} continue
+    set pins [clock_sinks $gate]
+    if {[latest $pins] >= $target - 0.25} continue
+    set net [output_net $gate]
+    set name clock_[regsub -all {\W+} [$gate getName] _]_late
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] $name]
+    $delay setLocation {*}[$gate getLocation]
+    $delay setPlacementStatus PLACED
+    set late [odb::dbNet_create $block ${name}_clock]
+    $late setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $late
+    }
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $late
+    estimate_parasitics -placement
+    set fits 0
+    foreach master {clkbuf_1 clkbuf_2 clkbuf_4} {
+        $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+        set edges [lmap pin $pins { expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])} }]
+        if {[latest $pins] <= $target - 0.12 && [tcl::mathfunc::max {*}$edges] <= 0.22} {
+            set fits 1
+            break
+        }
+    }
+    if {$fits} {
+        incr behind
+    } else {
+        foreach iterm [$late getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            $iterm disconnect
+            $iterm connect $net
+        }
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $late
+        estimate_parasitics -placement
+    }
+}
+puts "clock tree: $behind delay cells behind port gates"
+
 set after [lmap pin $sinks { arrival $pin }]
 puts [format "clock tree: %d delay cells faster, %d removed, %d added; foreseen arrivals %.3f to %.3f ns" \
     $faster $removed $added [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
@@ -420,7 +550,8 @@ write_stage route_clock
 # back the patches that the extraction dropped.
 # The nets still over a limit after a round ran detours of up to 2 mm past the foot of the gap between
 # the twiddle and survivor RAMs, for 60 um of pin spread. They are routed again in the next round, under
-# the route hook's length bound if the tool has one.
+# the route hook's length bound if the tool has one. The clock tree's nets are left out, because their
+# cells are held and rerouting one would need its driver disconnected.
 proc limit_violations {} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
     regexp -all {VIOLATED} $text
@@ -431,7 +562,7 @@ proc violating_nets {} {
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} continue
         set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-        if {[llength $net]} { lappend names [get_full_name $net] }
+        if {[llength $net] && ![string match clock_* [get_full_name $net]]} { lappend names [get_full_name $net] }
     }
     lsort -unique $names
 }

@@ -1,16 +1,16 @@
 name,figure,value
 bsm,bench_cycles,1.27772e+06
 bsm,bench_fft_cycles,11837
-bsm,cell_area_um2,472737
+bsm,cell_area_um2,467291
 bsm,core_area_um2,6.5115e+06
 bsm,die_area_um2,6.62212e+06
 bsm,excepted_endpoints,349
 bsm,exceptions,20
-bsm,hold_slack_ns,0.140227
+bsm,hold_slack_ns,0.126253
 bsm,max_delays_ns,7.8
 bsm,period_ns,11.997
-bsm,power_mw,96.6213
-bsm,setup_slack_ns,0.384383
+bsm,power_mw,95.6585
+bsm,setup_slack_ns,0.395046
 bsm,synth_cells,33056
-bsm,timed_endpoints,32142
-bsm,wire_length_um,3.10892e+06
+bsm,timed_endpoints,32148
+bsm,wire_length_um,3.00296e+06

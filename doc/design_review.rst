@@ -150,3 +150,51 @@ root slot, where they add no stage.
      - minor, not adopted
      - It stands as a goal in the project's sign-off configuration, not among the limits.
      - The sign-off command's goal check.
+
+Release 1.3
+-----------
+
+The plan for release 1.1's pins and a clock tree with margin was reviewed by
+reading it against the requirements, release 1.2's tree script, floorplan,
+wrappers and run records, and the kit's Liberty and LEF figures. The RTL is
+release 1.2's, so every item concerns the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The wrappers clock an unused port B from port A's gate (ring banks 0 to 3, twiddle RAM, survivor RAM). With the gate at its macro, ``clk0`` and ``clk1`` stand at opposite corners, about 1,030 um apart on a 512x32 and 820 um on a 256x32. One ``sdlclkp_4`` driving both sees about 0.22 pF, which gives a 1.0 ns edge at ss against the 0.75 ns limit and about -0.03 ns of hold at ``clk0`` at ff.
+     - serious
+     - The floorplan clones port A's gate, on the same enable, beside each unused ``clk1``. A ``clk1`` with no row within 100 um would keep a branch of its own from the root slot. The survivor RAM is mirrored, so its ``clk1`` comes within 30 um of the rows and no such branch is left.
+     - The clock report's sink table (edge, arrival and slew at every macro pin) at ss, tt and ff on the trial tree and the routed layout, the sign-off's slew and hold figures, and equivalence of the placed and final netlists with the RTL.
+   * - Q2
+     - A non-inverting ``clkbuf_16`` trunk at 0.5 pF takes about 0.79 ns at ss against 0.46 ns for a ``clkinv_16``, with a 0.75 to 0.82 ns edge before any wire. An outer store ``clk1`` 2.33 mm out would land at 3.14 to 3.29 ns.
+     - serious
+     - No buffer trunk is used. A free-branch hub whose trunks carry a port gate is a ``clkinv_16`` ahead of the inverting trunks.
+     - The trial tree's insertion at ss and the routed clock report.
+   * - Q3
+     - A hub drives up to five trunks. Made an inverter for one gate, it puts the registers on its other trunks behind three inversions on inverter leaves, clocked half a period late. The clock report traced the edge to the macro pins only.
+     - serious
+     - Every leaf under an inverting hub is a ``clkbuf_8`` or ``clkbuf_16``. The clock report states the edge at every register, latch and macro clock pin and fails on a sink reached on the wrong edge.
+     - The clock report on the trial tree and the routed layout. Its selftest fails a free-branch hub made an inverter over inverter leaves, a gate behind an inverter, a negative-edge register and a register clocked through an AND gate.
+   * - Q4
+     - Release 1.1, with the trunk set that this release returns to, measured 144.5 ps at a PIDS flop at tt. A ``clkinv_8`` leaf at its 70 fF bound with a 0.45 ns input edge gives about 149 ps, and smaller leaves lifted release 1.0's insertion to 3.871 ns.
+     - serious
+     - The sign-off's 150 ps stays the limit and 130 ps an aim. A miss of the aim is listed with its figure.
+     - The sign-off's clock-pin slew at tt and the clock report's list of the ten slowest clock pins.
+   * - Q5
+     - The fallback floorplan would tighten the row trim, which leaves the PIDS region about 74% full at 2.15 mm and 82% at 2.1 mm against 68% today. The region already starts at the port strip.
+     - serious
+     - The row trim stays at 2.2 mm and the PIDS region at 68%. The survivor RAM keeps its place and is mirrored instead, which the trial tree and the global routing overflow at the foot of the RAM gap called for.
+     - The floorplan report's region fill, the global routing overflow, and the cell count in the gap between the twiddle and survivor RAMs.
+   * - Q6
+     - Release 1.2 rose 0.315 ns from its trial tree to the routed layout, so a 2.55 ns trial tree predicts about 2.865 ns routed, over the 2.85 ns target.
+     - minor
+     - The trial tree aims at 2.53 ns at ss.
+     - The trial and routed clock reports.

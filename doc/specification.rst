@@ -306,12 +306,25 @@ corner, so the slow corner binds. No ``core_clk`` sink may lie more than
 ss is 0.2 ns for the port buffer, 0.3 ns for the test clock mux, about 1.3 ns
 for a trunk of large buffers every 400 to 600 um on met3 and met4, 0.35 ns for
 a clock gate and 0.5 ns for the leaves: 2.65 ns, or 2.8 ns with the 5% derate.
-Up to release 1.1 the macro branches carried no clock gate. From release 1.2
-each SRAM port gate stands in the root slot beside the test clock mux, as the
-other gates do, and drives its own hub, trunk and leaf, so every sink stays
-four cells below the mux. ``tuner_clk`` and ``audio_clk`` have small
-domains beside their pins and must stay within 3.5 ns. Skew must stay within
-0.6 ns in every domain. The project's own script measures insertion, skew, the
+Up to release 1.1 the macro branches carried no clock gate. In release 1.2
+each SRAM port gate stood in the root slot beside the test clock mux and drove
+its own hub, trunk and leaf. From release 1.3 each port gate stands beside the
+macro clock pin that it drives and hangs on a trunk of the free branch in the
+place of a leaf, so it drives one pin over a few tens of micrometres and takes
+its enable from the port registers beside it. An unused port B gets a clone of
+port A's gate, on the same enable, beside its ``clk1``. The survivor RAM is
+mirrored, so that its ``clk1`` lies within 30 um of the rows.
+
+A gate must see the clock at its true polarity. A free-branch hub whose trunks
+carry a gate is therefore a ``clkinv_16`` ahead of the inverting trunks, and
+every leaf under it is a ``clkbuf_8`` or ``clkbuf_16``. Every sink, the gate
+counted as a leaf, stays four cells below the mux: root buffer, hub, trunk and
+leaf on the free branch, gate, hub, trunk and leaf on a gated one. The clock
+report checks the edge at every register and macro clock pin. The register
+group gates and the PIDS gates stay in the root slot.
+
+``tuner_clk`` and ``audio_clk`` have small domains beside their pins and must
+stay within 3.5 ns. Skew must stay within 0.6 ns in every domain. The project's own script measures insertion, skew, the
 synchronizer distance (1.8 ns) and the spread of each Gray pointer's bits
 (6 ns).
 

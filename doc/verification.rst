@@ -374,6 +374,115 @@ inverted (mutant 28 of seeds 3 and 4). It adds 3,070 checks to the scan mode
 run and no cycles. On one machine at a load of about 7 the twelve runs took
 29.5 s with the release bench and 29.6 s with this one, run by run in turn.
 
+Release 1.2 survivors on the release 1.3 bench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The bench of release 1.3 holds the pin checks of the SRAM models, the scan
+entry of the scan mode run, the sample FIFO fill of the clock stop runs, the
+written-state and scan-mode resets of the core reset run and the threshold
+station of the retune run (the subsections below). The workload run and its
+cases are unchanged. We ran the three draws again on the merged bench
+(``signoff run --only mutants --seed N -j 2``, the three side by side, 1,794 s
+to 2,252 s), and the default draw on the pin checks alone (``-j 3``, 1,104 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 13 64
+
+   * - Draw
+     - All logic, of 30 (bar 26), release 1.2 bench and now
+     - Control, of 20 (bar 14), release 1.2 bench and now
+     - Survivors left
+   * - default
+     - 28, 30
+     - 20, 20
+     - none
+   * - ``--seed 2``
+     - 25, 27
+     - 18, 18
+     - 6, 19, 26; control 95 and 101
+   * - ``--seed 3``
+     - 23, 26
+     - 15, 17
+     - 4, 7, 13, 22; control 99, 104 and 105
+   * - ``--seed 4``
+     - 22, 25 (miss)
+     - 18, 19
+     - 7, 8, 12, 19, 23; control 91
+
+Each survivor of the release 1.2 draws and its answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mutant
+     - Change
+     - Answer
+   * - seed 2, 5
+     - ``event_enable`` never reset
+     - caught by ``reset_core`` (written-state reset)
+   * - seed 2, 6
+     - quality ``valid`` held at 1
+     - open: argued to change no output, because lock needs four measured symbols and ``valid`` rises at the first; the proof over ``bsm_top`` was undecided
+   * - seed 2, 19
+     - decoder gate test enable held at 1
+     - open: it changes only the test-enable pin of a register clock gate, which no port shows in the RTL
+   * - seed 2, 25
+     - scan out 9
+     - caught by ``scan_mode`` (every ``scan_out`` returns its ``scan_in`` stream)
+   * - seed 2, 26
+     - first flop of the blend write reset synchronizer never reset
+     - open: argued to change no output; the harness proof in ``tests/mutants/open.toml`` was undecided after 600 s and 1,500 s
+   * - seed 2, control 95 and 101
+     - symbol count bit 17; block event code bit 2
+     - open: they show after 131,072 and 97 symbols
+   * - seed 3, 4
+     - FFT ``index`` never reset
+     - open: argued as before; a proof of the FFT was undecided after 600 s
+   * - seed 3, 7 and 22; seed 4, 12 and control 91
+     - decoder
+     - caught by the PIDS unit bench at the first wrong decision word; a top-level decode needs 33 symbols, about 9 s of bench time
+   * - seed 3, 13
+     - divider ``busy`` inverted on start
+     - caught by the tracker unit bench (post-processing bound of 470 cycles); at the top the FFT figure moves from 11,837 to 11,857 cycles, inside the 12,000 limit
+   * - seed 3, 14; seed 4, control 96
+     - ``~scan_mode`` dropped from a port gate
+     - caught by ``scan_mode`` (no macro clock edge in scan mode)
+   * - seed 3, 19; seed 4, 21
+     - scan out 14; decoder gate test enable at scan out 15
+     - caught by ``scan_mode``
+   * - seed 3, 23; seed 4, 25
+     - sample FIFO full compare; read pointer synchronizer
+     - caught by ``clock_stop`` (sample FIFO fill)
+   * - seed 3, control 90
+     - quality ``symbol_pending`` never reset
+     - caught by ``reset_core`` (scan-mode reset pulse)
+   * - seed 3, control 95; seed 4, 17
+     - twiddle port A closing flag held at 1; store bank 0 port A closing flag never reset
+     - caught in every run by the SRAM models' pin checks (idle clocking; clocking in reset)
+   * - seed 3, control 99
+     - host transmit ``issue``
+     - proved by ``host_tx_issue`` in ``make mutant-proofs``
+   * - seed 3, control 104
+     - CRC abort stuck
+     - caught by the PIDS unit bench only
+   * - seed 3, control 105
+     - a second control word over a held one
+     - open: it needs two control words 65 symbols apart behind a held output
+   * - seed 4, 7
+     - tuner monitor quiet count
+     - proved by ``tuner_monitor_quiet_count``; the sign-off's draw does not count the proof
+   * - seed 4, 8
+     - divider saturates also for a denominator of exactly 1
+     - open: it changes only a division of 0 by 1, which ends in 1 cycle instead of 11 with the same quotient, as the tracker section allows
+   * - seed 4, 19
+     - quality ``log_done`` held at 1 at the instant code
+     - open: argued to change no output; a proof without the host parser cannot hold, because a free ``force_post`` can hold the report back
+   * - seed 4, 23
+     - FFT datapath gate test enable held at 0
+     - open: test-enable pin only, as seed 2, 19
+
 Proofs
 ^^^^^^
 
@@ -1057,8 +1166,10 @@ Threshold reset bench
 ---------------------
 
 The reset value of ``THRESHOLDS`` is 0x0100_0000 (ECO 1 of release 1.1,
-carried in the RTL from release 1.2). The bench, its twelve runs and its
-cases are the release 1.1 bench, held unchanged for release 1.2. The model's
+carried in the RTL from release 1.2). Release 1.2 held the release 1.1
+bench unchanged. Release 1.3 extends four of its twelve runs and keeps the
+workload run and its cases as they were (Release 1.2 survivors on the
+release 1.3 bench). The model's
 ``THRESHOLDS_RESET`` follows the RTL, and every generated case writes its
 thresholds explicitly.
 

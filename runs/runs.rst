@@ -172,3 +172,57 @@ and are estimates.
      - 16 gcell edges after global routing, 2 after the tree changes
      - 0
      - insertion 3.119 ns at ss against 3.0
+   * - Release 1.1 pins held, gates at their macros (``layout_1.3.rst``, run 1)
+     - 8d20518 with the tree work not kept
+     - global route, stopped
+     - -1.304 on global routes
+     - -29.7
+     - 0.150
+     - 17 gcell edges after global routing, 7 after repair
+     -
+     - 2,485 cells in the RAM gap; trial tree 2.562 ns
+   * - Soft blockage at the foot of the RAM gap (``layout_1.3.rst``, run 2)
+     - as above, not kept
+     - routed
+     - +0.096 on global routes
+     - 0
+     - 0.150
+     - 0, 1, 1
+     -
+     - 16 trunk repeaters, arrivals up to 3.235 ns
+   * - Survivor RAM mirrored (``layout_1.3.rst``, run 4)
+     - fa1caa4
+     - global route, routed with trunks on met2
+     - +0.393 on global routes
+     - 0
+     - 0.150
+     - 2, 5, 3
+     -
+     - 18 trunk repeaters, arrivals up to 3.243 ns
+   * - Port gates stood in for while their trunks are routed, tree changes at the root slot
+     - 1908995
+     - routed, filled
+     - +0.221 (+0.395 by sign-off)
+     - 0
+     - 0.126 (sign-off)
+     - 1, 2, 1
+     - 0 (sign-off)
+     - insertion 2.849 ns, skew 0.423; two sign-off slew misses (``release_1.3.rst``)
+   * - Leaves beyond 1.6 mm lighter (``layout_1.3.rst``)
+     - not kept
+     - routed
+     - +0.185
+     - 0
+     - 0.153
+     - 1 after global routing
+     -
+     - insertion 2.977 ns; sign-off clock check passes, 10 slew misses at 0.80 ns
+   * - The same, slow trunks repeated from 0.66 ns (``layout_1.3.rst``)
+     - not kept
+     - routed
+     -
+     -
+     -
+     - 1
+     -
+     - insertion 3.041 ns against 3.0

@@ -53,8 +53,7 @@ layout: databases
 	    $(call CLOCKS,renamed,build/checks/renamed.odb)
 	$(EXPECT) fail "FAIL reset_untimed: core_clk" -- $(call RESETS,renamed,build/checks/renamed.odb)
 	$(call logged,$(PNR_RUN) $(HERE)/invert_gate.tcl,$(OUT)/invert_gate.log)
-	$(EXPECT) fail "FAIL clock_edge: u_fft.u_twiddle_ram.u_macro/clk0 is clocked by the falling edge" \
-	    "FAIL clock_edge: u_fft.u_twiddle_ram.u_macro/clk1 is clocked by the falling edge" -- \
+	$(EXPECT) fail "FAIL clock_edge: u_fft.u_twiddle_ram.u_macro/clk0 is clocked by the falling edge" -- \
 	    $(call CLOCKS,inverted_gate,build/checks/inverted_gate.odb)
 	$(call logged,$(PNR_RUN) $(HERE)/invert_hub.tcl,$(OUT)/invert_hub.log)
 	$(EXPECT) fail 'FAIL clock_edge: u_blend_fifo.drop_count[0]$$_DFFE_PP0P_/CLK is clocked by the falling edge' \

@@ -1,5 +1,6 @@
-# The clock gate of the twiddle RAM's port A is put behind an inverter, as a gate in a leaf's place
-# would be, so that its macro pins see the falling edge of core_clk.
+# The clock gate of the twiddle RAM's port A is put behind an inverter, as a gate on a trunk would be
+# without its inverting hub, so that clk0 sees the falling edge of core_clk. Its clone beside clk1
+# keeps the rising edge.
 read_db build/bsm/cts_trial.odb
 set block [ord::get_db_block]
 

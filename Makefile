@@ -18,9 +18,9 @@ bench: cases
 
 test: unit bench
 
-# Our own checks, each shown failing on a bad input
+# Our own checks, each shown failing on a bad input. The floorplan check's bad inputs need the placed
+# layout, so check-floorplan runs them in the flow part.
 selftests:
-	sh tests/flow/run.sh
 	sh tests/unit/cdc/fault.sh
 	sh tests/unit/sram/fault.sh
 	sh tests/sramclock/selftest.sh

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/modes.tcl
+source flow/finish.tcl
 read_stage repair 0
 global_connect
 
@@ -599,31 +600,17 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_time_l
     -output_drc build/bsm/route_drc.rpt -verbose 1 {*}[detailed_route_options]
 write_stage route_repair
 
-set file [open build/bsm/route_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-set antennas [check_antennas -report_file build/bsm/route_antennas.rpt]
-puts "route: $markers router violations, $antennas antenna violations"
-if {$markers || $antennas} {
-    error "route: $markers router violations and $antennas antenna violations left"
-}
+check_routed route
 
 # FILL
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement
-report_design_area
+fill_rows
 
-# FINAL VIEWS
-# Written before extraction, which drops the router's patches from the database.
-write_db build/bsm/final.odb
-write_def build/bsm/final.def
-write_verilog build/bsm/final.v
-write_abstract_lef -bloat_occupied_layers build/bsm/bsm_top.lef
+# ROUTED DATABASE
+# Written before extraction, which drops the router's patches from the database. The ECO stage
+# (flow/eco.tcl) takes it from here and writes the final views.
+write_db build/bsm/routed.odb
+write_def build/bsm/routed.def
 
 # REPORT
-extract_corners final
-report_group_slack final
-report_checks -path_delay max -group_path_count 5 > build/bsm/final_paths.rpt
-report_checks -path_delay min -group_path_count 5 > build/bsm/final_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/bsm/final_limits.rpt
+extract_corners routed
+report_group_slack routed

@@ -3,7 +3,6 @@
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set folder $::env(VIEW_DIR)
-set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set views build/bsm/views
@@ -11,14 +10,19 @@ read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
     read_liberty $views/${sram}_TT_1p8V_25C.lib
 }
-read_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/bsm/final.odb"}]
+set db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "build/bsm/final.odb"}]
+read_db $db
 
 # PARASITICS
-# The func session extracts the corner, and the shift session reads its file.
+# The ECO stage extracted each corner of the final database as sign-off does, beside the database; the
+# func session copies that corner's file into the hand-off folder, and the shift session reads it there.
 set spef $folder/bsm_top_$corner.spef
 if {$mode eq "func"} {
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-    write_spef $spef
+    set extracted [file rootname $db]_[string range $corner 0 1].spef
+    if {![file exists $extracted] || [file mtime $extracted] < [file mtime $db]} {
+        error "views: $extracted is missing or older than $db"
+    }
+    file copy -force $extracted $spef
 }
 read_spef $spef
 

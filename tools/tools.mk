@@ -112,17 +112,26 @@ equiv: $(BUILD)/synth/synth.v tools/equiv.yaml
 # The stages below start from the clock tree's database.
 TREE_STAGE := cts_trial
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-.PHONY: repair route gds handoff signoff
+.PHONY: repair route eco gds handoff signoff
 
 repair: $(BUILD)/repair.odb
 $(BUILD)/repair.odb: $(BUILD)/$(TREE_STAGE).odb $(call hashed,flow/repair.tcl flow/modes.tcl constraints/bsm_shift.sdc) $(STAGE_INPUTS)
 	$(call logged,env TREE_STAGE=$(TREE_STAGE) $(PNR_RUN) flow/repair.tcl,$(BUILD)/repair.log)
 	@cat $(BUILD)/repair_corners.txt
 
-route: $(BUILD)/final.def
-$(BUILD)/final.def: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/modes.tcl constraints/bsm_shift.sdc tools/route_hook.tcl) $(STAGE_INPUTS)
+route: $(BUILD)/routed.def
+$(BUILD)/routed.def: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/finish.tcl flow/modes.tcl constraints/bsm_shift.sdc tools/route_hook.tcl) $(STAGE_INPUTS)
 	$(call logged,env ROUTE_HOOK=tools/route_hook.tcl $(PNR_RUN) flow/route.tcl,$(BUILD)/route.log)
 	@grep -h "^route:" $(BUILD)/route.log
+	@cat $(BUILD)/routed_corners.txt
+$(BUILD)/routed.odb: $(BUILD)/routed.def
+
+# ECO ON THE ROUTED DATABASE
+# Extraction runs in OpenROAD, as sign-off's does, three corners side by side.
+eco: $(BUILD)/final.def
+$(BUILD)/final.def: $(BUILD)/routed.odb $(call hashed,flow/eco.tcl flow/finish.tcl flow/extract.tcl flow/modes.tcl constraints/bsm_shift.sdc tools/route_hook.tcl) $(STAGE_INPUTS)
+	$(call logged,env ROUTE_HOOK=tools/route_hook.tcl $(PNR_RUN) flow/eco.tcl,$(BUILD)/eco.log)
+	@grep -h "^eco:" $(BUILD)/eco.log
 	@cat $(BUILD)/final_corners.txt
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/bsm_top.lef: $(BUILD)/final.def
 

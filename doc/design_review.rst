@@ -198,3 +198,8 @@ release 1.2's, so every item concerns the flow.
      - minor
      - The trial tree aims at 2.53 ns at ss.
      - The trial and routed clock reports.
+   * - Q7
+     - Found on the routed layout, after Q1 to Q6. The route stage balanced the tree and held its slews on the router's own extraction, which gave the long clock trunks about a tenth less capacitance than sign-off's OpenRCX extraction and no via resistance. Sign-off read 11 far leaf inputs at up to 0.783 ns at ss against 0.75 ns and 37 flops at 154 ps at tt against 150 ps, where our reports read 0.66 ns and 139 ps, and ``core_clk`` insertion on sign-off's parasitics was 2.914 ns at ss where our report had 2.849.
+     - serious
+     - The final parasitics, our own clock and reset reports and the hand-off SPEF come from an extraction made as sign-off makes it (``flow/extract.tcl``). An ECO stage on the routed database mends each trunk whose far end sees more than 0.74 ns: a repeater in place of the trunk's delay cell, or half its leaves handed to sibling trunks with a leaf within 100 um (``flow/eco.tcl``). The insertion and skew targets stay missed and listed.
+     - The sign-off's slew and clock checks, and our clock report at ss, tt and ff on the final parasitics (``runs/layout_1.3.rst``, ECO on the routed database).

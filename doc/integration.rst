@@ -27,19 +27,33 @@ Release 1.3 has release 1.2's RTL, function and power measures, and release
 - The outline, the supply pins and straps, the scan chains and the places of
   the ten macros are release 1.1's. The survivor RAM is mirrored in its
   place, which a parent does not see.
-- ``core_clk`` insertion at the registers and macro pins is 2.849 ns at ss,
-  1.577 ns at tt and 1.072 ns at ff, with skew 0.423, 0.240 and 0.183 ns
-  (release 1.2: 2.983, 1.633 and 1.086 ns, skew 0.448 ns at ss), by our own
-  clock report on the routed layout.
+- ``core_clk`` insertion at the registers and macro pins is 2.914 ns at ss,
+  1.613 ns at tt and 1.098 ns at ff, with skew 0.517, 0.273 and 0.206 ns, by
+  our own clock report on the final layout with parasitics extracted as
+  sign-off extracts them. Release 1.2's figures (2.983, 1.633 and 1.086 ns,
+  skew 0.448 ns at ss) came from the router's own extraction, which read the
+  long trunks about a tenth light, and were not measured again. The ECO on
+  the routed database moved four leaves and put one repeater on the clock
+  tree; a parent sees none of it at the pins.
+- The hand-off SPEF is now that extraction, the one sign-off uses, and the
+  Liberty models are timed on it.
 - The port timing that a parent reads through the Liberty models moved again,
-  because the pins and the registers behind them moved. Against release 1.1
-  single ports moved by up to 1.68 ns at ss (``host_out_data[9]`` setup) and
-  against release 1.2 by up to 1.24 ns (``scan_out[11]`` hold). The worst
-  port slack is 0.879 ns in func at ss (release 1.1: 0.620, release 1.2:
-  0.828), 0.399 ns at tt (0.264, 0.411) and 0.201 ns at ff (0.128, 0.233); in
-  shift 0.890, 0.466 and 0.278 ns (0.918, 0.441, 0.256 and 1.012, 0.515,
-  0.303). The hand-off check passes: every port within 15 ps through the
-  parent and 2 ps under the stand-alone constraints.
+  because the pins and the registers behind them moved. Against release 1.2
+  single ports moved by up to 1.31 ns at ss (``tuner_sync`` setup, +1.306;
+  ``host_out_data[1]`` setup, -1.224) and ``scan_out[11]`` by up to 1.21 ns
+  in shift. The worst port slack is 0.819 ns in func at ss (release 1.2:
+  0.828), 0.365 ns at tt (0.411) and 0.209 ns at ff (0.233); in shift 0.935,
+  0.485 and 0.295 ns (1.012, 0.515 and 0.303). Against release 1.1, whose pins
+  are the same, single ports moved by up to 2.52 ns at ss (``tuner_sync``
+  setup, +2.523; ``host_out_data[9]`` setup, -1.637), because the registers
+  behind them moved and the views' parasitics now come from sign-off's kind
+  of extraction; the worst port slacks were 0.620, 0.264 and 0.128 ns in
+  func and 0.918, 0.441 and 0.256 ns in shift, so every one grew. The hand-off
+  check passes: every port within 15 ps through the parent and 2 ps under
+  the stand-alone constraints (``tests/handoff/compare_releases.py`` on the
+  views of clean builds of each release's commit).
+- Power on the workload at tt is 95.7 mW (release 1.2: 96.6 mW), an estimate
+  on the typical-only SRAM views.
 - Scan entry is as in release 1.2.
 
 Release 1.2

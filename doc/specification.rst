@@ -323,6 +323,15 @@ leaf on the free branch, gate, hub, trunk and leaf on a gated one. The clock
 report checks the edge at every register and macro clock pin. The register
 group gates and the PIDS gates stay in the root slot.
 
+After routing, an ECO stage extracts the layout as sign-off does and mends
+each trunk whose far end sees more than 0.74 ns at ss, 0.01 ns inside the
+0.75 ns limit. A trunk with a delay cell in front loses it, and a
+``clkbuf_16`` halfway along its wire drives its leaves; that sink is then
+five cells below the mux. A trunk without one hands half of its leaves, each
+to a sibling trunk of the same branch that has a leaf within 100 um, is not
+slow itself and has no delay cell in front. In release 1.3 that was one
+repeater and four leaves handed on.
+
 ``tuner_clk`` and ``audio_clk`` have small domains beside their pins and must
 stay within 3.5 ns. Skew must stay within 0.6 ns in every domain. The project's own script measures insertion, skew, the
 synchronizer distance (1.8 ns) and the spread of each Gray pointer's bits

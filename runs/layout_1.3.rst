@@ -85,20 +85,112 @@ Runs that decided the layout
      - arrivals foreseen up to 3.219 ns
      - dropped
 
-The release layout is that of commit 1908995 (the row with the 0.12 ns
-margin). Its record run gave 27 passed, with two slew checks of the far PIDS
-branch failed, and these stay listed in ``tb/pending``. Sign-off's
-extraction put those trunk ends 14 to 19% above our own, so a bound of our
-own that would hold them (0.64 ns) needs repeaters or lighter trunks, and
-each of the three attempts above that went that way either lifted the
-insertion past 2.85 ns or the 3.0 ns limit or overflowed global routing.
+The routed layout of commit 1908995 (the row with the 0.12 ns margin) is the
+route stage's output in release 1.3. Its record run gave 27 passed, with two
+slew checks of the far PIDS branch failed. Sign-off's extraction put those
+trunk ends 14 to 19% above our own, so a bound of our own that would hold
+them (0.64 ns) needed repeaters or lighter trunks, and each of the three
+attempts above that went that way either lifted the insertion past 2.85 ns
+or the 3.0 ns limit or overflowed global routing. The section below found the
+cause and mends those trunks by ECO.
+
+ECO on the routed database
+--------------------------
+
+The record run of the layout above failed two of sign-off's slew checks
+where our own reports had passed. The cause was the extraction, not the
+tree. The route stage extracts with the router's own engine, and sign-off
+with OpenROAD's OpenRCX and the kit's cut resistances, both from the same
+rules file. On the trunk that fed the three slowest leaves
+(``clock_soft_buffer_trunk_6``, 1.85 mm from the root slot to its leaves,
+2.70 mm of routed wire) the router's extraction gave 0.443 pF and 713 ohm,
+862 ohm with the cut resistances set, where OpenRCX gave 0.488 pF and
+871 ohm, exactly sign-off's figures. With sign-off's parasitics our clock
+report read ``core_clk`` insertion 2.914 ns at ss (the twiddle RAM's
+``clk1``) and skew 0.517 ns, where the router's extraction had given 2.849
+and 0.423 ns: the release 1.3 targets of 2.85 and 0.448 ns at ss were not met
+on that layout either, and the figures above that rest on our own extraction
+read long trunks light.
+
+``flow/extract.tcl`` now extracts in OpenROAD as sign-off does, and a new
+stage, ``flow/eco.tcl``, takes the routed database, finds each trunk whose
+far end sees more than 0.74 ns at ss on those parasitics, mends it, routes
+the changed nets, repairs hold once and writes the final views with those
+parasitics. Every run below started from the same routed database and was
+judged with the same extraction and our own clock report; each took about
+two minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Run
+     - Seen
+     - Kept or dropped
+   * - A clkbuf_16 halfway along the decoder trunks 2 and 3 and the soft buffer trunk 6, delay cells kept
+     - the soft buffer leaves fell under 0.70 ns, but the decoder leaves still saw 0.75 to 0.77 ns behind their repeaters (92 vias on the second half), and the decoder sinks came 0.29 to 0.37 ns later: insertion 3.130 ns
+     - dropped
+   * - Soft buffer trunk 6 without its delay cell and with a repeater; the decoder's far leaves made clkinv_8
+     - soft buffer sinks 0.04 ns earlier than before; the decoder flops behind clkinv_8 saw 172 ps at tt
+     - repeater in place of the delay cell kept
+   * - Each decoder trunk split in two, a clone beside it taking two leaves
+     - the rerouted trunk with two leaves came back at 0.465 pF, more than it had with four, and its leaves saw 0.748 ns
+     - dropped
+   * - Decoder trunks routed again under a spacing rule of three times the minimum on met3 and met4
+     - 3.3 kohm against 0.7 kohm, insertion 3.716 ns
+     - dropped
+   * - Decoder trunks 2 and 3 moved halfway to their leaves
+     - their leaves fell under 0.70 ns, but the hub's two long wires made every decoder sink 0.19 to 0.35 ns later: insertion 3.037 ns
+     - dropped
+   * - The same with a second hub for the two moved trunks
+     - insertion 3.004 ns: each moved trunk still drove 0.47 pF over 1.5 mm of routed wire
+     - dropped
+   * - Decoder trunks routed again under a length bound of their pin spread
+     - 1.35 ns at the far leaves
+     - dropped
+   * - Decoder trunks taken off their hub onto the gate's output, with a repeater near their leaves
+     - the gate's extra load made every decoder sink later: insertion 3.333 ns
+     - dropped
+   * - Half the leaves of each slow decoder trunk handed to the sibling trunk with the nearest leaf, wires kept
+     - the two trunks fell from 0.767 and 0.760 to 0.625 ns and their own sinks came 0.12 ns earlier; a sibling that took a leaf 141 um from its own came to 0.749 ns
+     - kept, with a reach of 100 um
+   * - Slow from 0.73 ns: two more delayed trunks (0.738 and 0.734 ns) repeated
+     - each repeater loads its hub with a trunk's input in place of a delay cell's, and every other soft buffer trunk came 0.07 to 0.14 ns later: insertion 2.963 ns. A soft buffer leaf handed to a delayed sibling became the latest sink at 3.015 ns
+     - threshold 0.74 ns kept; delayed siblings take no leaf
+   * - Soft buffer trunk 6 moved halfway to its leaves, its delay cell kept to drive the first half
+     - the ``clkbuf_8`` delay cell on 0.9 mm of wire made the trunk's sinks 0.38 ns later (3.211 ns)
+     - dropped
+   * - The whole route stage on OpenRCX parasitics instead of the ECO
+     - five of six slow trunks still slow after two rounds of rerouting, 17 repeaters and 277 delay cells, foreseen arrivals 2.911 to 3.314 ns, three leaf inputs still over (0.88 ns)
+     - dropped
+   * - ECO stage as committed (``flow/eco.tcl``)
+     - four slow trunks: soft buffer trunk 6 repeated in place of its delay cell, four leaves of the decoder trunks 2 and 3 and the soft buffer trunk 2 handed to siblings; no trunk end over 0.74 ns. Insertion 2.914 ns at ss (unchanged), 1.613 at tt, 1.098 at ff, skew 0.517, 0.273 and 0.206 ns; slowest clock pin at tt 143 ps; hold at ff -0.020 ns after the clock changes, +0.123 ns after one round of hold repair; setup +0.395 ns
+     - kept
+
+Sign-off's clock, slew and slack checks passed on the ECO's layout
+(``--only clocks,electrical,slack``). The insertion and skew targets of
+2.85 and 0.448 ns at ss stay missed, by 0.064 and 0.069 ns, on sign-off's
+parasitics: the latest sink is the twiddle RAM's ``clk1`` behind its gate's
+clone, and the earliest the FFT's ``bin_read_delay`` registers near the root
+slot. The ECO itself costs the soft buffer branch about 0.07 ns: its
+repeated trunk hangs on its hub with a ``clkinv_16`` input where a delay
+cell's stood, and the branch's latest sinks went from 2.825 to 2.900 ns. The
+twiddle RAM's branch and two others over 2.85 ns have two delay cells in
+front of their trunks, of which one could go, but the soft buffer trunk at
+2.900 ns has none; the insertion target would need the tree balanced again
+on sign-off's parasitics, which the whole-route run above shows the route
+stage cannot yet do.
 
 Before and after
 ----------------
 
-Figures of release 1.3 are from the record run of its layout (``record``)
-and from our own checks on it. Power and IR figures rest on the typical-only
-SRAM views and are estimates.
+Figures of release 1.3 are from the record run of its final layout, after
+the ECO (``record``), and from our own checks on it, whose clock figures use
+parasitics extracted as sign-off extracts them. The clock figures of releases
+1.1 and 1.2 came from the router's own extraction of their time, which reads
+long trunks about a tenth light (release 1.3's routed layout read 2.849 ns
+there and 2.914 ns on sign-off's parasitics); they were not measured again.
+Power and IR figures rest on the typical-only SRAM views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +207,11 @@ SRAM views and are estimates.
    * - ``core_clk`` insertion at ss / tt / ff (ns)
      - 2.639 / 1.491 / 1.024
      - 2.983 / 1.633 / 1.086
-     - 2.849 / 1.577 / 1.072
+     - 2.914 / 1.613 / 1.098
    * - ``core_clk`` skew at ss / tt / ff (ns)
      - 0.341 at ss
      - 0.448 at ss
-     - 0.423 / 0.240 / 0.183
+     - 0.517 / 0.273 / 0.206
    * - Trial tree at ss: insertion, skew (ns)
      - not recorded
      - 2.668, 0.319
@@ -127,11 +219,15 @@ SRAM views and are estimates.
    * - ``tuner_clk``, ``audio_clk`` insertion at ss (ns)
      - not recorded
      - 1.670, 2.093
-     - 1.628, 2.084
+     - 1.626, 2.180
    * - Slowest clock pin at tt (sign-off)
      - 144.5 ps
      - 144.9 ps
-     - 154.1 ps (limit 150)
+     - 142.9 ps (limit 150; 154.1 ps before the ECO)
+   * - Slowest clock cell input at ss (limit 0.75 ns)
+     - under the limit (sign-off passed), figure not recorded
+     - under the limit (sign-off passed), figure not recorded
+     - 0.733 ns (0.783 ns by sign-off before the ECO)
    * - Setup func ss / tt / ff (ns)
      - +0.401 / +1.136 / +1.398
      - +0.384 / +1.129 / +1.393
@@ -143,7 +239,7 @@ SRAM views and are estimates.
    * - Hold worst (ff); func ss, tt (ns)
      - +0.140; +0.528, +0.257
      - +0.140; +0.506, +0.247
-     - +0.126; +0.534, +0.262
+     - +0.123; +0.514, +0.243
    * - Power on the workload at tt (mW)
      - 136.8
      - 96.6
@@ -171,7 +267,7 @@ SRAM views and are estimates.
    * - Cells after synthesis, placed
      - 33,559 (ECO synthesis), not recorded
      - 33,056, 45,501
-     - 33,056, 44,940
+     - 33,056, 44,945
    * - Utilization at the start, routed
      - 46%, not recorded
      - 46.01%, 48.7%

@@ -207,7 +207,7 @@ and are estimates.
      - 0.126 (sign-off)
      - 1, 2, 1
      - 0 (sign-off)
-     - insertion 2.849 ns, skew 0.423; two sign-off slew misses (``release_1.3.rst``)
+     - insertion 2.849 ns, skew 0.423 on our own extraction (2.914 and 0.517 on sign-off's); two sign-off slew misses
    * - Leaves beyond 1.6 mm lighter (``layout_1.3.rst``)
      - not kept
      - routed
@@ -226,3 +226,21 @@ and are estimates.
      - 1
      -
      - insertion 3.041 ns against 3.0
+   * - Route stage on OpenRCX parasitics throughout (``layout_1.3.rst``, ECO)
+     - not kept
+     - routed
+     - +0.369
+     - 0
+     - 0.157
+     - 1
+     - 0
+     - 17 trunk repeaters, 277 delay cells, three leaf inputs at up to 0.88 ns
+   * - ECO on the routed database, sign-off's extraction (``layout_1.3.rst``, ECO)
+     - 2327ae6
+     - routed, filled
+     - +0.395 (sign-off)
+     - 0
+     - 0.123 (sign-off)
+     - 1 in the route stage
+     - 0
+     - insertion 2.914 ns, skew 0.517 on sign-off's parasitics; no slew miss (``release_1.3.rst``)

@@ -23,6 +23,8 @@ if {$mode eq "func"} {
         error "views: $extracted is missing or older than $db"
     }
     file copy -force $extracted $spef
+    # The copy keeps the source's date, which would leave the hand-off target older than its inputs.
+    file mtime $spef [clock seconds]
 }
 read_spef $spef
 

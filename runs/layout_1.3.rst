@@ -160,6 +160,9 @@ two minutes.
    * - Soft buffer trunk 6 moved halfway to its leaves, its delay cell kept to drive the first half
      - the ``clkbuf_8`` delay cell on 0.9 mm of wire made the trunk's sinks 0.38 ns later (3.211 ns)
      - dropped
+   * - After the ECO, a balance step: a trunk whose sinks came after 2.84 ns and that had two delay cells in front lost the one next to it, and the repeated soft buffer trunk got a hub of its own (not committed)
+     - the ECO session's timing read the sinks about 0.06 ns later than the clock report, so 46 trunks lost a delay cell; the soft buffer hub's net, rerouted after losing a pin, came back slower. Insertion 2.980 ns, skew 0.704 ns
+     - dropped
    * - The whole route stage on OpenRCX parasitics instead of the ECO
      - five of six slow trunks still slow after two rounds of rerouting, 17 repeaters and 277 delay cells, foreseen arrivals 2.911 to 3.314 ns, three leaf inputs still over (0.88 ns)
      - dropped

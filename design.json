@@ -7,6 +7,7 @@
     "rtl/bsm_clock_mux.sv",
     "rtl/bsm_reset_sync.sv",
     "rtl/bsm_clock_reset.sv",
+    "rtl/bsm_tie_constant.sv",
     "rtl/bsm_config.sv",
     "rtl/bsm_fft_butterfly.sv",
     "rtl/bsm_sram_256x32.sv",

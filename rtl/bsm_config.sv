@@ -65,7 +65,8 @@ module bsm_config #(
   localparam logic [15:0] ADDR_RESULTS_DROPPED  = 16'h0016;
   localparam logic [15:0] ADDR_BAD_PACKETS      = 16'h0017;
 
-  localparam logic [31:0] ID_VALUE = 32'h4253_4d01;
+  localparam logic [23:0] ID_PREFIX = 24'h4253_4d;
+  localparam logic [7:0]  REVISION  = 8'h01;
 
   // CLOCK GATE
   // The writable registers and the read images run only in write and read
@@ -167,17 +168,31 @@ module bsm_config #(
   assign image_blend_force = active_image[33:32];
   assign image_bad_packets = active_image[31:0];
 
+  // METAL-PROGRAMMABLE CONSTANTS
+  // The revision and the reserved STATUS bits come from tie cells of their own, so that a change in
+  // the metal layers alone can give a bit another value or another source.
+  logic [7:0] revision;
+  logic [2:0] status_reserved;
+
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    bsm_tie_constant #(.VALUE(REVISION[index])) u_tie (.value(revision[index]));
+  end
+
+  for (genvar index = 0; index < 3; index++) begin : g_status_reserved
+    bsm_tie_constant #(.VALUE(1'b0)) u_tie (.value(status_reserved[index]));
+  end
+
   // READBACK
   logic [31:0] status_word;
 
-  assign status_word = {27'd0, audio_ready, block_sync, locked, tuner_clock, twiddle_ready};
+  assign status_word = {24'd0, status_reserved, audio_ready, block_sync, locked, tuner_clock, twiddle_ready};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rd_data <= 32'd0;
     end else begin
       case (reg_rd_addr)
-        ADDR_ID:               reg_rd_data <= ID_VALUE;
+        ADDR_ID:               reg_rd_data <= {ID_PREFIX, revision};
         ADDR_STATUS:           reg_rd_data <= status_word;
         ADDR_CONTROL:          reg_rd_data <= {29'd0, image_control};
         ADDR_NCO_OFFSET:       reg_rd_data <= image_nco_offset;

@@ -1,12 +1,15 @@
 # laypnr keeps the clock wires above the leaves on met3 and met4 and routes them ahead of the signals.
 proc hold_clock_wires {} {
     set names [clock_wires]
+    if {![llength $names]} return
     set_net_routing -layers met3-met4 {*}$names
     puts "route hook: [llength $names] clock wires held to met3-met4"
 }
 
 proc detailed_route_options {} {
-    return [list -first_nets [clock_wires]]
+    set names [clock_wires]
+    if {![llength $names]} { return {} }
+    return [list -first_nets $names]
 }
 
 # Nets still over a limit after a repair round are bound to about twice their pin spread, so the router

@@ -68,7 +68,7 @@ $(BUILD)/stitch.odb: $(BUILD)/scan.odb $(call hashed,flow/scan.tcl) $(STAGE_INPU
 	$(call logged,env SCAN_STEP=stitch $(PNR_RUN) flow/scan.tcl,$(BUILD)/stitch.log)
 
 place: $(BUILD)/place.odb
-$(BUILD)/place.odb: $(BUILD)/stitch.odb $(call hashed,flow/place.tcl) $(STAGE_INPUTS)
+$(BUILD)/place.odb: $(BUILD)/stitch.odb $(call hashed,flow/place.tcl flow/spares.tcl) $(STAGE_INPUTS)
 	$(call logged,$(PNR_RUN) flow/place.tcl,$(BUILD)/place.log)
 	@cat $(BUILD)/place_slack.txt
 
@@ -91,6 +91,8 @@ check-floorplan: $(BUILD)/place.odb flow/check_floorplan.py
 	python3 flow/check_floorplan.py $(BUILD)/place.def --floorplan $(BUILD)/floorplan.def \
 	    --chains $(BUILD)/scan_chains.txt --settings flow --pins flow/pins.txt
 	sh tests/flow/run.sh
+	python3 flow/check_spares.py $(BUILD)/place.def --islands $(BUILD)/spare_islands.txt
+	sh tests/spares/run.sh $(BUILD)/place.def $(BUILD)/spare_islands.txt
 
 # EQUIVALENCE
 # The checker refuses inputs in its own folder and paths through links, so it runs in the real build
@@ -120,20 +122,20 @@ $(BUILD)/repair.odb: $(BUILD)/$(TREE_STAGE).odb $(call hashed,flow/repair.tcl fl
 	@cat $(BUILD)/repair_corners.txt
 
 route: $(BUILD)/routed.def
-$(BUILD)/routed.def: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/finish.tcl flow/modes.tcl constraints/bsm_shift.sdc tools/route_hook.tcl) $(STAGE_INPUTS)
+# Grouped targets, so that make takes both files as remade by the one recipe and the ECO stage follows
+# a new route in the same run.
+$(BUILD)/routed.def $(BUILD)/routed.odb &: $(BUILD)/repair.odb $(call hashed,flow/route.tcl flow/finish.tcl flow/modes.tcl constraints/bsm_shift.sdc tools/route_hook.tcl) $(STAGE_INPUTS)
 	$(call logged,env ROUTE_HOOK=tools/route_hook.tcl $(PNR_RUN) flow/route.tcl,$(BUILD)/route.log)
 	@grep -h "^route:" $(BUILD)/route.log
 	@cat $(BUILD)/routed_corners.txt
-$(BUILD)/routed.odb: $(BUILD)/routed.def
 
 # ECO ON THE ROUTED DATABASE
 # Extraction runs in OpenROAD, as sign-off's does, three corners side by side.
 eco: $(BUILD)/final.def
-$(BUILD)/final.def: $(BUILD)/routed.odb $(call hashed,flow/eco.tcl flow/finish.tcl flow/extract.tcl flow/modes.tcl constraints/bsm_shift.sdc tools/route_hook.tcl) $(STAGE_INPUTS)
+$(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/bsm_top.lef &: $(BUILD)/routed.odb $(call hashed,flow/eco.tcl flow/finish.tcl flow/extract.tcl flow/modes.tcl constraints/bsm_shift.sdc tools/route_hook.tcl) $(STAGE_INPUTS)
 	$(call logged,env ROUTE_HOOK=tools/route_hook.tcl $(PNR_RUN) flow/eco.tcl,$(BUILD)/eco.log)
 	@grep -h "^eco:" $(BUILD)/eco.log
 	@cat $(BUILD)/final_corners.txt
-$(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/bsm_top.lef: $(BUILD)/final.def
 
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.def $(call hashed,flow/stream.py) $(VIEWS)
@@ -203,6 +205,7 @@ signoff: $(BUILD)/final.gds handoff
 	    grep -h "^FAIL\|^reset_timing:" $(BUILD)/final_resets_$$corner.log || tail -20 $(BUILD)/final_resets_$$corner.log; \
 	done; \
 	python3 flow/pin_map.py $(BUILD)/final.def --check doc/integration.rst || status=1; \
+	python3 flow/check_spares.py $(BUILD)/final.def --islands $(BUILD)/spare_islands.txt || status=1; \
 	echo "== checks of the floorplan, the constraints and the hand-off views"; \
 	$(PNR_RUN) flow/check_outline.tcl > $(BUILD)/floorplan_outline.log 2>&1 || status=1; \
 	grep -h "^FAIL\|^check_outline:" $(BUILD)/floorplan_outline.log || tail -20 $(BUILD)/floorplan_outline.log; \
@@ -212,3 +215,4 @@ signoff: $(BUILD)/final.gds handoff
 	exit $$status
 
 include $(TOOLS_DIR)equiv_place.mk
+include $(TOOLS_DIR)equiv_1.3.mk

@@ -203,3 +203,61 @@ release 1.2's, so every item concerns the flow.
      - serious
      - The final parasitics, our own clock and reset reports and the hand-off SPEF come from an extraction made as sign-off makes it (``flow/extract.tcl``). An ECO stage on the routed database mends each trunk whose far end sees more than 0.74 ns: a repeater in place of the trunk's delay cell, or half its leaves handed to sibling trunks with a leaf within 100 um (``flow/eco.tcl``). The insertion and skew targets stay missed and listed.
      - The sign-off's slew and clock checks, and our clock report at ss, tt and ff on the final parasitics (``runs/layout_1.3.rst``, ECO on the routed database).
+
+Release 1.4
+-----------
+
+The plan for spare cells, tie-cell constants and a second ECO in metal alone
+was reviewed by reading it against the requirements, release 1.3's register
+file, tracker, floorplan and tree scripts, and the kit's cell views. Four
+faults were serious and four minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 27 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A ``lock_lost`` flop behind ``u_clock_gate_registers`` sees an edge only when a register access opens the gate. A ``CONTROL`` restart pulse and a tuner restart come with no access, so the flop would never clear, and a loss of lock that falls between accesses would never set it.
+     - serious
+     - The flop sits in the free-running ``posedge clk`` process of the register file, beside ``reg_rd_data`` and ``acq_restart``, and takes its clock from a free-branch leaf.
+     - The ECO bench checks of a loss with no register access and of restarts with no access after them, and equivalence of the ECO layout with the patched RTL.
+   * - V2
+     - Cleared only by a restart or core reset, the bit reports the first loss of an acquisition. A second loss and relock between two polls reads the same word, and a restart to re-arm it costs relock (5 symbols or more) and block sync (33 to 65 symbols).
+     - serious
+     - ``CONTROL`` bit 9 (``clear_lock_lost``, write 1, reads 0) clears the bit and keeps lock. A loss in the cycle of a clear sets it.
+     - The ECO bench checks of two losses with a clear between them and of a loss in the cycle of a clear.
+   * - V3
+     - ``reg_rd_data[5]`` carries other registers' data, and release 1.3's ``STATUS`` bit 5 is a folded constant. An OR term in an ECO would need an exact ``reg_rd_addr == 1`` decode, which no net of the netlist need hold. Rebuilding it from spares takes about 26 more nets.
+     - serious
+     - ``STATUS`` bits 7:5 come from tie cells in release 1.4, as the revision bits do, so the ECO moves bit 5's input from its tie cell to the flop. The ECO's rerouted-net goal is 30.
+     - The ``nets_rerouted`` goal of the ECO sign-off, and equivalence of release 1.4's netlist with release 1.3's RTL.
+   * - V4
+     - The rows above the port strip are trimmed to x = 653 to 2,492 um, and the port 0 registers of store bank 0 stand at x = 178 to 592 um (bank 3 mirrored). On a plain grid about 30 registers per outer bank lie beyond 200 um of every island.
+     - serious
+     - Islands are added in the last full-width row above the port strip wherever a register is out of reach. The reach is measured for every register, port registers included.
+     - The spare check on the final DEF (count and reach), seen failing on a removed island and on a register out of reach.
+   * - V5
+     - A spare NOR2 or flop drives about 25 to 58 fF within 0.75 ns at ss, against about 170 fF a millimetre of wire. The tracker and the register file lie more than a millimetre apart.
+     - minor
+     - A spare ``buf_4`` stands at the tracker end of the set net and about every 0.8 mm along it. Each island carries two ``buf_4``.
+     - The sign-off's electrical check of the ECO layout.
+   * - V6
+     - The stock tree builder of ``tuner_clk`` and ``audio_clk`` stops on a dont_touch flop.
+     - minor
+     - Spare gates are dont_touch and spare flops are not. The final DEF count protects the flops.
+     - The spare check on the final DEF.
+   * - V7
+     - The frozen table held base layers, ports, pins, pin order and outline. These hold cells, places, fill and the boundary, but neither the power grid nor the clock tree.
+     - minor
+     - The ECO sign-off also holds layers met5 and via4 and the clock tree, with the new sink and the new scan connection listed as exceptions with their reason.
+     - The frozen check of the ECO sign-off.
+   * - V8
+     - An open spare output or an unused tie output has no mcon on its li1 pin, so a new connection adds mcon, which the base-layer check does not see.
+     - minor
+     - The mask set of a metal revision is mcon and every layer above it. li1 and below stay as drawn, which the base-layer check holds through the cells.
+     - The frozen check of the ECO sign-off, and the ECO's run record, which lists the layers changed.

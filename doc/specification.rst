@@ -506,6 +506,68 @@ macro power and everything on a free-running clock are kept, and the rest is
 scaled by 17,500 / 241,920. This is an estimate from our own script, not a
 sign-off figure.
 
+Spare cells and metal changes
+-----------------------------
+
+From release 1.4 the block can take a late fix in the metal layers alone, so
+that a chip revision keeps its base masks. The kit's cells end at li1 and the
+router reaches their pins through mcon, so the mask set of a metal revision is
+mcon and every layer above it. li1 and everything below stay as drawn.
+
+The ``ID`` revision field and the reserved ``STATUS`` bits 7:5 each come from
+a ``conb_1`` tie cell of their own, behind the wrapper ``bsm_tie_constant``.
+The read path of each of these bits therefore has a real input, and a metal
+change can move a bit to the other output of its cell or to another net,
+without an address decode of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Bit
+     - Tie cell
+     - Output used
+   * - ``ID`` bit 0
+     - ``u_config.g_revision[0].u_tie.u_cell``
+     - ``HI``
+   * - ``ID`` bit k, k = 1 to 7
+     - ``u_config.g_revision[k].u_tie.u_cell``
+     - ``LO``
+   * - ``STATUS`` bit 5 + k, k = 0 to 2
+     - ``u_config.g_status_reserved[k].u_tie.u_cell``
+     - ``LO``
+
+Spare cells stand in islands, named ``spare_<island>_<cell>``. An island holds
+two ``sdfrtp_1`` and one ``sdfstp_1`` (the scan flops of the chains), one each
+of ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``inv_2``, ``a21oi_1``,
+``o21ai_1``, ``mux2_1`` and ``xor2_1``, two ``buf_4``, a ``dlygate4sd3_1``
+for hold, a ``diode_2`` and the ``conb_1`` that ties it: 17 cells. The two
+islands nearest the register file and the two nearest the host output hold
+twice the mix, with one tie cell.
+
+- Every spare input is on its island's tie net (``LO``). Flops are held in
+  reset or set, with clock, data, scan data and scan enable low, so that no
+  spare node is unknown in a four-state simulation and none toggles. Outputs
+  are open.
+- Islands are placed after global placement on a checkerboard lattice of
+  170 um over the standard-cell rows, clear of the port register strips and
+  of the gaps between banks with 40 um round them. Wherever a register stays
+  more than 180 um (Manhattan) from an island centre, an island is added at
+  the row point that brings most registers into reach. The outer store banks'
+  port registers are reached from the last full-width row above the port
+  strip. Lattice islands that no register needs are dropped. The limit is
+  200 um, for every register, port registers included.
+- Islands are placed fixed once legal and are kept through every later step.
+  Spare gates are dont_touch. Spare flops are not, because a dont_touch flop
+  stops the tree builder of ``tuner_clk`` and ``audio_clk``, and a check of
+  the final DEF counts every island's cells, their ties and the reach.
+- Spare flops are no clock sink and on no scan chain. The scan flush and the
+  floorplan check leave them out by name. The clock report and the
+  unconstrained-endpoint check never see them, because a tied clock pin
+  carries no clock.
+- The floorplan's starting utilization stays 46.01%, since the spares come
+  after it.
+
 RTL freeze
 ----------
 
@@ -517,7 +579,12 @@ macros. At 46% utilization the floorplan then sets a core of 3125.24 x
 2083.52 um (6.5115 mm2) and a die of 3145.48 x 2105.28 um (6.6221 mm2), with
 10.12 um east and west and 10.88 um north and south between core and die.
 
-Release 1.2 changes the RTL for these reasons:
+Release 1.4's RTL (commit 3ac742f) adds the eleven tie cells. Synthesis at ss
+then gives 33,106 cells (7,526 registers, counted as synthesis counts them)
+with 338,518 um2 of standard cells, and the floorplan keeps the same core at a
+starting utilization of 46.015%.
+
+Releases 1.2 and 1.4 change the RTL for these reasons:
 
 .. list-table::
    :header-rows: 1
@@ -535,4 +602,6 @@ Release 1.2 changes the RTL for these reasons:
    * - Clock gates for five idle register groups in the tracker, its divider, the quality unit and the host registers
      - ``rtl/bsm_tracker.sv``, ``rtl/bsm_tracker_divider.sv``, ``rtl/bsm_quality.sv``, ``rtl/bsm_config.sv``, ``rtl/bsm_top.sv``
      - Release 1.1's power report: 2,134 flops with workload duties under 3% on the free-running clock (Power)
-
+   * - ``ID`` bits 7:0 and ``STATUS`` bits 7:5 from a tie cell each, behind ``bsm_tie_constant``, values unchanged
+     - ``rtl/bsm_tie_constant.sv``, ``rtl/bsm_config.sv``, ``design.json``
+     - Release 1.4: a metal change must be able to alter the revision and give a reserved ``STATUS`` bit a source (Spare cells and metal changes)

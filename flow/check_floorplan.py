@@ -295,7 +295,9 @@ def check_chains(design, check, chains):
             drivers[(inst, pin)] = net
     masters = {name: values[0] for name, values in design.components.items()}
     domains = {name: domain for _, domain, name in chains}
-    scan_flops = {name for name, master in masters.items() if master.startswith("sky130_fd_sc_hd__sdf")}
+    # Spare flops have their clock tied and belong to no chain.
+    scan_flops = {name for name, master in masters.items()
+                  if master.startswith("sky130_fd_sc_hd__sdf") and not name.startswith("spare_")}
     stitched = set()
     def next_stops(net):
         """Scan inputs and the chain's end that a net reaches, through buffers and inverter pairs."""

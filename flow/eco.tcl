@@ -243,6 +243,49 @@ dict for {leaf_name move} $moves {
 }
 puts "eco: [llength $slow] slow trunks, [llength $repeated_trunks] repeated, [dict size $moves] leaves handed to siblings"
 
+# LATE TRUNKS
+# A trunk whose cells drive the latest sinks at ss gets a plain buffer of the same drive in the place of
+# the clock buffer of its delay cell nearest the trunk, which is about 0.05 ns faster. Release 1.4's
+# route stage left the twiddle RAM's clk1 at 2.947 ns behind two delay cells, and a buf_8 there gave
+# 2.898 ns. Only trunks within this many ns of the latest are changed.
+set late_band 0.03
+set sink_pins {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    dict set sink_pins [sta::sta_to_db_pin $pin] $pin
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {clk0 clk1} { dict set sink_pins [$inst findITerm $name] [get_pins [$inst getName]/$name] }
+}
+proc latest_under {trunk} {
+    set latest 0.0
+    foreach load [loads_of $trunk] {
+        foreach iterm [[output_net $load] getITerms] {
+            if {![dict exists $::sink_pins $iterm]} continue
+            set latest [expr {max($latest, [get_property [dict get $::sink_pins $iterm] arrival_max_rise])}]
+        }
+    }
+    return $latest
+}
+set arrivals {}
+foreach trunk [trunks] {
+    if {[$trunk getName] in $repeated_trunks} continue
+    dict set arrivals [$trunk getName] [latest_under $trunk]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set swapped 0
+dict for {name arrival} $arrivals {
+    if {$arrival < $latest - $late_band} continue
+    set delay [lindex [delays_of [$block findInst $name]] 0]
+    if {$delay eq "" || ![regexp {__clkbuf_(\d+)$} [[$delay getMaster] getName] -> drive]} continue
+    $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$drive]
+    reroute [[clock_input $delay] getNet]
+    reroute [output_net $delay]
+    incr swapped
+    puts [format "eco: %s at %.3f ns, its delay cell %s made a buf_%s" $name $arrival [$delay getName] $drive]
+}
+puts [format "eco: latest sink at %.3f ns, %d delay cells made plain buffers" $latest $swapped]
+
 hold_clock_wires
 set_dont_touch [get_cells clock_*]
 set_dont_touch [get_nets clock_*]

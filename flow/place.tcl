@@ -31,14 +31,45 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved port buffers moved beside their pins"
 
+# SYNCHRONIZERS
+# A first stage that the placer drew away from its second is put beside it. The placer once drew the
+# first stage of the audio FIFO reset 966 um from its second, towards the core_rst_n pin, and the pair
+# missed its max delay by 0.13 ns.
+set stages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp {^([^$]+)\$} [string map {\\ {}} [$inst getName]] -> stem]} {
+        dict set stages $stem $inst
+    }
+}
+set pulled 0
+dict for {stem second} $stages {
+    if {![regexp {^(.*\.u_(?:sync|reset)_[a-z_]+)\.second(_n)?(\[\d+\])?$} $stem -> unit suffix index]} continue
+    set key "$unit.first$suffix$index"
+    if {![dict exists $stages $key]} continue
+    set first [dict get $stages $key]
+    lassign [$second getLocation] x y
+    lassign [$first getLocation] first_x first_y
+    if {abs($x - $first_x) + abs($y - $first_y) < [expr {30 * [$block getDbUnitsPerMicron]}]} continue
+    $first setLocation [expr {$x - [[$first getMaster] getWidth]}] $y
+    incr pulled
+}
+puts "place: $pulled synchronizer first stages moved beside their second"
+
+source flow/spares.tcl
+
 # REPAIR
 # -case_ports builds the trees of scan_mode and scan_en as well.
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 
 # LEGALIZATION
+# The spares are fixed once legal, so that no later stage moves them.
 detailed_placement
 check_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+write_spare_list build/bsm/spare_islands.txt
 
 # REPORT
 estimate_parasitics -placement

@@ -578,6 +578,7 @@ def analyse(args):
 
     # Sums
     list_total = blank()
+    spares = blank()
     by_kind = {kind: blank() for kind in KINDS}
     units = defaultdict(lambda: {"cells": 0, **dict.fromkeys(UNIT_COLUMNS, 0.0)})
     top = defaultdict(lambda: {**blank(), "examples": []})
@@ -587,6 +588,8 @@ def analyse(args):
     for name, row in instances.items():
         kind = kinds[name]
         add(list_total, row)
+        if clean(name).startswith("spare_"):
+            add(spares, row)
         add(by_kind[kind], row)
 
         unit = unit_of(name, kind)
@@ -674,7 +677,7 @@ def analyse(args):
         "workload": {**workload, "cycles_per_symbol": cycles_per_symbol, "core_clock": args.core_clock,
                      "core_clock_activity": core, "core_clock_mhz": core / 2e6,
                      "clock_activities": rates_by_name, "free_running_clocks": free_names},
-        "total": {"list": list_total, "macro_fixed_mw": fixed_total,
+        "total": {"list": list_total, "spares": spares, "macro_fixed_mw": fixed_total,
                   "macro_fixed": {cell: {"count": count, "mw_each": macro_fixed[cell]} for cell, count
                                   in sorted(Counter(instances[macro]["cell"] for macro in macros).items())},
                   "total_mw": total, "signoff_mw": signoff, "difference_mw": difference,
@@ -745,6 +748,8 @@ def tables(result, args):
         ["  of which internal", "", number(listed["internal_mw"])],
         ["  of which switching", "", number(listed["switching_mw"])],
         ["  of which leakage", "", number(listed["leakage_mw"])],
+        ["  spare cells (spare_*)", str(total["spares"]["cells"]), number(total["spares"]["total_mw"])],
+        ["    of which leakage", "", number(total["spares"]["leakage_mw"], 4)],
         *fixed_rows,
         ["total", "", number(total["total_mw"])],
         [f"sign-off figure (report.json {result['report_key']})", "", number(total["signoff_mw"])],

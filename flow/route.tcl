@@ -113,15 +113,23 @@ hold_clock_wires
 # there, along the middle channel and under the twiddle and survivor RAMs.
 set_global_routing_layer_adjustment met1-met2 0.1
 set_global_routing_layer_adjustment met3-met4 0.0
+# Each step's report is kept, numbered, and the places of its edges are printed.
+set congestion_step 0
 proc check_overflow {step} {
     set edges 0
+    set places {}
     if {[file exists build/bsm/route_congestion.rpt]} {
         set file [open build/bsm/route_congestion.rpt]
-        set edges [regexp -all -line {^violation type} [read $file]]
+        set text [read $file]
         close $file
+        set edges [regexp -all -line {^violation type} $text]
+        foreach {-> x y} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\)} $text] {
+            lappend places [format "(%.0f, %.0f)" $x $y]
+        }
+        file copy -force build/bsm/route_congestion.rpt build/bsm/route_congestion_[incr ::congestion_step].rpt
         file rename -force build/bsm/route_congestion.rpt build/bsm/route_congestion_last.rpt
     }
-    puts "route: $edges gcell edges over the adjusted capacity after $step"
+    puts "route: $edges gcell edges over the adjusted capacity after $step [join [lrange $places 0 9] {, }]"
     if {$edges > 40} {
         error "route: $edges gcell edges over the adjusted capacity after $step"
     }

@@ -120,6 +120,12 @@ def main():
                  ".wmask0({4{one}}), .addr0({8{zero}}), .din0({32{zero}}), .dout0(), .clk1(sram_clk), "
                  ".csb1(one), .addr1({8{zero}}), .dout1());")
 
+    # SPARE FLOPS
+    # Every input is on the island's tie net and the outputs are open, as the place stage leaves them.
+    instance("conb_1", "spare_0_tie_0", {"LO": wire("spare_0_tie_low")})
+    for name, cell, clear in (("spare_0_sdfrtp_0", "sdfrtp_1", "RESET_B"), ("spare_0_sdfstp_0", "sdfstp_1", "SET_B")):
+        instance(cell, name, {pin: "spare_0_tie_low" for pin in ("CLK", "D", "SCD", "SCE", clear)})
+
     lines.append("  assign reset_second_n = chain0_flop1_q;")
     lines.append("  assign gate_enable = chain3_flop1_q;")
 

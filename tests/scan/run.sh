@@ -15,8 +15,10 @@ OUT=build/dft/scan_$(basename "$NETLIST" .v)
 mkdir -p "$OUT/kit"
 
 # Every scan flop of the netlist must lie on a chain, and no chain can be
-# longer than all of them together.
-SCAN_FLOPS=$(grep -oE '(^|[[:space:]])sky130_fd_sc_hd__sdf[a-z]+_[0-9]+[[:space:]]' "$NETLIST" | wc -l)
+# longer than all of them together. Spare flops have a tied clock and sit on
+# no chain, so they are not counted.
+SCAN_FLOPS=$(grep -oE '(^|[[:space:]])sky130_fd_sc_hd__sdf[a-z]+_[0-9]+[[:space:]]+[^[:space:]]+' "$NETLIST" |
+  grep -vE '[[:space:]]spare_[0-9]+_' | wc -l)
 if [ "$SCAN_FLOPS" -eq 0 ]; then
   echo "scan: $NETLIST holds no scan flop"
   exit 1

@@ -52,10 +52,18 @@ signoff-early: $(BUILD)/place.def
 # CONTINUOUS INTEGRATION
 # The flow runs through placement, with its checks, equivalence of the synthesized and placed
 # netlists and the early sign-off run.
-ci-flow: place check-place check-floorplan equiv equiv-place equiv-place-selftest check-crossings signoff-early
+ci-flow: place check-place check-floorplan equiv equiv-1.3 equiv-1.3-selftest equiv-place equiv-place-selftest check-crossings \
+    signoff-early
 
 check-crossings:
 	python3 flow/check_crossings.py
+
+# SPARE CELLS
+# The islands of the final layout, then the check's bad inputs, which are faulty copies of that layout
+.PHONY: check-spares
+check-spares: $(BUILD)/final.def
+	python3 flow/check_spares.py $(BUILD)/final.def --islands $(BUILD)/spare_islands.txt
+	sh tests/spares/run.sh $(BUILD)/final.def $(BUILD)/spare_islands.txt
 
 ci: unit selftests signoff-bench ci-flow
 

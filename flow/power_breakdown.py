@@ -506,10 +506,11 @@ def analyse(args):
     for name, (cell, _) in netlist.items():
         if instances[name]["cell"] != cell:
             raise Fail(f"{name} is {cell} in the netlist but {instances[name]['cell']} in instances.tsv")
-    # The router's antenna cure puts in load cells (antload*) whose output stays open.
+    # The router's antenna cure puts in load cells (antload*) whose output stays open, and so are the
+    # outputs of unused spare cells.
     no_output = sorted({cell for name, (cell, pins) in netlist.items()
                         if not any(pin in OUTPUT_PINS for pin in pins) and not NO_OUTPUT_CELLS.search(cell)
-                        and not name.startswith("antload")})
+                        and not name.startswith(("antload", "spare_"))})
     if no_output:
         raise Fail(f"cells with no known output pin (cannot trace through them): {', '.join(no_output[:5])}")
 
@@ -749,7 +750,7 @@ def tables(result, args):
         ["  of which switching", "", number(listed["switching_mw"])],
         ["  of which leakage", "", number(listed["leakage_mw"])],
         ["  spare cells (spare_*)", str(total["spares"]["cells"]), number(total["spares"]["total_mw"])],
-        ["    of which leakage", "", number(total["spares"]["leakage_mw"], 4)],
+        ["    of which leakage", "", number(total["spares"]["leakage_mw"], 6)],
         *fixed_rows,
         ["total", "", number(total["total_mw"])],
         [f"sign-off figure (report.json {result['report_key']})", "", number(total["signoff_mw"])],

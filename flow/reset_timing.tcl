@@ -54,4 +54,26 @@ foreach clock {core_clk tuner_clk audio_clk} {
     }
 }
 
+# NAMED PINS
+# RESET_PINS names pins that a change added, each judged and listed on its own.
+if {[info exists ::env(RESET_PINS)]} {
+    foreach name $::env(RESET_PINS) {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            miss reset_named "no pin $name"
+            continue
+        }
+        set late [get_property $pin slack_max]
+        set early [get_property $pin slack_min]
+        lappend lines [format "%-56s recovery %8s removal %8s" $name $late $early]
+        foreach {key slack} [list reset_recovery $late reset_removal $early] {
+            if {![string is double -strict $slack] || abs($slack) > 1e9} {
+                miss $key "$name is untimed"
+            } else {
+                judge $key $name $slack $limit([string range $key 6 end])
+            }
+        }
+    }
+}
+
 finish $lines

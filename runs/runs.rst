@@ -241,6 +241,52 @@ and are estimates.
      - +0.395 (sign-off)
      - 0
      - 0.123 (sign-off)
-     - 1 in the route stage
+     - 1 gcell edge after global routing and at the end of the route stage, at (2174, 1346) um in the PIDS region (read again from the release 1.3 build's last congestion report), 2 after the first repair round
      - 0
      - insertion 2.914 ns, skew 0.517 on sign-off's parasitics; no slew miss (``release_1.3.rst``)
+   * - Spare islands on a lattice over every row (``layout_1.4.rst``, run 1)
+     - a6937e7 (earlier script)
+     - repair
+     - -0.112 (max delay of a reset synchronizer)
+     - -0.112
+     - 0.150
+     - 296 gcell edges after the first repair round, at x = 700 to 800 um, y = 0 to 600 um, in the gap between ring banks 0 and 1
+     - not routed
+     - 61 islands, 1,101 spare cells
+   * - Synchronizer stages together, islands out of the gaps (``layout_1.4.rst``, run 2)
+     - a6937e7 (earlier script)
+     - routed
+     - +0.395
+     - 0
+     - 0.123
+     - 2 gcell edges after global routing, at (718, 504) and (1449, 552) um at the upper mouths of the gaps beside ring banks 0 and 1
+     - 0
+     - 61 islands
+   * - Islands 40 um clear of the gaps, reach aimed at 180 um, unneeded lattice islands dropped (``layout_1.4.rst``, run 3)
+     - a6937e7 (before the late-trunk step)
+     - routed, filled
+     - +0.391
+     - 0
+     - 0.144
+     - 3 gcell edges after global routing, at (718, 504), (718, 511) and (1449, 552) um in the gaps beside ring banks 0 and 1, 8 after the second repair round in the same gaps, 1 at (1642, 1235) at the end of the route stage
+     - 0
+     - 57 islands, 1,033 spare cells; insertion 2.947 ns, skew 0.542 at ss
+   * - Reserve over the rows alone (``layout_1.4.rst``, run 4)
+     - not committed
+     - global route
+     - not timed
+     -
+     -
+     - 129 gcell edges after global routing, on the gaps' edges at x = 711, 1456 and 1649 um
+     - not routed
+     - dropped
+   * - Late-trunk step in the ECO stage (``layout_1.4.rst``, run 5)
+     - a6937e7
+     - routed, filled
+     - +0.392 (sign-off)
+     - 0
+     - 0.144 (sign-off)
+     - as run 3: 3 gcell edges after global routing at (718, 504), (718, 511) and (1449, 552) um, 1 at (1642, 1235) at the end of the route stage
+     - 0
+     - insertion 2.901 ns, skew 0.496 at ss on sign-off's parasitics; 46,170 placed cells, 48.87% utilization (sign-off)
+

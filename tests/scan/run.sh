@@ -11,14 +11,21 @@ if [ -z "$NETLIST" ] || [ ! -f "$NETLIST" ]; then
   echo "usage: tests/scan/run.sh NETLIST (no netlist '$NETLIST')"
   exit 2
 fi
-OUT=build/dft/scan_$(basename "$NETLIST" .v)
+OUT=build/dft/scan_$(basename "$(dirname "$NETLIST")")_$(basename "$NETLIST" .v)
 mkdir -p "$OUT/kit"
 
 # Every scan flop of the netlist must lie on a chain, and no chain can be
 # longer than all of them together. Spare flops have a tied clock and sit on
-# no chain, so they are not counted.
+# no chain, so they are not counted, but for those that an ECO took (a list
+# of spare names as the second argument, one a line).
+USED=${2:-/dev/null}
+if [ ! -r "$USED" ]; then
+  echo "scan: no list of used spares '$USED'"
+  exit 1
+fi
 SCAN_FLOPS=$(grep -oE '(^|[[:space:]])sky130_fd_sc_hd__sdf[a-z]+_[0-9]+[[:space:]]+[^[:space:]]+' "$NETLIST" |
-  grep -vE '[[:space:]]spare_[0-9]+_' | wc -l)
+  awk -v used="$USED" 'BEGIN { while ((getline name < used) > 0) taken[name] = 1 }
+       $NF !~ /^spare_[0-9]+_/ || ($NF in taken)' | wc -l)
 if [ "$SCAN_FLOPS" -eq 0 ]; then
   echo "scan: $NETLIST holds no scan flop"
   exit 1

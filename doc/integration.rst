@@ -13,6 +13,29 @@ Each figure here names the run that made it. Figures that involve the SRAM
 macros rest on their typical-only Liberty views and are estimates, and this
 applies to all power and IR-drop figures.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with spare cells and with the ``ID`` revision and
+the reserved ``STATUS`` bits drawn in tie cells, so that a later change can be
+made in metal alone. The function, the register values, the outline, the
+pins, the grid and the macros are release 1.3's. For integration:
+
+- The hand-off LEF's size and pins equal release 1.3's (131 pins, none with
+  another shape or place).
+- The port timing moved because the placement moved: single ports by up to
+  1.37 ns at ss (``blend_valid`` setup, -1.371; ``host_out_data[9]`` setup,
+  +1.319) and ``scan_in[4]`` by up to 0.95 ns in shift. The worst port slack
+  is 0.886 ns in func at ss (release 1.3: 0.819), 0.402 ns at tt (0.365) and
+  0.226 ns at ff (0.209); in shift 0.964, 0.462 and 0.277 ns (0.935, 0.485 and
+  0.295). Every port stays within 15 ps through the parent and 2 ps under the
+  stand-alone constraints.
+- ``core_clk`` insertion is 2.901 ns at ss, 1.621 ns at tt and 1.077 ns at ff,
+  with skew 0.496, 0.288 and 0.186 ns, by our own clock report on the final
+  layout with sign-off's kind of parasitics.
+- Power on the workload at tt is 95.6 mW, an estimate on the typical-only
+  SRAM views. The spare cells' leakage is negligible (5.5 nW at tt).
+
 Release 1.3
 -----------
 

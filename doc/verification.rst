@@ -1095,6 +1095,31 @@ chains through those flops. They show at the gate's test pin, where the bench
 may not look, and in the chains of a netlist built from the mutant, which we
 did not build.
 
+Release 1.4 checks
+------------------
+
+Release 1.4 keeps release 1.3's bench and cases unchanged. Its own checks:
+
+- ``make equiv-1.3`` proves the synthesized netlist of release 1.4 equal to
+  release 1.3's RTL, taken from git at commit ae4a8e7, so the eleven tie cells
+  give exactly the constants that release 1.3 folds into its read logic. Its
+  selftest moves the load of revision bit 1 to the other output of its tie
+  cell, and the proof must not pass.
+- ``flow/check_spares.py`` counts every island's cells and ties on a DEF and
+  measures the reach of every register to the nearest island centre. Its bad
+  inputs (``tests/spares/run.sh``) are an island removed, a register moved
+  out of reach and a spare input untied, each of which must fail, and the
+  same in ECO mode. It runs on the placed DEF in CI and on the final DEF in
+  ``make signoff``.
+- The scan flush and the floorplan check leave the spare flops out by name.
+  The clock report and the unconstrained-endpoint check see no spare flop,
+  because a tied clock pin carries no clock.
+- On release 1.4's RTL the sign-off's default draw catches 29 of 30 and 20 of
+  20. The survivor is the FFT write address mutant (``write_bank_high ==
+  2'(bank)`` stuck at 1), which ``fft_write_addr`` of ``make mutant-proofs``
+  proves to change no output. The sign-off's own proof of it was undecided
+  within its time.
+
 Status
 ------
 

@@ -1,16 +1,16 @@
 name,figure,value
 bsm,bench_cycles,1.27772e+06
 bsm,bench_fft_cycles,11837
-bsm,cell_area_um2,467322
+bsm,cell_area_um2,481039
 bsm,core_area_um2,6.5115e+06
 bsm,die_area_um2,6.62212e+06
 bsm,excepted_endpoints,349
 bsm,exceptions,20
-bsm,hold_slack_ns,0.122995
+bsm,hold_slack_ns,0.143867
 bsm,max_delays_ns,7.8
 bsm,period_ns,11.997
-bsm,power_mw,95.661
-bsm,setup_slack_ns,0.395046
-bsm,synth_cells,33056
+bsm,power_mw,95.5913
+bsm,setup_slack_ns,0.392496
+bsm,synth_cells,33096
 bsm,timed_endpoints,32148
-bsm,wire_length_um,3.00294e+06
+bsm,wire_length_um,2.96573e+06

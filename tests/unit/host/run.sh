@@ -12,6 +12,7 @@ cells="${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 cat > "$OUT/files.f" <<LIST
 rtl/bsm_clock_gate.sv
 rtl/bsm_host_rx.sv
+rtl/bsm_tie_constant.sv
 rtl/bsm_config.sv
 rtl/bsm_host_tx.sv
 tests/unit/host/tb_host.sv

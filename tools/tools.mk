@@ -153,7 +153,9 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds .lef) \
     $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bsm_top_$(corner).spef \
         $(foreach mode,$(MODES),$(HANDOFF_DIR)/bsm_top_$(mode)_$(corner).lib $(HANDOFF_DIR)/bsm_$(mode)_$(corner).sdc))
 
-handoff: $(HANDOFF)
+# At the top level it also writes ECO 2's views, in a folder of their own.
+ECO2_HANDOFF ?= yes
+handoff: $(HANDOFF) $(if $(filter yes,$(ECO2_HANDOFF)),eco2-handoff)
 
 $(HANDOFF_DIR)/bsm_top.v: $(HANDOFF_DB:.odb=.v)
 $(HANDOFF_DIR)/bsm_top.def: $(HANDOFF_DB:.odb=.def)
@@ -182,7 +184,7 @@ $(HANDOFF_DIR)/bsm_shift_%.sdc: $(HANDOFF_DIR)/bsm_top_%.spef $(call hashed,flow
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/full
 
-signoff: $(BUILD)/final.gds handoff
+signoff: $(BUILD)/final.gds $(HANDOFF)
 	@status=0; \
 	echo "== sign-off of bsm"; \
 	$(SIGNOFF) run signoff/bsm.toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -210,9 +212,83 @@ signoff: $(BUILD)/final.gds handoff
 	$(PNR_RUN) flow/check_outline.tcl > $(BUILD)/floorplan_outline.log 2>&1 || status=1; \
 	grep -h "^FAIL\|^check_outline:" $(BUILD)/floorplan_outline.log || tail -20 $(BUILD)/floorplan_outline.log; \
 	python3 flow/check_crossings.py || status=1; \
-	$(MAKE) -f tests/handoff/Makefile check || status=1; \
-	$(MAKE) -f tests/handoff/Makefile selftest || status=1; \
+	$(MAKE) -f tests/handoff/Makefile check ECO2_HANDOFF=no || status=1; \
+	$(MAKE) -f tests/handoff/Makefile selftest ECO2_HANDOFF=no || status=1; \
+	$(MAKE) signoff-eco2 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 include $(TOOLS_DIR)equiv_place.mk
 include $(TOOLS_DIR)equiv_1.3.mk
+
+# ECO 2
+# The patched RTL is synthesized as release 1.4's was. The layout changes release 1.4's final database
+# in connections alone, routes the changed nets in a session that holds every other wire as special
+# wiring, and splices their routes back into the patched DEF.
+ECO2 := build/eco2
+ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2)/design.json)
+.PHONY: eco2-synth eco2 eco2-gds eco2-extract
+
+eco2-synth: $(ECO2)/synth/synth.v
+$(ECO2)/synth/synth.v: $(ECO2)/design.json $(call hashed,tools/synth.tcl constraints/bsm_func.sdc) $(VIEWS)
+	$(call logged,$(SYNTH) tools/synth.tcl $(ECO2)/synth $(BUILD)/views $(TOP) constraints/bsm_func.sdc $(ECO2_RTL),$(ECO2)/synth.log)
+	@grep -h 'FLOW-040' $(ECO2)/synth.log || true
+
+eco2: $(ECO2)/final.odb
+$(ECO2)/patched.def $(ECO2)/changed_nets.txt $(ECO2)/used_spares.txt &: $(BUILD)/final.odb $(call hashed,flow/eco2.tcl)
+	$(call logged,$(PNR_RUN) flow/eco2.tcl,$(ECO2)/eco2.log)
+	@grep -h "^eco2:" $(ECO2)/eco2.log
+$(ECO2)/final.def: $(ECO2)/patched.def $(call hashed,flow/eco2_route.py flow/eco2_route.tcl)
+	python3 flow/eco2_route.py hold $(ECO2)/patched.def $(ECO2)/changed_nets.txt $(ECO2)/scratch.def
+	$(call logged,$(PNR_RUN) flow/eco2_route.tcl,$(ECO2)/route.log)
+	@grep -h "DRT-0199\|ANT-000" $(ECO2)/route.log | tail -3
+	python3 flow/eco2_route.py splice $(ECO2)/patched.def $(ECO2)/routed_scratch.def $(ECO2)/changed_nets.txt $(ECO2)/final.def
+	rm -f $(ECO2)/scratch.def $(ECO2)/routed_scratch.def
+$(ECO2)/final.odb $(ECO2)/final.v &: $(ECO2)/final.def $(call hashed,flow/eco2_views.tcl)
+	$(call logged,$(PNR_RUN) flow/eco2_views.tcl,$(ECO2)/views.log)
+
+eco2-gds: $(ECO2)/final.gds
+$(ECO2)/final.gds: $(ECO2)/final.def $(call hashed,flow/stream.py) $(VIEWS)
+	python3 flow/stream.py $(ECO2)/final.def $(ECO2)/final.gds --views $(BUILD)/views \
+	    --picture $(ECO2)/layout.png --width 600
+
+# Parasitics of the ECO layout for our own clock and reset reports, extracted as sign-off extracts
+eco2-extract: $(foreach corner,ss tt ff,$(ECO2)/final_$(corner).spef)
+$(ECO2)/final_%.spef: $(ECO2)/final.def $(call hashed,flow/extract.tcl)
+	$(call logged,env EXTRACT_DEF=$(ECO2)/final.def EXTRACT_RC=$(if $(filter ss,$*),max,$(if $(filter tt,$*),nom,min)) \
+	    EXTRACT_SPEF=$@ openroad -threads 1 -no_splash -exit flow/extract.tcl,$(ECO2)/extract_$*.log)
+
+# ECO 2 SIGN-OFF
+# The sign-off command on the ECO layout, then our own checks of it: the scan flush through the new
+# flop, the new sink's edge in the clock report, recovery and removal at its reset pin, the spares
+# left, and the four-state run of the patched RTL and netlist.
+ECO2_FLOP = $(shell grep -m1 _sdf $(ECO2)/used_spares.txt)
+SIGNOFF_ECO2_OUT := build/signoff/eco2
+.PHONY: signoff-eco2 eco2-handoff
+
+eco2-handoff: $(ECO2)/final.odb $(ECO2)/final.gds eco2-extract
+	$(MAKE) handoff HANDOFF_DIR=$(ECO2)/handoff HANDOFF_DB=$(ECO2)/final.odb ECO2_HANDOFF=no
+
+signoff-eco2: $(ECO2)/final.gds $(ECO2)/synth/synth.v eco2-extract eco2-handoff
+	@status=0; \
+	echo "== sign-off of bsm_eco2"; \
+	$(SIGNOFF) run signoff/bsm_eco2.toml -j $(THREADS) --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== own checks of the ECO 2 layout"; \
+	python3 flow/ir_rails.py $(SIGNOFF_ECO2_OUT)/ir || status=1; \
+	sh tests/scan/run.sh $(ECO2)/final.v $(ECO2)/used_spares.txt || status=1; \
+	sh $(ECO2)/src/tests/xcheck/run.sh --rtl $(ECO2)/src/rtl $(ECO2)/final.v || status=1; \
+	for corner in ss tt ff; do \
+	    env CLOCK_CORNER=$$corner CHECK_DB=$(ECO2)/final.odb CLOCK_STAGE=final CHECK_OUT=$(ECO2) $(PNR_RUN) flow/clock_report.tcl \
+	        > $(ECO2)/final_clocks_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^clock_report:" $(ECO2)/final_clocks_$$corner.log || tail -20 $(ECO2)/final_clocks_$$corner.log; \
+	    grep -h "^$(ECO2_FLOP)/CLK .* rising " $(ECO2)/final_sinks_$$corner.txt || { echo "no rising edge at $(ECO2_FLOP)/CLK"; status=1; }; \
+	done; \
+	for corner in ss ff; do \
+	    env CLOCK_CORNER=$$corner CHECK_DB=$(ECO2)/final.odb CLOCK_STAGE=final CHECK_OUT=$(ECO2) RESET_PINS=$(ECO2_FLOP)/RESET_B \
+	        $(PNR_RUN) flow/reset_timing.tcl > $(ECO2)/final_resets_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^reset_timing:\|$(ECO2_FLOP)" $(ECO2)/final_resets_$$corner.log || tail -20 $(ECO2)/final_resets_$$corner.log; \
+	done; \
+	python3 flow/check_spares.py $(ECO2)/final.def --islands $(BUILD)/spare_islands.txt --used $(ECO2)/used_spares.txt || status=1; \
+	python3 flow/pin_map.py $(ECO2)/final.def --check doc/integration.rst || status=1; \
+	$(MAKE) -f tests/handoff/Makefile check HANDOFF_DIR=$(ECO2)/handoff HANDOFF_DB=$(ECO2)/final.odb ECO2_HANDOFF=no \
+	    OUT=$(CURDIR)/$(ECO2)/handoff_check || status=1; \
+	exit $$status

@@ -18,6 +18,34 @@ bench: cases
 
 test: unit bench
 
+# ECO 2
+# Release 1.4's sources stay as committed. The patches in eco/ are applied in name order to a copy,
+# and a design description of its own points into the copy. Any hunk that does not apply exactly
+# fails the target.
+ECO2_SOURCES := $(shell git ls-files rtl tb model doc design.json constraints tests)
+ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco2-source
+eco2-source: $(ECO2)/design.json
+
+$(ECO2)/design.json: $(ECO2)/sources.txt $(call hashed,$(ECO2_SOURCES) $(ECO2_PATCHES) eco/design_json.py)
+	rm -rf $(ECO2)/src $@
+	mkdir -p $(ECO2)/src
+	cp --parents $(ECO2_SOURCES) $(ECO2)/src
+	@for patch in $(ECO2_PATCHES); do \
+	    echo "patch $$patch"; \
+	    patch -d $(ECO2)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	@leftover=$$(find $(ECO2)/src -name '*.orig' -o -name '*.rej'); \
+	if [ -n "$$leftover" ]; then echo "left by patch: $$leftover"; exit 1; fi
+	python3 eco/design_json.py $(ECO2)/src --out $@
+
+# The list of sources and patches, rewritten only when it changes, so that a file added or removed
+# also redoes the copy.
+$(ECO2)/sources.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO2_SOURCES) $(ECO2_PATCHES) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
 # Our own checks, each shown failing on a bad input. The floorplan check's bad inputs need the placed
 # layout, so check-floorplan runs them in the flow part.
 selftests:

@@ -275,7 +275,7 @@ signoff-eco2: $(ECO2)/final.gds $(ECO2)/synth/synth.v eco2-extract eco2-handoff
 	echo "== own checks of the ECO 2 layout"; \
 	python3 flow/ir_rails.py $(SIGNOFF_ECO2_OUT)/ir || status=1; \
 	sh tests/scan/run.sh $(ECO2)/final.v $(ECO2)/used_spares.txt || status=1; \
-	sh $(ECO2)/src/tests/xcheck/run.sh --rtl $(ECO2)/src/rtl $(ECO2)/final.v || status=1; \
+	sh tests/eco2/run.sh --four-state $(ECO2)/final.v || status=1; \
 	for corner in ss tt ff; do \
 	    env CLOCK_CORNER=$$corner CHECK_DB=$(ECO2)/final.odb CLOCK_STAGE=final CHECK_OUT=$(ECO2) $(PNR_RUN) flow/clock_report.tcl \
 	        > $(ECO2)/final_clocks_$$corner.log 2>&1 || status=1; \

@@ -1120,6 +1120,99 @@ Release 1.4 keeps release 1.3's bench and cases unchanged. Its own checks:
   proves to change no output. The sign-off's own proof of it was undecided
   within its time.
 
+ECO 2 checks
+------------
+
+ECO 2's bench changes stand in ``eco/bench.patch`` and apply, with the
+function, to a copy of the tree. They were written from the patched
+specification. The twelve runs stay, and two of them carry the new checks,
+with stimulus at the ports only:
+
+- ``workload``: a ``CONTROL`` clear during block sync at symbol 40, after
+  which the model's results must still match (the clear keeps lock and block
+  sync), ``lock_lost`` set after the final loss, and a ``CONTROL`` restart
+  inside that loss's window that clears it without an event.
+- ``retune``: the restart that ends station A's lock does not set the bit; a
+  clear inside station B's loss window is overridden; relock with the bit
+  kept; a tuner reset and an audio reset alone, each with a ``STATUS`` read
+  at the first core edge after the pin releases, keep it; a clear while
+  locked clears it and keeps lock; a second loss and relock with only
+  ``INJECT`` packets between them and the next poll (a flop on the register
+  file's gated clock misses it); a tuner clock stop restart clears it; a loss
+  after the threshold station, a clear at its event that is overridden, and a
+  core reset in mid-packet that clears it.
+- ``host`` reads ``ID`` 0x4253_4D02 and ``CONTROL`` bit 9 as 0, and the
+  four-state bench of the copy expects the new ``ID``.
+
+``tests/eco2/run.sh`` runs every run and the four-state run on the patched
+copy, then applies each of 16 faults to a scratch copy and requires the
+named run to fail with the named error: 24 expectations, all met in about 55
+minutes (one Verilator build a fault). ``tests/eco2/run.sh --four-state
+NETLIST`` runs the copy's four-state bench on its RTL and on a netlist, as
+the ECO sign-off does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Fault
+     - Caught by
+     - What it changes
+   * - ``no_set``
+     - workload, retune
+     - the tracker's loss input tied to 0
+   * - ``clear_restarts``
+     - workload, retune
+     - bit 9 also restarts acquisition
+   * - ``loss_over_restart``
+     - workload
+     - a loss wins over a restart
+   * - ``restart_not_clearing``
+     - retune
+     - a tuner clock stop restart leaves the bit
+   * - ``restart_fall_sets``
+     - retune
+     - the fall of lock at a restart sets the bit
+   * - ``loss_edge_only``
+     - retune
+     - the bit is set for the first cycle of the loss only
+   * - ``cleared_by_relock``
+     - retune
+     - a relock clears the bit
+   * - ``tuner_reset_clears``, ``audio_reset_clears``
+     - retune
+     - a tuner or audio reset clears the bit
+   * - ``host_held_by_tuner_reset``
+     - retune
+     - the host waits out a tuner reset
+   * - ``clear_missing``
+     - retune
+     - bit 9 does nothing
+   * - ``gated_clock``
+     - retune
+     - the flop on the register file's gated clock
+   * - ``loss_after_nine``
+     - retune
+     - the tracker loses lock after nine bad symbols
+   * - ``lost_reset``
+     - retune
+     - no core reset on the flop
+   * - ``clear_read_back``
+     - host, retune
+     - bit 9 reads back as written
+   * - ``old_revision``
+     - host, retune, four-state
+     - ``ID`` 0x4253_4D01
+
+Not seen at the ports: a clear that wins over a loss in the same cycle. The
+loss condition lasts until the tracker's next symbol update, so a clear that
+wins is overridden one cycle later, and the two designs differ only for a
+clear in the window's last cycle, which no port event times. Equivalence of
+the ECO layout with the patched RTL covers it there. A clear just after the
+window closes is not tested either. The runs of the patched bench take about
+48 to 50 s in all, against about 42 s before, which is over the 40 s at which
+the sign-off notes that gate-level and mutant runs get slow.
+
 Status
 ------
 

@@ -45,7 +45,7 @@ twice. The check of the final DEF (``flow/check_spares.py``) reads:
 
 .. code-block:: text
 
-   check_spares: build/bsm/final.def, 57 islands (53 single, 4 double), 1033 spare cells, 7556 registers, worst reach 187.0 um
+   check_spares: build/bsm/final.def, 57 islands (53 single, 4 double), 1033 spare cells, 7556 registers, worst reach 188.1 um
    check_spares: 0 failures
 
 - 1,033 spare cells are 2.24% of the 46,180 placed instances (fill, tap and

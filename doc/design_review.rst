@@ -230,7 +230,7 @@ faults were serious and four minor.
      - Cleared only by a restart or core reset, the bit reports the first loss of an acquisition. A second loss and relock between two polls reads the same word, and a restart to re-arm it costs relock (5 symbols or more) and block sync (33 to 65 symbols).
      - serious
      - ``CONTROL`` bit 9 (``clear_lock_lost``, write 1, reads 0) clears the bit and keeps lock. A loss in the cycle of a clear sets it.
-     - The ECO bench checks of two losses with a clear between them and of a loss in the cycle of a clear.
+     - The ECO bench checks of two losses and relocks with a clear between them and of clears inside a loss's window, which the loss overrides. A loss in the very cycle of a clear shows at no port, because the loss lasts until the next symbol update, and rests on equivalence of the ECO layout with the patched RTL.
    * - V3
      - ``reg_rd_data[5]`` carries other registers' data, and release 1.3's ``STATUS`` bit 5 is a folded constant. An OR term in an ECO would need an exact ``reg_rd_addr == 1`` decode, which no net of the netlist need hold. Rebuilding it from spares takes about 26 more nets.
      - serious

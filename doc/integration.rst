@@ -13,6 +13,30 @@ Each figure here names the run that made it. Figures that involve the SRAM
 macros rest on their typical-only Liberty views and are estimates, and this
 applies to all power and IR-drop figures.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with ECO 2, made in the metal layers alone: mcon,
+met1 to met4 and their vias changed, and every base layer, via4 and met5 are
+release 1.4's (``runs/eco2.rst``). For integration:
+
+- ``ID`` reads 0x4253_4D02.
+- ``STATUS`` bit 5 is ``lock_lost``. It is set in the cycle after the tracker
+  loses lock without a restart and held until core reset, an acquisition
+  restart or a clear. Bits 7:6 stay reserved and read 0.
+- ``CONTROL`` bit 9 is ``clear_lock_lost``: a write with it set clears
+  ``lock_lost`` and keeps lock and block sync. It reads 0. A write to
+  ``CONTROL`` also writes bits 2:0, so a host that clears the bit sends the
+  current values of those bits with it. A clear in the symbol that lost the
+  lock is overridden, and a loss in the cycle of a clear sets the bit.
+- The hand-off LEF's size and its 131 pins equal release 1.4's. Through the
+  Liberty models every port check moved by 2 ps or less at ss, tt and ff in
+  both modes. The worst port slacks are 0.885, 0.403 and 0.226 ns in func
+  and 0.965, 0.463 and 0.277 ns in shift (``tests/handoff/compare_releases.py``
+  on the views of the two layouts).
+- One scan chain is one flop longer: the ``lock_lost`` flop stands between
+  ``u_config.reg_rd_data[5]`` and ``u_config.taken_image[39]``.
+
 Release 1.4
 -----------
 

@@ -14,3 +14,18 @@ bsm,setup_slack_ns,0.392496
 bsm,synth_cells,33096
 bsm,timed_endpoints,32148
 bsm,wire_length_um,2.96573e+06
+bsm_eco2,bench_cycles,1.27777e+06
+bsm_eco2,bench_fft_cycles,11837
+bsm_eco2,cell_area_um2,481039
+bsm_eco2,core_area_um2,6.5115e+06
+bsm_eco2,die_area_um2,6.62212e+06
+bsm_eco2,excepted_endpoints,349
+bsm_eco2,exceptions,20
+bsm_eco2,hold_slack_ns,0.143867
+bsm_eco2,max_delays_ns,7.8
+bsm_eco2,period_ns,11.997
+bsm_eco2,power_mw,95.608
+bsm_eco2,setup_slack_ns,0.392498
+bsm_eco2,synth_cells,33097
+bsm_eco2,timed_endpoints,32153
+bsm_eco2,wire_length_um,2.96764e+06

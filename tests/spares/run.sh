@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: tests/spares/run.sh [DEF [ISLANDS]]
 cd "$(dirname "$0")/../.."
 DEF=${1:-build/bsm/final.def}
 ISLANDS=${2:-$(dirname "$DEF")/spare_islands.txt}

@@ -1,4 +1,3 @@
-# Deliberate test fault: a copy of a DEF with spare islands, changed so that the spare check must fail.
 import argparse
 import re
 import sys

@@ -252,8 +252,9 @@ $(ECO2)/final.gds: $(ECO2)/final.def $(call hashed,flow/stream.py) $(VIEWS)
 	    --picture $(ECO2)/layout.png --width 600
 
 # Parasitics of the ECO layout for our own clock and reset reports, extracted as sign-off extracts
+# They follow the database, whose date the hand-off views compare with theirs.
 eco2-extract: $(foreach corner,ss tt ff,$(ECO2)/final_$(corner).spef)
-$(ECO2)/final_%.spef: $(ECO2)/final.def $(call hashed,flow/extract.tcl)
+$(ECO2)/final_%.spef: $(ECO2)/final.def $(ECO2)/final.odb $(call hashed,flow/extract.tcl)
 	$(call logged,env EXTRACT_DEF=$(ECO2)/final.def EXTRACT_RC=$(if $(filter ss,$*),max,$(if $(filter tt,$*),nom,min)) \
 	    EXTRACT_SPEF=$@ openroad -threads 1 -no_splash -exit flow/extract.tcl,$(ECO2)/extract_$*.log)
 

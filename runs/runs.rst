@@ -290,3 +290,12 @@ and are estimates.
      - 0
      - insertion 2.901 ns, skew 0.496 at ss on sign-off's parasitics; 46,170 placed cells, 48.87% utilization (sign-off)
 
+   * - ECO 2 on release 1.4's final database (``eco2.rst``)
+     - 1ea2275
+     - routed (20 nets), filled as release 1.4
+     - +0.392 (sign-off)
+     - 0
+     - 0.144 (sign-off)
+     - none: the 20 changed nets were routed alone, with every other net held as special wiring
+     - 0
+     - 0 cells added, removed, resized or moved, 23 nets rerouted; 7 spares used

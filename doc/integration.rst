@@ -589,7 +589,8 @@ then ``core_rst_n`` at power-up, and resets each domain alone in mid-traffic.
   later, as the testbench checks. The host must then send a run of at least
   256 zero words before its first packet, and the block sends 256 zero words
   before its first packet (the interface section of the specification).
-  ``STATUS.ready`` rises by the 2,051st core edge after the release, once the
+  ``STATUS.ready`` rises at the 2,053rd core edge after ``core_rst_n`` rises,
+  or the 2,054th when the reset synchronizer takes a third edge, once the
   twiddle table is filled. Tuner samples that arrive before then are dropped
   and counted.
 - After ``tuner_rst_n`` rises, the tuner may send the ``tuner_sync`` bit of
@@ -901,7 +902,7 @@ the sign-off configuration and the constraints and fails on any difference.
      - func, shift
      - ``u_blend_fifo.storage*``
      - ``blend_words`` 6.0
-     - A word is written a core cycle before the write pointer that lets the audio end read it, and does not change until the read pointer frees its slot.
+     - A word is written at the same core edge as the write pointer that publishes it. The audio end reads it only after the pointer has passed two audio flops, and it does not change until the read pointer frees its slot.
    * - Tuner monitor toggle
      - tuner to core
      - ``synchroniser``

@@ -117,7 +117,7 @@ its own domain.
    * - ``tuner_rst_n``
      - The deserializer and the sample FIFO restart empty, through a handshake with the core so that the core never reads a stale or repeated entry. The core first reads every whole sample that the FIFO shows, so only the word in progress is lost. Nothing else in the core changes.
    * - ``audio_rst_n``
-     - The audio domain restarts: ``blend_valid`` falls at once and ``blend_quality`` clears. The blend FIFO and its holding register are emptied, without counting those words one by one. Words posted while the reset request is in force are dropped and counted in ``BLEND_DROPPED``.
+     - The audio domain restarts: ``blend_valid`` falls at once and ``blend_quality`` clears. The blend FIFO and its holding register are emptied, without counting those words one by one. Words posted while the blend FIFO's core end is closed are dropped and counted in ``BLEND_DROPPED``.
 
 The three tuner restart figures (from a clock restart, from a ``tuner_rst_n``
 release and from a ``core_rst_n`` release to the first tuner bit captured) are
@@ -155,7 +155,7 @@ and are skipped, so a header is never zero.
      - The payload words are written to consecutive registers from the address.
    * - 2
      - ``READ``
-     - No payload. ``Length`` registers from the address are read back in one ``READ_DATA`` packet. A length of 0 reads nothing and gives no packet.
+     - No payload. ``Length`` registers from the address are read back in one ``READ_DATA`` packet. The address counts up modulo 2^16, as for ``WRITE``. A length of 0 reads nothing and gives no packet.
    * - 3
      - ``INJECT``
      - Each payload word is one sample ``{I[31:16], Q[15:0]}``, taken in place of tuner samples while ``CONTROL.source`` is 1 and discarded otherwise.
@@ -172,7 +172,7 @@ the core is in reset.
 Packets take effect in stream order. A ``READ`` returns the values written by
 every earlier ``WRITE``. A write to ``CONTROL`` that changes ``source``, or sets
 ``restart``, restarts acquisition in the cycle after the write. Samples taken
-before the restart that have not yet entered the mixer's CORDIC are dropped,
+before the restart that have not yet left the mixer's CORDIC are dropped,
 so the first sample of the new acquisition is the first one taken after the
 write.
 
@@ -187,7 +187,12 @@ A run of 256 zeros cannot lie inside one packet, because a payload has at most
 255 words and a header is never zero. The host must send such a run after every
 core reset (a run sent by a host that was reset too is harmless). The output
 does the same: after every core reset it sends 256 zero words before its first
-packet, so that a host whose result packet was cut short can resynchronize.
+packet. The output sends zero words between packets at no other time, and a
+host that meets one where a header is due learns of the reset. A host that was
+still counting the payload of a packet cut by the reset takes the first words
+of the run as the rest of that payload. That packet may therefore end in zeros
+that stand for the words that the reset cut, and at least one zero word of the
+run still follows it.
 
 Results
 -------
@@ -240,8 +245,9 @@ Registers are 32 bits. Reads of an unlisted address return 0 and writes to it
 are ignored. Read-only registers ignore writes. Counters are cleared only by
 core reset. ``PARTIAL_WORDS``, ``SAMPLES_DROPPED``, ``BLEND_OVERWRITES`` and
 ``BLEND_DROPPED`` are 16 bits wide, read in bits 15:0 with 0 above, and wrap.
-``SAMPLES_ACCEPTED`` and ``BAD_PACKETS`` are 32 bits wide and wrap.
-``RESULTS_DROPPED`` stops at its maximum.
+``SAMPLES_ACCEPTED``, ``BAD_PACKETS`` and ``RESULTS_DROPPED`` are 32 bits wide.
+``SAMPLES_ACCEPTED`` wraps. ``BAD_PACKETS`` and ``RESULTS_DROPPED`` stop at
+their maximum.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +264,7 @@ core reset. ``PARTIAL_WORDS``, ``SAMPLES_DROPPED``, ``BLEND_OVERWRITES`` and
    * - 0x0001
      - ``STATUS``
      - RO
-     - 0 ``ready`` (twiddle table filled), 1 ``tuner_clock`` (tuner clock present, no hold), 2 ``locked``, 3 ``block_sync``, 4 ``audio_ready`` (the audio end of the blend FIFO is out of reset)
+     - 0 ``ready`` (twiddle table filled), 1 ``tuner_clock`` (no hold, so 1 from core reset until the tuner clock has run and then been missing for 16 core cycles), 2 ``locked``, 3 ``block_sync``, 4 ``audio_ready`` (the audio end of the blend FIFO is out of reset)
    * - 0x0002
      - ``CONTROL``
      - RW
@@ -298,7 +304,7 @@ core reset. ``PARTIAL_WORDS``, ``SAMPLES_DROPPED``, ``BLEND_OVERWRITES`` and
    * - 0x0015
      - ``BLEND_DROPPED``
      - RO
-     - Quality words posted while the audio reset request was in force.
+     - Quality words posted while the blend FIFO's core end is closed, from within 4 core cycles of ``audio_rst_n`` falling (at once with core reset) until it reopens.
    * - 0x0016
      - ``RESULTS_DROPPED``
      - RO
@@ -313,7 +319,7 @@ Quality word to the blend
 
 A posted quality word is delivered exactly once and in order. When the blend
 FIFO is full, the newest word waits in a holding register and a later word
-overwrites it (counted in ``BLEND_OVERWRITES``). A word posted while the audio
-reset request is in force is dropped and counted. An audio reset discards what
+overwrites it (counted in ``BLEND_OVERWRITES``). A word posted while the blend
+FIFO's core end is closed is dropped and counted. An audio reset discards what
 the FIFO and the holding register hold. The word's layout is given in the
 quality section of the specification.

@@ -1451,7 +1451,6 @@ Not covered
   the host unit run covers.
 - Live symbols through to a ``QUALITY`` report. The only live window
   (``ring_stop``) is abandoned at its stop by design.
-- Counter saturation. The interface says that counters stop at their
-  maximum, while the clocking section says that the front-end and blend
-  counters wrap, and ``PARTIAL_WORDS``, ``SAMPLES_DROPPED`` and the blend
-  counters are 16 bits wide. No run comes near either limit.
+- Counters at their limit. No run comes near the 16-bit or 32-bit limit at
+  which a counter wraps or, for ``BAD_PACKETS`` and ``RESULTS_DROPPED``, stops
+  (interface, Registers).

@@ -288,7 +288,7 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -254,15 +254,15 @@
+@@ -260,15 +260,15 @@
     * - 0x0000
       - ``ID``
       - RO
@@ -297,8 +297,8 @@
     * - 0x0001
       - ``STATUS``
       - RO
--     - 0 ``ready`` (twiddle table filled), 1 ``tuner_clock`` (tuner clock present, no hold), 2 ``locked``, 3 ``block_sync``, 4 ``audio_ready`` (the audio end of the blend FIFO is out of reset)
-+     - 0 ``ready`` (twiddle table filled), 1 ``tuner_clock`` (tuner clock present, no hold), 2 ``locked``, 3 ``block_sync``, 4 ``audio_ready`` (the audio end of the blend FIFO is out of reset), 5 ``lock_lost`` (the lock fell since the last restart or clear, set and clear rules in the specification, section Registers), 7:6 reserved, read 0
+-     - 0 ``ready`` (twiddle table filled), 1 ``tuner_clock`` (no hold, so 1 from core reset until the tuner clock has run and then been missing for 16 core cycles), 2 ``locked``, 3 ``block_sync``, 4 ``audio_ready`` (the audio end of the blend FIFO is out of reset)
++     - 0 ``ready`` (twiddle table filled), 1 ``tuner_clock`` (no hold, so 1 from core reset until the tuner clock has run and then been missing for 16 core cycles), 2 ``locked``, 3 ``block_sync``, 4 ``audio_ready`` (the audio end of the blend FIFO is out of reset), 5 ``lock_lost`` (the lock fell since the last restart or clear, set and clear rules in the specification, section Registers), 7:6 reserved, read 0
     * - 0x0002
       - ``CONTROL``
       - RW

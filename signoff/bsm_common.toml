@@ -177,7 +177,7 @@ reason = "blend FIFO read pointer, Gray coded, audio to core through two core fl
 [[crossing]]
 scheme = "qualified"
 from = ["u_blend_fifo.storage*"]
-reason = "blend FIFO words are written a core cycle before the write pointer that lets the audio end read them, and stay unchanged until the read pointer frees them"
+reason = "a blend FIFO word is written at the same core edge as the write pointer that publishes it, reaches the audio end two audio cycles later through the pointer synchronizer, and stays unchanged until the read pointer frees it"
 
 [[crossing]]
 scheme = "synchroniser"

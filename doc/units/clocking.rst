@@ -332,7 +332,9 @@ holding register (those reset only when both ``core_rst_n`` and
 blend sees ``blend_valid`` fall at an ``audio_clk`` edge and ``blend_quality``
 keep its value. The core end closes at once with core reset and within 4 core
 cycles of ``audio_rst_n``. With ``audio_clk`` running it reopens at most 50 core
-cycles after the release of ``audio_rst_n`` (the testbench measures 40).
+cycles after the release of ``audio_rst_n`` (the testbench measures 40) and,
+after ``core_rst_n`` alone, at most 44 core cycles after its release or 72
+after its assertion, whichever is later.
 
 Resets alone
 ~~~~~~~~~~~~

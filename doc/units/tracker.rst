@@ -283,8 +283,9 @@ Timing loop
 -----------
 
 The aligned terms t of all measured symbols add up in T over a window of 8
-symbols. At the end of a window, and only while locked, the divider gives
-``q = |Im T| / Re T`` and the tracker slips when ``q >= 30``:
+measured symbols, so the first window after a restart is symbols 1 to 8. At the
+end of a window, and only while locked, the divider gives ``q = |Im T| / Re T``
+and the tracker slips when ``q >= 30``:
 
 - ``Im T > 0`` (the window is late) gives 11, one sample shorter.
 - ``Im T < 0`` gives 01, one sample longer.
@@ -292,10 +293,10 @@ symbols. At the end of a window, and only while locked, the divider gives
 A late window of d samples turns neighbouring references by
 ``2 pi 19 d / 2048``, so the threshold 30/1024 is d = 0.503 samples. T is
 cleared at every window end. The symbol after a slip decision still has the
-old window, so its terms are left out and the next window starts after it. At
-most one slip every 9 symbols follows a drift of 0.111 samples per symbol, or a
-sample clock 51 ppm off. The estimate is unambiguous for offsets below 53
-samples.
+old window, so its terms are left out, it does not count among the 8, and the
+next window starts after it. At most one slip every 9 symbols follows a drift
+of 0.111 samples per symbol, or a sample clock 51 ppm off. The estimate is
+unambiguous for offsets below 53 samples.
 
 A slip decided from symbol n lengthens or shortens symbol n+2, whose window is
 then one sample away from that of symbol n+1. In symbol n+2 the tracker turns

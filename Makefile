@@ -1,6 +1,7 @@
 include tools/tools.mk
 
-.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-early check-crossings clean
+.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-bench-delivered eco3-unit signoff-early \
+    check-crossings clean
 
 all: test
 
@@ -18,33 +19,38 @@ bench: cases
 
 test: unit bench
 
-# ECO 2
-# Release 1.4's sources stay as committed. The patches in eco/ are applied in name order to a copy,
-# and a design description of its own points into the copy. Any hunk that does not apply exactly
-# fails the target.
-ECO2_SOURCES := $(shell git ls-files rtl tb model doc design.json constraints tests)
-ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
+# ECOS
+# Release 1.4's sources stay as committed. An ECO's patches, those of the ECOs before it first, are
+# applied in the order given to a copy, and a design description of its own points into the copy. Any
+# hunk that does not apply exactly fails the target.
+ECO_SOURCES := $(shell git ls-files rtl tb model doc design.json constraints tests)
+ECO_PATCHES_eco2 := eco/bench.patch eco/function.patch
+ECO_PATCHES_eco3 := $(ECO_PATCHES_eco2) eco/eco3_sweep.patch eco/eco3_function.patch eco/eco3_bench.patch
 
-.PHONY: eco2-source
-eco2-source: $(ECO2)/design.json
+.PHONY: eco2-source eco3-source
+eco2-source: build/eco2/design.json
+eco3-source: build/eco3/design.json
 
-$(ECO2)/design.json: $(ECO2)/sources.txt $(call hashed,$(ECO2_SOURCES) $(ECO2_PATCHES) eco/design_json.py)
-	rm -rf $(ECO2)/src $@
-	mkdir -p $(ECO2)/src
-	cp --parents $(ECO2_SOURCES) $(ECO2)/src
-	@for patch in $(ECO2_PATCHES); do \
+build/eco2/design.json: $(call hashed,$(ECO_PATCHES_eco2))
+build/eco3/design.json: $(call hashed,$(ECO_PATCHES_eco3))
+build/eco%/design.json: build/eco%/sources.txt $(call hashed,$(ECO_SOURCES) eco/design_json.py)
+	rm -rf $(@D)/src $@
+	mkdir -p $(@D)/src
+	cp --parents $(ECO_SOURCES) $(@D)/src
+	@for patch in $(ECO_PATCHES_eco$*); do \
 	    echo "patch $$patch"; \
-	    patch -d $(ECO2)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	    patch -d $(@D)/src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
 	done
-	@leftover=$$(find $(ECO2)/src -name '*.orig' -o -name '*.rej'); \
+	@leftover=$$(find $(@D)/src -name '*.orig' -o -name '*.rej'); \
 	if [ -n "$$leftover" ]; then echo "left by patch: $$leftover"; exit 1; fi
-	python3 eco/design_json.py $(ECO2)/src --out $@
+	python3 eco/design_json.py $(@D)/src --out $@
 
 # The list of sources and patches, rewritten only when it changes, so that a file added or removed
 # also redoes the copy.
-$(ECO2)/sources.txt: FORCE
+.PRECIOUS: build/eco%/sources.txt
+build/eco%/sources.txt: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO2_SOURCES) $(ECO2_PATCHES) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+	@printf '%s\n' $(ECO_SOURCES) $(ECO_PATCHES_eco$*) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 # Our own checks, each shown failing on a bad input. The floorplan check's bad inputs need the placed
 # layout, so check-floorplan runs them in the flow part.
@@ -74,6 +80,15 @@ BENCH_JOBS ?= 12
 signoff-bench:
 	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/bench
 
+# The delivered release, 1.6, is release 1.4 with ECO 2 and ECO 3. Its RTL and bench are the patched copy.
+DELIVERED := eco3
+signoff-bench-delivered: build/$(DELIVERED)/design.json
+	$(SIGNOFF) run signoff/bsm_$(DELIVERED).toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
+	    --out build/signoff/bench_$(DELIVERED)
+
+eco3-unit:
+	sh tests/eco3/run.sh --unit
+
 signoff-early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
 
@@ -93,7 +108,7 @@ check-spares: $(BUILD)/final.def
 	python3 flow/check_spares.py $(BUILD)/final.def --islands $(BUILD)/spare_islands.txt
 	sh tests/spares/run.sh $(BUILD)/final.def $(BUILD)/spare_islands.txt
 
-ci: unit selftests signoff-bench ci-flow
+ci: unit selftests signoff-bench signoff-bench-delivered eco3-unit ci-flow
 
 clean:
 	rm -rf build/*

@@ -910,13 +910,13 @@ the sign-off configuration and the constraints and fails on any difference.
      - ``u_tuner_monitor.toggle``
      - ``sync_inputs`` 6.0, ``sync_second`` 1.8
      - Changes at every tuner edge. Two core flops watch it, and 16 quiet core cycles mean a stopped clock.
-   * - Word-in-progress flag
+   * - Open-word flag
      - tuner to core
      - ``synchroniser``
      - func, shift
-     - ``u_tuner_rx.word_active``
+     - ``spare_4_sdfrtp_0``, the flop of u_tuner_rx.word_open since release 1.6
      - ``sync_inputs`` 6.0, ``sync_second`` 1.8
-     - Stable while the tuner clock is stopped. The core reads it only after it has found the clock missing.
+     - Static from the moment the hold's reset reaches the deserializer until the FIFO's write end is cleared, at least four core cycles after the hold rises. The monitor judges it as its first flop took it two cycles after the hold rose.
    * - Blend FIFO handshake
      - core to audio, audio to core
      - ``synchroniser``

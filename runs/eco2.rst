@@ -6,7 +6,7 @@ ECO 2 adds ``STATUS`` bit 5 ``lock_lost`` and ``CONTROL`` bit 9
 1.4's final database and in the metal layers alone. The function and its
 reasons are in the specification's section on registers of the patched copy
 (``eco/function.patch``). The layout script is ``flow/eco2.tcl``, and
-``flow/eco2_route.py`` with ``flow/eco2_route.tcl`` routes the changed nets
+``flow/eco_route.py`` with ``flow/eco_route.tcl`` routes the changed nets
 while every other wire is held.
 
 Mapping

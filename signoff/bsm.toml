@@ -5,3 +5,9 @@ design = "design.json"
 synth = "build/bsm/synth/synth.v"
 def = "build/bsm/final.def"
 gds = "build/bsm/final.gds"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tuner_rx.word_active"]
+reason = "the deserializer's word flag is stable while the tuner clock is stopped, and the core samples it only after it has found the clock missing"

@@ -186,11 +186,6 @@ reason = "the tuner monitor's toggle changes on every tuner clock and is watched
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tuner_rx.word_active"]
-reason = "the deserializer's word flag is stable while the tuner clock is stopped, and the core samples it only after it has found the clock missing"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_clock_reset.blend_release", "u_clock_reset.blend_stop"]
 reason = "handshake between the core and audio ends of the blend FIFO around an audio reset, one level each way"
 

@@ -36,3 +36,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 30
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tuner_rx.word_active"]
+reason = "the deserializer's word flag is stable while the tuner clock is stopped, and the core samples it only after it has found the clock missing"

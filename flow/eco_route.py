@@ -167,7 +167,7 @@ def hold(args):
            + text[send.start():start.start()]
            + f"NETS {len(plain)} ;\n" + "".join(plain) + text[end.start():])
     open(args.out, "w").write(out)
-    print(f"eco2_route: {len(special)} nets held as special wiring, {len(plain)} plain, "
+    print(f"eco_route: {len(special)} nets held as special wiring, {len(plain)} plain, "
           f"{len(changed)} of them changed")
 
 
@@ -198,7 +198,7 @@ def splice(args):
             entry = entry.rstrip().rstrip(";").rstrip() + "\n      " + wiring[name].rstrip() + "\n"
         out.append(entry)
     open(args.out, "w").write(text[:start.end()] + "\n" + "".join(out) + text[end.start():])
-    print(f"eco2_route: routes of {len(wiring)} changed nets spliced into {args.out}")
+    print(f"eco_route: routes of {len(wiring)} changed nets spliced into {args.out}")
 
 
 def main():
@@ -217,7 +217,7 @@ def main():
     try:
         hold(args) if args.command == "hold" else splice(args)
     except (Fail, OSError, ValueError, IndexError) as error:
-        print(f"eco2_route: FAIL {error}")
+        print(f"eco_route: FAIL {error}")
         return 1
     return 0
 

@@ -153,9 +153,9 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds .lef) \
     $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bsm_top_$(corner).spef \
         $(foreach mode,$(MODES),$(HANDOFF_DIR)/bsm_top_$(mode)_$(corner).lib $(HANDOFF_DIR)/bsm_$(mode)_$(corner).sdc))
 
-# At the top level it also writes ECO 2's views, in a folder of their own.
-ECO2_HANDOFF ?= yes
-handoff: $(HANDOFF) $(if $(filter yes,$(ECO2_HANDOFF)),eco2-handoff)
+# At the top level it also writes the views of the delivered release, ECO 3, in a folder of their own.
+ECO_HANDOFF ?= yes
+handoff: $(HANDOFF) $(if $(filter yes,$(ECO_HANDOFF)),eco3-handoff)
 
 $(HANDOFF_DIR)/bsm_top.v: $(HANDOFF_DB:.odb=.v)
 $(HANDOFF_DIR)/bsm_top.def: $(HANDOFF_DB:.odb=.def)
@@ -212,51 +212,67 @@ signoff: $(BUILD)/final.gds $(HANDOFF)
 	$(PNR_RUN) flow/check_outline.tcl > $(BUILD)/floorplan_outline.log 2>&1 || status=1; \
 	grep -h "^FAIL\|^check_outline:" $(BUILD)/floorplan_outline.log || tail -20 $(BUILD)/floorplan_outline.log; \
 	python3 flow/check_crossings.py || status=1; \
-	$(MAKE) -f tests/handoff/Makefile check ECO2_HANDOFF=no || status=1; \
-	$(MAKE) -f tests/handoff/Makefile selftest ECO2_HANDOFF=no || status=1; \
-	$(MAKE) signoff-eco2 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) -f tests/handoff/Makefile check ECO_HANDOFF=no || status=1; \
+	$(MAKE) -f tests/handoff/Makefile selftest ECO_HANDOFF=no || status=1; \
+	$(MAKE) signoff-eco3 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 include $(TOOLS_DIR)equiv_place.mk
 include $(TOOLS_DIR)equiv_1.3.mk
 
-# ECO 2
-# The patched RTL is synthesized as release 1.4's was. The layout changes release 1.4's final database
-# in connections alone, routes the changed nets in a session that holds every other wire as special
-# wiring, and splices their routes back into the patched DEF.
+# METAL-ONLY ECOS
+# An ECO's patched RTL is synthesized as release 1.4's was. Its layout changes the final database of the
+# release before it in connections alone, routes the changed nets in a session that holds every other
+# wire as special wiring, and splices their routes back into the patched DEF. ECO 2 starts from release
+# 1.4 and ECO 3 from ECO 2.
 ECO2 := build/eco2
-ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2)/design.json)
-.PHONY: eco2-synth eco2 eco2-gds eco2-extract
+ECO3 := build/eco3
+ECO_BASE_eco2 := $(BUILD)
+ECO_BASE_eco3 := $(ECO2)
+eco_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json)
+.PHONY: eco2-synth eco2 eco2-gds eco2-extract eco3-synth eco3 eco3-gds eco3-extract
 
 eco2-synth: $(ECO2)/synth/synth.v
-$(ECO2)/synth/synth.v: $(ECO2)/design.json $(call hashed,tools/synth.tcl constraints/bsm_func.sdc) $(VIEWS)
-	$(call logged,$(SYNTH) tools/synth.tcl $(ECO2)/synth $(BUILD)/views $(TOP) constraints/bsm_func.sdc $(ECO2_RTL),$(ECO2)/synth.log)
-	@grep -h 'FLOW-040' $(ECO2)/synth.log || true
-
+eco3-synth: $(ECO3)/synth/synth.v
 eco2: $(ECO2)/final.odb
-$(ECO2)/patched.def $(ECO2)/changed_nets.txt $(ECO2)/used_spares.txt &: $(BUILD)/final.odb $(call hashed,flow/eco2.tcl)
-	$(call logged,$(PNR_RUN) flow/eco2.tcl,$(ECO2)/eco2.log)
-	@grep -h "^eco2:" $(ECO2)/eco2.log
-$(ECO2)/final.def: $(ECO2)/patched.def $(call hashed,flow/eco2_route.py flow/eco2_route.tcl)
-	python3 flow/eco2_route.py hold $(ECO2)/patched.def $(ECO2)/changed_nets.txt $(ECO2)/scratch.def
-	$(call logged,$(PNR_RUN) flow/eco2_route.tcl,$(ECO2)/route.log)
-	@grep -h "DRT-0199\|ANT-000" $(ECO2)/route.log | tail -3
-	python3 flow/eco2_route.py splice $(ECO2)/patched.def $(ECO2)/routed_scratch.def $(ECO2)/changed_nets.txt $(ECO2)/final.def
-	rm -f $(ECO2)/scratch.def $(ECO2)/routed_scratch.def
-$(ECO2)/final.odb $(ECO2)/final.v &: $(ECO2)/final.def $(call hashed,flow/eco2_views.tcl)
-	$(call logged,$(PNR_RUN) flow/eco2_views.tcl,$(ECO2)/views.log)
-
+eco3: $(ECO3)/final.odb
 eco2-gds: $(ECO2)/final.gds
-$(ECO2)/final.gds: $(ECO2)/final.def $(call hashed,flow/stream.py) $(VIEWS)
-	python3 flow/stream.py $(ECO2)/final.def $(ECO2)/final.gds --views $(BUILD)/views \
-	    --picture $(ECO2)/layout.png --width 600
-
-# Parasitics of the ECO layout for our own clock and reset reports, extracted as sign-off extracts
-# They follow the database, whose date the hand-off views compare with theirs.
+eco3-gds: $(ECO3)/final.gds
 eco2-extract: $(foreach corner,ss tt ff,$(ECO2)/final_$(corner).spef)
-$(ECO2)/final_%.spef: $(ECO2)/final.def $(ECO2)/final.odb $(call hashed,flow/extract.tcl)
-	$(call logged,env EXTRACT_DEF=$(ECO2)/final.def EXTRACT_RC=$(if $(filter ss,$*),max,$(if $(filter tt,$*),nom,min)) \
-	    EXTRACT_SPEF=$@ openroad -threads 1 -no_splash -exit flow/extract.tcl,$(ECO2)/extract_$*.log)
+eco3-extract: $(foreach corner,ss tt ff,$(ECO3)/final_$(corner).spef)
+
+define eco_layout
+$(1)/synth/synth.v: $(1)/design.json $$(call hashed,tools/synth.tcl constraints/bsm_func.sdc) $$(VIEWS)
+	$$(call logged,$$(SYNTH) tools/synth.tcl $(1)/synth $$(BUILD)/views $$(TOP) constraints/bsm_func.sdc $$(call eco_rtl,$(1)),$(1)/synth.log)
+	@grep -h 'FLOW-040' $(1)/synth.log || true
+
+$(1)/patched.def $(1)/changed_nets.txt $(1)/used_spares.txt &: $(2)/final.odb $$(call hashed,flow/$(3).tcl flow/eco_common.tcl)
+	$$(call logged,$$(PNR_RUN) flow/$(3).tcl,$(1)/$(3).log)
+	@grep -h "^$(3):" $(1)/$(3).log
+
+$(1)/final.def: $(1)/patched.def $$(call hashed,flow/eco_route.py flow/eco_route.tcl)
+	python3 flow/eco_route.py hold $(1)/patched.def $(1)/changed_nets.txt $(1)/scratch.def
+	$$(call logged,env ECO_DIR=$(1) $$(PNR_RUN) flow/eco_route.tcl,$(1)/route.log)
+	@grep -h "DRT-0199\|ANT-000" $(1)/route.log | tail -3
+	python3 flow/eco_route.py splice $(1)/patched.def $(1)/routed_scratch.def $(1)/changed_nets.txt $(1)/final.def
+	rm -f $(1)/scratch.def $(1)/routed_scratch.def
+
+$(1)/final.odb $(1)/final.v &: $(1)/final.def $$(call hashed,flow/eco_views.tcl)
+	$$(call logged,env ECO_DIR=$(1) $$(PNR_RUN) flow/eco_views.tcl,$(1)/views.log)
+
+$(1)/final.gds: $(1)/final.def $$(call hashed,flow/stream.py) $$(VIEWS)
+	python3 flow/stream.py $(1)/final.def $(1)/final.gds --views $$(BUILD)/views \
+	    --picture $(1)/layout.png --width 600
+
+# Parasitics for our own clock and reset reports, extracted as sign-off extracts. They follow the
+# database, whose date the hand-off views compare with theirs.
+$(1)/final_%.spef: $(1)/final.def $(1)/final.odb $$(call hashed,flow/extract.tcl)
+	$$(call logged,env EXTRACT_DEF=$(1)/final.def EXTRACT_RC=$$(if $$(filter ss,$$*),max,$$(if $$(filter tt,$$*),nom,min)) \
+	    EXTRACT_SPEF=$$@ openroad -threads 1 -no_splash -exit flow/extract.tcl,$(1)/extract_$$*.log)
+endef
+
+$(eval $(call eco_layout,$(ECO2),$(ECO_BASE_eco2),eco2))
+$(eval $(call eco_layout,$(ECO3),$(ECO_BASE_eco3),eco3))
 
 # ECO 2 SIGN-OFF
 # The sign-off command on the ECO layout, then our own checks of it: the scan flush through the new
@@ -267,7 +283,7 @@ SIGNOFF_ECO2_OUT := build/signoff/eco2
 .PHONY: signoff-eco2 eco2-handoff
 
 eco2-handoff: $(ECO2)/final.odb $(ECO2)/final.gds eco2-extract
-	$(MAKE) handoff HANDOFF_DIR=$(ECO2)/handoff HANDOFF_DB=$(ECO2)/final.odb ECO2_HANDOFF=no
+	$(MAKE) handoff HANDOFF_DIR=$(ECO2)/handoff HANDOFF_DB=$(ECO2)/final.odb ECO_HANDOFF=no
 
 signoff-eco2: $(ECO2)/final.gds $(ECO2)/synth/synth.v eco2-extract eco2-handoff
 	@status=0; \
@@ -290,6 +306,49 @@ signoff-eco2: $(ECO2)/final.gds $(ECO2)/synth/synth.v eco2-extract eco2-handoff
 	done; \
 	python3 flow/check_spares.py $(ECO2)/final.def --islands $(BUILD)/spare_islands.txt --used $(ECO2)/used_spares.txt || status=1; \
 	python3 flow/pin_map.py $(ECO2)/final.def --check doc/integration.rst || status=1; \
-	$(MAKE) -f tests/handoff/Makefile check HANDOFF_DIR=$(ECO2)/handoff HANDOFF_DB=$(ECO2)/final.odb ECO2_HANDOFF=no \
+	$(MAKE) -f tests/handoff/Makefile check HANDOFF_DIR=$(ECO2)/handoff HANDOFF_DB=$(ECO2)/final.odb ECO_HANDOFF=no \
 	    OUT=$(CURDIR)/$(ECO2)/handoff_check || status=1; \
+	exit $$status
+
+# ECO 3 SIGN-OFF
+# The sign-off command on the ECO layout, then our own checks of it: the scan flush through the new
+# flops, their edges in the clock report, recovery and removal at their reset pins, the spares left,
+# the clocking unit bench with the gap sweep, and the four-state run of the patched RTL and netlist.
+ECO3_FLOPS = $(shell grep _sdf $(ECO3)/used_spares.txt)
+SIGNOFF_ECO3_OUT := build/signoff/eco3
+.PHONY: signoff-eco3 eco3-handoff
+
+eco3-handoff: $(ECO3)/final.odb $(ECO3)/final.gds eco3-extract
+	$(MAKE) handoff HANDOFF_DIR=$(ECO3)/handoff HANDOFF_DB=$(ECO3)/final.odb ECO_HANDOFF=no
+
+$(ECO3)/used_spares_all.txt: $(ECO2)/used_spares.txt $(ECO3)/used_spares.txt
+	cat $^ > $@
+
+signoff-eco3: $(ECO3)/final.gds $(ECO3)/synth/synth.v $(ECO3)/used_spares_all.txt eco3-extract eco3-handoff
+	@status=0; \
+	echo "== sign-off of bsm_eco3"; \
+	$(SIGNOFF) run signoff/bsm_eco3.toml -j $(THREADS) --out $(SIGNOFF_ECO3_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== own checks of the ECO 3 layout"; \
+	python3 flow/ir_rails.py $(SIGNOFF_ECO3_OUT)/ir || status=1; \
+	sh tests/scan/run.sh $(ECO3)/final.v $(ECO3)/used_spares_all.txt || status=1; \
+	sh tests/eco3/run.sh --four-state $(ECO3)/final.v || status=1; \
+	sh tests/eco3/run.sh || status=1; \
+	for corner in ss tt ff; do \
+	    env CLOCK_CORNER=$$corner CHECK_DB=$(ECO3)/final.odb CLOCK_STAGE=final CHECK_OUT=$(ECO3) $(PNR_RUN) flow/clock_report.tcl \
+	        > $(ECO3)/final_clocks_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^clock_report:" $(ECO3)/final_clocks_$$corner.log || tail -20 $(ECO3)/final_clocks_$$corner.log; \
+	    for flop in $(ECO3_FLOPS); do \
+	        grep -h "^$$flop/CLK .* rising " $(ECO3)/final_sinks_$$corner.txt || { echo "no rising edge at $$flop/CLK"; status=1; }; \
+	    done; \
+	done; \
+	for corner in ss ff; do \
+	    env CLOCK_CORNER=$$corner CHECK_DB=$(ECO3)/final.odb CLOCK_STAGE=final CHECK_OUT=$(ECO3) \
+	        RESET_PINS="$(addsuffix /RESET_B,$(ECO3_FLOPS))" \
+	        $(PNR_RUN) flow/reset_timing.tcl > $(ECO3)/final_resets_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^reset_timing:\|spare_" $(ECO3)/final_resets_$$corner.log || tail -20 $(ECO3)/final_resets_$$corner.log; \
+	done; \
+	python3 flow/check_spares.py $(ECO3)/final.def --islands $(BUILD)/spare_islands.txt --used $(ECO3)/used_spares_all.txt || status=1; \
+	python3 flow/pin_map.py $(ECO3)/final.def --check doc/integration.rst || status=1; \
+	$(MAKE) -f tests/handoff/Makefile check HANDOFF_DIR=$(ECO3)/handoff HANDOFF_DB=$(ECO3)/final.odb ECO_HANDOFF=no \
+	    OUT=$(CURDIR)/$(ECO3)/handoff_check || status=1; \
 	exit $$status

@@ -1213,6 +1213,78 @@ window closes is not tested either. The runs of the patched bench take about
 48 to 50 s in all, against about 42 s before, which is over the 40 s at which
 the sign-off notes that gate-level and mutant runs get slow.
 
+ECO 3 checks
+------------
+
+ECO 3's test changes stand in three patches that apply after ECO 2's, with
+the function between them:
+
+- ``eco/eco3_sweep.patch`` adds ``gap_sweep`` to the clocking unit bench,
+  written from the rule that a word is delivered or counted as partial, never
+  both. One word's last edge comes 15 to 24 core cycles after the one before,
+  in quarters of a cycle from 16 to 22 and at random phase, after its 15th bit
+  and again after its 8th. Where the 16th edge came before the hold, the word
+  must be delivered once with its data and not counted; where the hold came
+  first, counted once and not delivered. On release 1.5's RTL it fails at
+  17.25 to 19.75 cycles after the 15th bit, the word written, delivered and
+  counted (seeds 100 to 139, every seed failing from 18.00 to 19.00).
+- ``eco/eco3_bench.patch`` adds a check, in every run of the clocking unit
+  bench, that each ``partial_word`` pulse comes four core cycles after the
+  hold rose, four stops in mid-word whose clock returns for 1 to 4 edges
+  before the next stop (``stops``), and ``tuner_rst_n`` falling 10 to 24 core
+  cycles after the last edge of a stop in mid-word (``tuner_reset``), where
+  the word counts only if the core end was not yet busy when the hold rose.
+  In the top-level bench's ``clock_stop`` runs, after the 40 random stops,
+  the clock stops in mid-word at bit 1, 8 and 15, returns for 1, 2 and 3
+  edges and stops again. ``PARTIAL_WORDS`` is read after every stop and must
+  rise by one at the first and not at the second, and the final counters
+  stay exact. This adds about 1,350 core cycles to each run.
+- The function patch changes the ``ID`` that the top-level and four-state
+  benches expect to 0x4253_4D03.
+
+``tests/eco3/run.sh`` runs the clocking unit bench and the top-level and
+four-state benches on the patched copy, runs the unit bench with the sweep on
+release 1.5's RTL, where it must fail by a double count, and applies six
+faults to the mend, each of which must fail the unit bench with its own error,
+and a seventh, ``open_reset_unwired`` (the word flag's clear tied off in
+``bsm_top``), which only the top-level ``clock_stop`` run can see. ``--unit``
+runs the unit parts alone, in CI. The whole script took 3.5 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Fault
+     - What it changes, and what finds it
+   * - ``judged_late``, ``judged_early``
+     - the judgement a cycle later (the hold's term inverted) or a cycle earlier; the four-cycle check
+   * - ``busy_ignored``
+     - a hold counts while the core end is busy; ``tuner_rst_n`` before the hold
+   * - ``flag_ignored``
+     - every hold counts a word; the gap sweep
+   * - ``open_cleared_by_reset``
+     - ``word_open`` follows ``word_active`` through the reset; the gap sweep
+   * - ``open_frozen_in_reset``
+     - ``word_open`` changes only while ``word_active`` is high; short restarts between two stops
+
+The ``word_active``
+term of ``word_open``'s enable cannot be seen in a zero-delay simulation: the
+reset clears ``word_active`` in the same step, so an enable of ``rst_n``
+alone behaves alike, and a formal comparison of the two deserializers found
+them equal. It matters only for a tuner edge between the reset's arrival at
+``word_open`` and ``word_active`` clearing.
+
+Not met, and listed: a ``tuner_rst_n`` pulse of about 5 ns in mid-word, which
+``u_sync_tuner_reset`` misses, followed by a clock stop within two tuner edges
+adds one to ``PARTIAL_WORDS`` for the word that the pulse dropped. A probe of
+the top-level bench showed it after 0, 1 and 2 edges, and not after 3, and
+the same probe passes on release 1.5's RTL. The pulse resets the deserializer
+but starts no clear, so ``word_open`` keeps the word until the deserializer
+runs again. The patched clocking section says so. Closing it needs
+``word_open`` reset through a synchronizer of its own from ``tuner_rst_n``,
+which no spare combination near the deserializer gives without new
+constraint entries, so ECO 3 leaves it. No project run covers the case.
+
 Status
 ------
 

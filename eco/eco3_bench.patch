@@ -1,3 +1,79 @@
+diff --git a/tb/bsm_tb.sv b/tb/bsm_tb.sv
+index a28ca06..c69d22d 100644
+--- a/tb/bsm_tb.sv
++++ b/tb/bsm_tb.sv
+@@ -1785,12 +1785,54 @@ module bsm_tb;
+     tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_RESTART;
+   endtask
+ 
++  // Stop in mid-word, restart for only a few edges and stop again. No bit can be captured before
++  // edge 4 of a restart, so the second stop must find no word to count, although the deserializer
++  // was still held in reset with the first stop's word open.
++  task automatic tuner_short_restart(input int phase, input int edges, inout logic [31:0] partial_words);
++    string what;
++    int partials_before;
++    logic [31:0] partial;
++    what = $sformatf("%0d-edge restart after a stop at bit %0d", edges, phase);
++    partials_before = tuner_partials;
++
++    // First stop
++    wait_tuner_phase(phase);
++    #20.0;
++    stop_tuner_clock();
++    wait_cycles(TUNER_RESTART_STOP);
++    check(tuner_partials == partials_before + 1, {what, ": the serializer gave up no word at the first stop"});
++    read_reg(REG_PARTIAL_WORDS, partial);
++    check(partial - partial_words == 1,
++          $sformatf("%s: PARTIAL_WORDS rose by %0d at the first stop, expected 1", what, int'(partial - partial_words)));
++    partial_words = partial;
++
++    // Short restart and second stop
++    #(core_period * 0.4);
++    start_tuner_clock();
++    tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_RESTART;
++    repeat (edges) @(posedge tuner_clk);
++    stop_tuner_clock();
++    wait_cycles(TUNER_RESTART_STOP);
++    check(tuner_partials == partials_before + 1, {what, ": the serializer gave up a word at the second stop"});
++    read_reg(REG_PARTIAL_WORDS, partial);
++    check(partial == partial_words,
++          $sformatf("%s: PARTIAL_WORDS rose by %0d at the second stop, expected 0", what, int'(partial - partial_words)));
++    partial_words = partial;
++
++    // Normal restart
++    #(core_period * 0.4);
++    start_tuner_clock();
++    tuner_start_edge = tuner_edges + TUNER_FIRST_EDGE_RESTART;
++    wait_tuner_words(2);
++  endtask
++
+   task automatic test_clock_stop();
+     int first_cycle;
+     int first_posted;
+     int first_delivered;
+     logic [31:0] overwrites;
+     logic [31:0] dropped;
++    logic [31:0] partial_words;
+     tuner_enable = 1'b1;
+     host_gap_percent = 20;
+     host_ready_percent = 70;
+@@ -1832,6 +1874,16 @@ module bsm_tb;
+     note($sformatf("%0d tuner_clk stops (%0d in mid-word) and %0d audio_clk stops in %0d core cycles",
+                    tuner_stops, tuner_mid_word_stops, audio_stops, int'(cycle) - first_cycle));
+     check(int'(cycle) - first_cycle <= 50000, "the stops took more than 50,000 core cycles");
++
++    // Short restarts
++    first_cycle = int'(cycle);
++    read_reg(REG_PARTIAL_WORDS, partial_words);
++    check_value(partial_words, tuner_partials, "PARTIAL_WORDS before the short restarts");
++    for (int edges = 1; edges <= 3; edges++)
++      tuner_short_restart(1 + 7 * (edges - 1), edges, partial_words);
++    note($sformatf("3 stops in mid-word with restarts of 1, 2 and 3 tuner edges in %0d core cycles",
++                   int'(cycle) - first_cycle));
++
+     fill_sample_fifo(8);
+     check_tuner_counters("clock_stop");
+     wait_blend_quiet();
 diff --git a/tests/unit/cdc/cdc_tb.sv b/tests/unit/cdc/cdc_tb.sv
 index 0f8e848..4cca8cb 100644
 --- a/tests/unit/cdc/cdc_tb.sv

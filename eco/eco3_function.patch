@@ -30,7 +30,7 @@ index 848471b..d97bcdf 100644
  ~~~~~~~~~~~~
  
 diff --git a/doc/units/clocking.rst b/doc/units/clocking.rst
-index f0fa26d..27c73a6 100644
+index f0fa26d..5953a08 100644
 --- a/doc/units/clocking.rst
 +++ b/doc/units/clocking.rst
 @@ -90,6 +90,10 @@ MSB first, 16 bits a word. ``tuner_sync`` is high on the first bit of a word.
@@ -44,7 +44,7 @@ index f0fa26d..27c73a6 100644
  - While the deserializer is in reset every bit is ignored.
  
  The two 15-bit shift registers shift at every edge and have no reset. Only the
-@@ -199,11 +203,27 @@ a change is seen every 6 to 8 cycles while the clock runs.
+@@ -199,11 +203,31 @@ a change is seen every 6 to 8 cycles while the clock runs.
    may still be waiting for its own release, which can take up to 21 core
    cycles, and counting quiet cycles would raise a false hold.
  - Once armed, 16 core cycles without a change mean that the clock is missing.
@@ -74,10 +74,14 @@ index f0fa26d..27c73a6 100644
 +  counts nothing. A ``tuner_rst_n`` that falls in the last three or so core
 +  cycles before the hold rises has not reached the core end yet, so the hold
 +  then counts the word that the pin's reset discarded.
++- A ``tuner_rst_n`` pulse too short for ``u_sync_tuner_reset`` to see resets
++  the deserializer but never starts a clear, so ``word_open`` keeps the word
++  that the pulse dropped until the deserializer runs again, two tuner edges
++  after the pulse. A clock stop before then counts that word.
  - The hold resets the deserializer at once. The sample FIFO core end then
    drains and clears the FIFO (next section), and ``acq_restart`` pulses for one
    cycle once the FIFO shows empty. Every whole sample is read before the
-@@ -244,7 +264,7 @@ ignoring.
+@@ -244,7 +268,7 @@ ignoring.
     * - ``u_reset_tuner_fifo``
       - tuner
       - The sample end cleared flop
@@ -86,7 +90,7 @@ index f0fa26d..27c73a6 100644
     * - ``u_reset_tuner_monitor``
       - tuner
       - ``core_rst_n``
-@@ -352,7 +372,7 @@ Resets alone
+@@ -352,7 +376,7 @@ Resets alone
     * - ``audio_rst_n``
       - ``bsm_blend_out`` resets at once (``blend_valid`` low, ``blend_quality`` 0) and the audio end stops reading. The FIFO and the holding register are discarded without being counted, including a word whose ``blend_valid`` cycle the reset cut short. Words posted until the core end reopens are dropped and counted.
     * - Hold
@@ -95,7 +99,7 @@ index f0fa26d..27c73a6 100644
  
  No port accepts a transfer while the logic behind it is in reset:
  ``inject_ready`` is low during core reset, ``blend_valid`` is low during audio
-@@ -466,9 +486,9 @@ names.
+@@ -466,9 +490,9 @@ names.
     * - Monitor toggle, tuner to core
       - ``u_tuner_monitor.u_sync_toggle.first``
       - Single flop output
@@ -107,7 +111,7 @@ index f0fa26d..27c73a6 100644
     * - ``tuner_rst_n`` into the core
       - ``u_clock_reset.u_sync_tuner_reset.first``
       - Pin. Starts the sample FIFO drain and clear. A missed short pulse leaves the FIFO consistent
-@@ -542,6 +562,9 @@ are marked with that domain.
+@@ -542,6 +566,9 @@ are marked with that domain.
     * - ``sample_clear``
       - out
       - Sample FIFO core end held clear
@@ -117,7 +121,7 @@ index f0fa26d..27c73a6 100644
     * - ``blend_write_reset_n``
       - out
       - Reset of the blend write pointer and holding register
-@@ -576,9 +599,15 @@ are marked with that domain.
+@@ -576,9 +603,15 @@ are marked with that domain.
     * - ``write_en``, ``write_data[31:0]``
       - out
       - Sample write at the 16th bit, ``{I, Q}``
@@ -133,7 +137,7 @@ index f0fa26d..27c73a6 100644
  
  ``bsm_sample_fifo``
  
-@@ -626,15 +655,18 @@ are marked with that domain.
+@@ -626,15 +659,18 @@ are marked with that domain.
     * - ``tuner_clk``, ``tuner_rst_n``
       - in
       - Tuner clock and ``tuner_monitor_reset_n`` (tuner)
@@ -154,7 +158,7 @@ index f0fa26d..27c73a6 100644
     * - ``hold``
       - out
       - Tuner clock missing
-@@ -761,20 +793,23 @@ the CRC, the mixer stream and the blend words.
+@@ -761,20 +797,23 @@ the CRC, the mixer stream and the blend words.
     * - ``figures``
       - 60 of each restart event, measuring the edge of the first captured bit and the cycles from the last tuner edge to the hold
     * - ``stops``
@@ -182,7 +186,7 @@ index f0fa26d..27c73a6 100644
  pass. The runs fail when any of these faults is put back into the RTL:
  
  - the tuner reset request clearing the write pointer directly
-@@ -786,12 +821,20 @@ pass. The runs fail when any of these faults is put back into the RTL:
+@@ -786,12 +825,20 @@ pass. The runs fail when any of these faults is put back into the RTL:
  - a monitor that counts before its first toggle
  - the deserializer released while the sample end is busy
  - a missing partial-word or overwrite count, or the CRC bits in the wrong order

@@ -103,6 +103,21 @@ if [ "$1" = --unit ]; then
 fi
 echo "== bench on the patched copy"
 sh "$OUT/patched/tests/bench/run.sh" || { echo "eco3: the bench fails on the patched copy"; unmet=$((unmet + 1)); }
+# The word flag's clear left unwired in bsm_top, which the unit bench cannot see: the top-level
+# clock_stop run must count a short restart's word twice.
+make_root "$OUT/fault" "$SOURCE"
+patch -d "$OUT/fault" -p1 --fuzz=0 --batch --no-backup-if-mismatch < tests/eco3/open_reset_unwired.patch > /dev/null
+message="PARTIAL_WORDS rose by 1 at the second stop, expected 0"
+if sh "$OUT/fault/tests/bench/run.sh" "+test=clock_stop +seed=1" > "$OUT/fault_open_reset_unwired.log" 2>&1; then
+  echo "NOT CAUGHT: open_reset_unwired, the clock_stop run passes"
+  unmet=$((unmet + 1))
+elif grep -qF -- "$message" "$OUT"/fault/build/bench/*.log; then
+  echo "caught: open_reset_unwired ($message)"
+else
+  echo "NOT CAUGHT: open_reset_unwired fails the clock_stop run, but not with '$message'"
+  unmet=$((unmet + 1))
+fi
+
 echo "== four-state run on the patched copy"
 sh "$OUT/patched/tests/xcheck/run.sh" || { echo "eco3: the four-state run fails on the patched copy"; unmet=$((unmet + 1)); }
 rm -rf "$OUT"/*/build/bench/obj

@@ -312,19 +312,24 @@ signoff-eco2: $(ECO2)/final.gds $(ECO2)/synth/synth.v eco2-extract eco2-handoff
 
 # ECO 3 SIGN-OFF
 # The sign-off command on the ECO layout, then our own checks of it: the scan flush through the new
-# flops, their edges in the clock report, recovery and removal at their reset pins, the spares left,
-# the clocking unit bench with the gap sweep, and the four-state run of the patched RTL and netlist.
+# flops, the core flops' edges in the clock report, recovery and removal at their reset pins, the
+# spares left, the clocking unit bench with the gap sweep, and the four-state run of the patched RTL
+# and netlist.
 ECO3_FLOPS = $(shell grep _sdf $(ECO3)/used_spares.txt)
+ECO3_CORE_FLOPS = $(shell cat $(ECO3)/core_flops.txt)
 SIGNOFF_ECO3_OUT := build/signoff/eco3
 .PHONY: signoff-eco3 eco3-handoff
 
 eco3-handoff: $(ECO3)/final.odb $(ECO3)/final.gds eco3-extract
 	$(MAKE) handoff HANDOFF_DIR=$(ECO3)/handoff HANDOFF_DB=$(ECO3)/final.odb ECO_HANDOFF=no
 
+$(ECO3)/core_flops.txt: $(ECO3)/patched.def
+	@test -f $@
+
 $(ECO3)/used_spares_all.txt: $(ECO2)/used_spares.txt $(ECO3)/used_spares.txt
 	cat $^ > $@
 
-signoff-eco3: $(ECO3)/final.gds $(ECO3)/synth/synth.v $(ECO3)/used_spares_all.txt eco3-extract eco3-handoff
+signoff-eco3: $(ECO3)/final.gds $(ECO3)/synth/synth.v $(ECO3)/used_spares_all.txt $(ECO3)/core_flops.txt eco3-extract eco3-handoff
 	@status=0; \
 	echo "== sign-off of bsm_eco3"; \
 	$(SIGNOFF) run signoff/bsm_eco3.toml -j $(THREADS) --out $(SIGNOFF_ECO3_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -337,7 +342,7 @@ signoff-eco3: $(ECO3)/final.gds $(ECO3)/synth/synth.v $(ECO3)/used_spares_all.tx
 	    env CLOCK_CORNER=$$corner CHECK_DB=$(ECO3)/final.odb CLOCK_STAGE=final CHECK_OUT=$(ECO3) $(PNR_RUN) flow/clock_report.tcl \
 	        > $(ECO3)/final_clocks_$$corner.log 2>&1 || status=1; \
 	    grep -h "^FAIL\|^clock_report:" $(ECO3)/final_clocks_$$corner.log || tail -20 $(ECO3)/final_clocks_$$corner.log; \
-	    for flop in $(ECO3_FLOPS); do \
+	    for flop in $(ECO3_CORE_FLOPS); do \
 	        grep -h "^$$flop/CLK .* rising " $(ECO3)/final_sinks_$$corner.txt || { echo "no rising edge at $$flop/CLK"; status=1; }; \
 	    done; \
 	done; \

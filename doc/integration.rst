@@ -13,6 +13,30 @@ Each figure here names the run that made it. Figures that involve the SRAM
 macros rest on their typical-only Liberty views and are estimates, and this
 applies to all power and IR-drop figures.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with ECO 3, made in the metal layers alone: mcon,
+met1 to met4 and their vias changed, and every base layer, via4 and met5 are
+release 1.5's (``runs/eco3.rst``). For integration:
+
+- ``ID`` reads 0x4253_4D03.
+- ``PARTIAL_WORDS`` counts a word when the hold's reset finds it started and
+  not yet written into the sample FIFO. A word that the FIFO took is
+  delivered and no longer also counted. Up to release 1.5 a word whose 16th
+  bit came one or two core cycles before the hold rose was both.
+- The crossing of the word flag now starts at ``spare_4_sdfrtp_0``, the flop
+  of ``u_tuner_rx.word_open`` (crossing table below).
+- The hand-off LEF's size and its 131 pins equal release 1.5's. Through the
+  Liberty models every port check moved by 24 ps or less at ss, tt and ff in
+  both modes, the most ``tuner_sync`` hold, whose deserializer leaf has one
+  sink more. The worst port slacks are 0.885, 0.403 and 0.226 ns in func and
+  0.965, 0.463 and 0.277 ns in shift, as in release 1.5
+  (``tests/handoff/compare_releases.py`` on the views of the two layouts).
+- Two scan chains are longer: one by ``word_open``, after
+  ``u_tuner_rx.word_active``, and one by the four stages of the judgement,
+  after ``u_tuner_monitor.partial_word``.
+
 Release 1.5
 -----------
 

@@ -1281,9 +1281,10 @@ the top-level bench showed it after 0, 1 and 2 edges, and not after 3, and
 the same probe passes on release 1.5's RTL. The pulse resets the deserializer
 but starts no clear, so ``word_open`` keeps the word until the deserializer
 runs again. The patched clocking section says so. Closing it needs
-``word_open`` reset through a synchronizer of its own from ``tuner_rst_n``,
-which no spare combination near the deserializer gives without new
-constraint entries, so ECO 3 leaves it. No project run covers the case.
+``word_open`` reset through a synchronizer of its own from ``tuner_rst_n``:
+two more spare flops, a scan bypass and a gate, and the synchronizer bounds
+of the constraints, which find synchronizers by their RTL names, extended to
+spare instances. ECO 3 leaves it, and no project run covers the case.
 
 Status
 ------

@@ -12,19 +12,17 @@ index b375d63..384ecb0 100644
       - ``STATUS``
       - RO
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 848471b..d97bcdf 100644
+index 848471b..852cd7b 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -176,6 +176,13 @@ regained between two reads, and a restart to re-arm a flag would cost the lock
+@@ -176,6 +176,11 @@ regained between two reads, and a restart to re-arm a flag would cost the lock
  and block sync. ``STATUS`` bits 7:6 stay reserved and read 0, and ``CONTROL``
  still reads back bits 2:0 only.
  
 +Release 1.6 is ECO 3 on the routed layout of release 1.5. It raises the
 +revision to 0x03, so ``ID`` reads 0x4253_4D03, and counts ``PARTIAL_WORDS``
 +from a flag that the deserializer's reset does not clear, four cycles after
-+the hold rises (Clocks, resets and crossings, Tuner clock monitor). Up to
-+release 1.5 a word whose last edge came one or two core cycles before the hold
-+rose was delivered and also counted.
++the hold rises (Clocks, resets and crossings, Tuner clock monitor).
 +
  Loss of lock
  ~~~~~~~~~~~~

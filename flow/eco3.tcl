@@ -211,4 +211,9 @@ if {$net eq "NULL"} {
 move_pin $pin $net
 drop_if_bare $old
 
+# The stages are core_clk sinks, which the clock report lists one by one.
+set file [open $out/core_flops.txt w]
+puts $file [join [lmap stage_flop $stages {$stage_flop getName}] \n]
+close $file
+
 finish_eco $out

@@ -299,3 +299,39 @@ and are estimates.
      - none: the 20 changed nets were routed alone, with every other net held as special wiring
      - 0
      - 0 cells added, removed, resized or moved, 23 nets rerouted; 7 spares used
+   * - ECO 3 on ECO 2's final database, every stage on ``partial_word``'s clock leaf, reset and scan enable (``eco3.rst``)
+     - not committed
+     - routed (25 nets), signed off
+     - +0.354 (sign-off)
+     - 0
+     - 0.115 (sign-off)
+     - none: the changed nets were routed alone
+     - 0
+     - electrical and clocks failed: clock pin slew 181.6 ps at tt at ``spare_5_sdfrtp_0/CLK``, reset pin slew 2.528 ns at ss on the hold buffer that drives ``partial_word``'s reset
+   * - ECO 3, each stage on the clock and reset of its nearest register
+     - not committed
+     - routed (29 nets), signed off
+     - +0.392 (sign-off)
+     - 0
+     - 0.144 (sign-off)
+     - none
+     - 0
+     - electrical failed: 1.282 ns at ss on the last stage's output, 340 um back to the monitor, and 0.923 ns on ``partial_word``'s scan enable, which all stages still shared
+   * - ECO 3, scan enable of the nearest register, repeater after the last stage
+     - not committed
+     - routed (32 nets)
+     - +0.392 (sign-off)
+     - 0
+     - 0.144 (sign-off)
+     - none
+     - 0
+     - electrical failed: 0.784 ns at ss on the first stage's output, about 200 um to island 12
+   * - ECO 3, repeaters on the links over 100 um (``eco3.rst``)
+     - b362794
+     - routed (34 nets), signed off
+     - +0.392 (sign-off)
+     - 0
+     - 0.144 (sign-off)
+     - none
+     - 0
+     - 0 cells added, removed, resized or moved, 35 nets rerouted; 11 spares used

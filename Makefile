@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-bench-delivered eco3-unit signoff-early \
+.PHONY: all test unit bench cases ci ci-flow selftests signoff-bench signoff-bench-delivered eco3-unit eco4-unit signoff-early \
     check-crossings clean
 
 all: test
@@ -26,13 +26,16 @@ test: unit bench
 ECO_SOURCES := $(shell git ls-files rtl tb model doc design.json constraints tests)
 ECO_PATCHES_eco2 := eco/bench.patch eco/function.patch
 ECO_PATCHES_eco3 := $(ECO_PATCHES_eco2) eco/eco3_sweep.patch eco/eco3_function.patch eco/eco3_bench.patch
+ECO_PATCHES_eco4 := $(ECO_PATCHES_eco3) eco/eco4_bench.patch eco/eco4_function.patch
 
-.PHONY: eco2-source eco3-source
+.PHONY: eco2-source eco3-source eco4-source
 eco2-source: build/eco2/design.json
 eco3-source: build/eco3/design.json
+eco4-source: build/eco4/design.json
 
 build/eco2/design.json: $(call hashed,$(ECO_PATCHES_eco2))
 build/eco3/design.json: $(call hashed,$(ECO_PATCHES_eco3))
+build/eco4/design.json: $(call hashed,$(ECO_PATCHES_eco4))
 build/eco%/design.json: build/eco%/sources.txt $(call hashed,$(ECO_SOURCES) eco/design_json.py)
 	rm -rf $(@D)/src $@
 	mkdir -p $(@D)/src
@@ -80,14 +83,18 @@ BENCH_JOBS ?= 12
 signoff-bench:
 	$(SIGNOFF) run signoff/bsm.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/bench
 
-# The delivered release, 1.6, is release 1.4 with ECO 2 and ECO 3. Its RTL and bench are the patched copy.
-DELIVERED := eco3
+# The delivered release, 1.7, is release 1.4 with ECO 2, ECO 3 and ECO 4. Its RTL and bench are the
+# patched copy.
+DELIVERED := eco4
 signoff-bench-delivered: build/$(DELIVERED)/design.json
 	$(SIGNOFF) run signoff/bsm_$(DELIVERED).toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
 	    --out build/signoff/bench_$(DELIVERED)
 
 eco3-unit:
 	sh tests/eco3/run.sh --unit
+
+eco4-unit:
+	sh tests/eco4/run.sh --unit
 
 signoff-early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/bsm.toml --early $(BUILD)/place.def -j $(THREADS) --out build/signoff/early
@@ -108,7 +115,7 @@ check-spares: $(BUILD)/final.def
 	python3 flow/check_spares.py $(BUILD)/final.def --islands $(BUILD)/spare_islands.txt
 	sh tests/spares/run.sh $(BUILD)/final.def $(BUILD)/spare_islands.txt
 
-ci: unit selftests signoff-bench signoff-bench-delivered eco3-unit ci-flow
+ci: unit selftests signoff-bench signoff-bench-delivered eco4-unit ci-flow
 
 clean:
 	rm -rf build/*

@@ -940,7 +940,7 @@ the sign-off configuration and the constraints and fails on any difference.
      - func, shift
      - ``spare_4_sdfrtp_0``, the flop of u_tuner_rx.word_open since release 1.6
      - ``sync_inputs`` 6.0, ``sync_second`` 1.8
-     - Static from the moment the hold's reset reaches the deserializer until the FIFO's write end is cleared, at least four core cycles after the hold rises. The monitor judges it as its first flop took it two cycles after the hold rose.
+     - After the hold's reset it changes only when the write end's clear or ``tuner_rst_n`` clears it, both levels that the two core flops resolve. The monitor judges it as its first flop took it two cycles after the hold rose.
    * - Blend FIFO handshake
      - core to audio, audio to core
      - ``synchroniser``
@@ -960,8 +960,8 @@ the sign-off configuration and the constraints and fails on any difference.
      - ``reset``
      - func
      - ``core_rst_n``, ``tuner_rst_n``, ``audio_rst_n``, ``u_tuner_monitor.hold``, ``u_clock_reset.sample_busy``, ``u_clock_reset.sample_cleared``, ``u_clock_reset.blend_cleared``
-     - ``reset_ports`` 6.0, ``reset_sync_clears`` 6.0, ``sync_second`` 1.8
-     - Reset pins and reset requests assert the reset synchronizers of each domain at once, and two flops of that domain release them. In ``shift`` the synchronizers pass the pins through.
+     - ``reset_ports`` 6.0, ``reset_sync_clears`` 6.0, ``sync_second`` 1.8, ``pin_release_clears`` 6.0, ``pin_release_second`` 1.8
+     - Reset pins and reset requests assert the reset synchronizers of each domain at once, and two flops of that domain release them. In ``shift`` the synchronizers pass the pins through. Since release 1.7 the release of ``tuner_rst_n`` for ``u_tuner_rx.word_open`` stands on ``spare_40_sdfrtp_0`` and ``spare_40_sdfrtp_1``, whose bounds are named by instance.
 
 .. list-table:: Exceptions
    :header-rows: 1
@@ -993,6 +993,16 @@ the sign-off configuration and the constraints and fails on any difference.
      - 1.8
      - kept
      - From ``*u_sync_*.first*``, ``*u_reset_*.first_n*`` to the D pins of ``*u_sync_*.second*``, ``*u_reset_*.second_n*``
+   * - ``pin_release_clears``
+     - func
+     - 6.0
+     - removed
+     - To ``spare_40_sdfrtp_0/RESET_B``, ``spare_40_sdfrtp_1/RESET_B``
+   * - ``pin_release_second``
+     - func
+     - 1.8
+     - kept
+     - From ``spare_40_sdfrtp_0`` to ``spare_40_sdfrtp_1/D``
    * - ``sample_words``
      - func
      - 6.0

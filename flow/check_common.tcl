@@ -66,6 +66,10 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_wire_rc -clock -layers {met3 met4}
 set ::clock_tree_built 1
 read_sdc constraints/bsm_func.sdc
+# An ECO's own constraints, such as the bounds of a synchronizer drawn on spare flops
+if {[info exists ::env(EXTRA_SDC)]} {
+    read_sdc $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

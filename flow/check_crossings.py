@@ -293,7 +293,7 @@ def read_config(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--doc", default="doc/integration.rst")
-    parser.add_argument("--config", default="signoff/bsm_eco3.toml")
+    parser.add_argument("--config", default="signoff/bsm_eco4.toml")
     parser.add_argument("--constraints", default="constraints", help="folder whose SDC files every mode must cover")
     args = parser.parse_args()
 

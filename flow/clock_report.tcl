@@ -254,9 +254,18 @@ proc sooner {pin} { expr {min([get_property $pin arrival_min_rise], [get_propert
 lappend lines "" [format "%-64s %8s %8s %8s" synchronizer distance delay slack]
 set worst {}
 set pairs 0
-foreach second [get_cells {*u_sync_*.second* *u_reset_*.second_n*}] {
+# SYNC_PAIRS adds pairs by instance, first then second, for synchronizers drawn on spare flops.
+set named_pairs [expr {[info exists ::env(SYNC_PAIRS)] ? $::env(SYNC_PAIRS) : {}}]
+set seconds [get_cells {*u_sync_*.second* *u_reset_*.second_n*}]
+foreach {first second} $named_pairs { lappend seconds [get_cells $second] }
+foreach second $seconds {
     set name [get_full_name $second]
-    set first [get_cells -quiet [string map {.second_n .first_n .second .first} $name]]
+    set index [lsearch -exact $named_pairs $name]
+    if {$index > 0} {
+        set first [get_cells [lindex $named_pairs [expr {$index - 1}]]]
+    } else {
+        set first [get_cells -quiet [string map {.second_n .first_n .second .first} $name]]
+    }
     if {[llength $first] != 1} {
         miss synchronizer_delay "$name has no first flop of its own"
         continue

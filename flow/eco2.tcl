@@ -110,17 +110,7 @@ drop_if_bare $status_net
 
 # REVISION 0x02
 # Bit 0 moves from HI to LO, bit 1 from LO to HI.
-foreach {bit from to} {0 HI LO 1 LO HI} {
-    set tie [$block findInst "u_config.g_revision\[$bit\].u_tie.u_cell"]
-    set pin [tie_load $tie $from]
-    set old [$pin getNet]
-    set net [[$tie findITerm $to] getNet]
-    if {$net eq "NULL"} {
-        set net [new_net eco2_revision_$bit]
-        [$tie findITerm $to] connect $net
-    }
-    move_pin $pin $net
-    drop_if_bare $old
-}
+move_revision_bit 0 HI LO
+move_revision_bit 1 LO HI
 
 finish_eco $out

@@ -18,30 +18,6 @@ file mkdir $out
 set eco eco3
 source flow/eco_common.tcl
 
-# The scan chain successor of a register, through the SCD pin on its output
-proc successor_of {inst} {
-    foreach iterm [[net_of $inst Q] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
-    }
-    error "eco3: [$inst getName] has no chain successor"
-}
-
-# The cell that drives a net through any buffers and inverters, with the number of inversions
-proc root_of {net} {
-    set inversions 0
-    while 1 {
-        set driver [driver_of $net]
-        if {$driver eq ""} { return [list [$net getName] $inversions] }
-        set master [[$driver getMaster] getName]
-        if {[regexp {__(clk)?inv_} $master]} {
-            incr inversions
-        } elseif {![regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} $master]} {
-            return [list [$driver getName] $inversions]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
 # The register nearest a spare whose clock and reset come from the same roots as those of a model
 # register, through buffers alone, so that a clock gate or another reset never stands between. Nets
 # driven by a single-strength cell, such as a hold buffer on a reset, are passed over, so that the
@@ -74,21 +50,6 @@ proc nearest_like {model flop} {
     puts [format "eco3: %s takes the clock, reset and scan enable of %s, %.0f um away" [$flop getName] \
         [[lindex $best 1] getName] [expr {[lindex $best 0] / double($::dbu)}]]
     return [lindex $best 1]
-}
-
-# A new flop takes the clock and scan enable nets of one register and the reset of another, and joins
-# the chain behind a third.
-proc join_behind {flop name clock_from reset_from chain_from} {
-    move_pin [$flop findITerm CLK] [net_of $clock_from CLK]
-    move_pin [$flop findITerm RESET_B] [net_of $reset_from RESET_B]
-    move_pin [$flop findITerm SCE] [net_of $clock_from SCE]
-    set successor [successor_of $chain_from]
-    move_pin [$flop findITerm SCD] [net_of $chain_from Q]
-    set output [new_net $name]
-    [$flop findITerm Q] connect $output
-    move_pin $successor $output
-    puts "eco3: [$flop getName] joins the chain between [$chain_from getName] and [[$successor getInst] getName]"
-    return $output
 }
 
 # SOURCES
@@ -200,16 +161,7 @@ move_pin [$judge findITerm B] $word_open_core
 
 # REVISION 0x03
 # Bit 0 moves back from LO to HI.
-set tie [$block findInst {u_config.g_revision[0].u_tie.u_cell}]
-set pin [tie_load $tie LO]
-set old [$pin getNet]
-set net [[$tie findITerm HI] getNet]
-if {$net eq "NULL"} {
-    set net [new_net eco3_revision_0]
-    [$tie findITerm HI] connect $net
-}
-move_pin $pin $net
-drop_if_bare $old
+move_revision_bit 0 LO HI
 
 # The stages are core_clk sinks, which the clock report lists one by one.
 set file [open $out/core_flops.txt w]

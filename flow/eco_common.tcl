@@ -34,6 +34,45 @@ proc centre {insts} {
     list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
+# The scan chain successor of a register, through the SCD pin on its output
+proc successor_of {inst} {
+    foreach iterm [[net_of $inst Q] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { return $iterm }
+    }
+    error "$::eco: [$inst getName] has no chain successor"
+}
+
+# The cell that drives a net through any buffers and inverters, with the number of inversions
+proc root_of {net} {
+    set inversions 0
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq ""} { return [list [$net getName] $inversions] }
+        set master [[$driver getMaster] getName]
+        if {[regexp {__(clk)?inv_} $master]} {
+            incr inversions
+        } elseif {![regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} $master]} {
+            return [list [$driver getName] $inversions]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# A new flop takes the clock and scan enable nets of one register and the reset of another, and joins
+# the chain behind a third.
+proc join_behind {flop name clock_from reset_from chain_from} {
+    move_pin [$flop findITerm CLK] [net_of $clock_from CLK]
+    move_pin [$flop findITerm RESET_B] [net_of $reset_from RESET_B]
+    move_pin [$flop findITerm SCE] [net_of $clock_from SCE]
+    set successor [successor_of $chain_from]
+    move_pin [$flop findITerm SCD] [net_of $chain_from Q]
+    set output [new_net $name]
+    [$flop findITerm Q] connect $output
+    move_pin $successor $output
+    puts "$::eco: [$flop getName] joins the chain between [$chain_from getName] and [[$successor getInst] getName]"
+    return $output
+}
+
 # CHANGED NETS
 # A net that gains or loses a pin has its wires taken off and is routed again.
 set changed {}
@@ -116,6 +155,20 @@ proc tie_load {tie output} {
         if {[$iterm isInputSignal]} { return $iterm }
     }
     error "$::eco: [$tie getName]/$output has no load"
+}
+
+# A revision bit's input moves from one output of its tie cell to the other.
+proc move_revision_bit {bit from to} {
+    set tie [$::block findInst "u_config.g_revision\[$bit\].u_tie.u_cell"]
+    set pin [tie_load $tie $from]
+    set old [$pin getNet]
+    set net [[$tie findITerm $to] getNet]
+    if {$net eq "NULL"} {
+        set net [new_net ${::eco}_revision_$bit]
+        [$tie findITerm $to] connect $net
+    }
+    move_pin $pin $net
+    drop_if_bare $old
 }
 
 # OUTPUTS

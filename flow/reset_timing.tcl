@@ -9,6 +9,9 @@ source flow/check_common.tcl
 # synchronizers' own clear pins (clears) are asserted from outside the domain and have no removal check,
 # by the crossing constraints. Any other pin without both checks is untimed and fails.
 set synchronizer_clears [get_pins -quiet {*u_reset_*.first_n*/RESET_B *u_reset_*.second_n*/RESET_B}]
+if {[info exists ::env(SYNC_PAIRS)]} {
+    foreach flop $::env(SYNC_PAIRS) { lappend synchronizer_clears [get_pins $flop/RESET_B] }
+}
 set exempt [lmap pin $synchronizer_clears { get_full_name $pin }]
 lappend lines "" [format "%-10s %6s %6s %10s %10s  %s" clock pins clears recovery removal "worst recovery pin"]
 foreach clock {core_clk tuner_clk audio_clk} {

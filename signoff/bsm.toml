@@ -6,6 +6,15 @@ synth = "build/bsm/synth/synth.v"
 def = "build/bsm/final.def"
 gds = "build/bsm/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bsm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsm_shift.sdc"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

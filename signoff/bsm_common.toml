@@ -115,14 +115,6 @@ sources.VGND = [
     ["met5", 10.92, 2071.28], ["met5", 3134.56, 2071.28],
 ]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/bsm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bsm_shift.sdc"]
-
 # SRAMS
 # The layout was made with copies of the kit's LEFs that give every input an antenna gate area. The
 # simulation models are the project's own, with the kit model's timing, and check the clock and

@@ -7,6 +7,15 @@ synth = "build/eco2/synth/synth.v"
 def = "build/eco2/final.def"
 gds = "build/eco2/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bsm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsm_shift.sdc"]
+
 # METAL-ONLY CHANGE
 # ECO 2 changes connections and the wires of the changed nets on release 1.4's final layout. The
 # spare flop that holds lock_lost becomes a sink of a core_clk leaf and joins a scan chain.

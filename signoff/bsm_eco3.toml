@@ -7,6 +7,15 @@ synth = "build/eco3/synth/synth.v"
 def = "build/eco3/final.def"
 gds = "build/eco3/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bsm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsm_shift.sdc"]
+
 # METAL-ONLY CHANGE
 # ECO 3 changes connections and the wires of the changed nets on release 1.5's final layout. Five
 # spare flops become clock sinks and join scan chains: word_open on a tuner_clk leaf, and the four

@@ -9,29 +9,10 @@ BEFORE=build/eco2/src
 mkdir -p "$OUT"
 rm -f "$OUT/unmet"
 
-# A root with a patched copy's RTL and benches, on which the bench runners work as on the project's own
-make_root() {
-  rm -rf "$1"
-  mkdir -p "$1/tests/bench" "$1/tests/xcheck" "$1/tests/unit"
-  cp -r "$2/rtl" "$2/tb" "$2/model" "$2/design.json" "$1/"
-  cp "$2/tests/bench/run.sh" "$1/tests/bench/"
-  cp "$2/tests/xcheck/run.sh" "$2/tests/xcheck/xcheck_tb.sv" "$1/tests/xcheck/"
-  cp -r "$2/tests/unit/cdc" "$1/tests/unit/"
-  ln -s "$(realpath "$2/tests/cases")" "$1/tests/cases"
-  ln -s "$ROOT/tools" "$1/tools"
-}
+. tests/eco_root.sh
 
-# FOUR-STATE RUN ALONE
-# --four-state NETLIST runs the patched copy's four-state bench on its RTL and on the netlist, as the
-# sign-off target does for the ECO layout.
 if [ "$1" = --four-state ]; then
-  [ -f "$2" ] || { echo "eco3: no netlist '$2'"; exit 2; }
-  netlist=$(realpath "$2")
-  make eco3-source
-  make_root "$OUT/four_state" "$SOURCE"
-  sh "$OUT/four_state/tests/xcheck/run.sh" || exit 1
-  sh "$OUT/four_state/tests/xcheck/run.sh" "$netlist"
-  exit $?
+  four_state eco3 "$OUT" "$2"
 fi
 
 make eco2-source eco3-source

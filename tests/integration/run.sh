@@ -46,10 +46,9 @@ expect 1 "FAIL crossing 'Sample FIFO words': scheme 'synchroniser' in the table,
 # A new exception in the constraints that the table does not list
 cp constraints/*.sdc "$work/constraints/"
 printf 'set test_pins [get_pins {*u_extra.first/D}]\nset_max_delay 4.0 -to $test_pins\n' >> "$work/constraints/bsm_func.sdc"
-sed "s#\"constraints/#\"$work/constraints/#" signoff/bsm_common.toml > "$work/bsm_common.toml"
-sed "s#\"signoff/bsm_common.toml\"#\"$work/bsm_common.toml\"#" signoff/bsm_eco3.toml > "$work/bsm_eco3.toml"
+sed "s#\"constraints/#\"$work/constraints/#g" signoff/bsm_eco4.toml > "$work/bsm_eco4.toml"
 expect 1 "FAIL exception test_pins of mode func is not in the exception table" \
-    python3 flow/check_crossings.py --config "$work/bsm_eco3.toml" --constraints "$work/constraints"
+    python3 flow/check_crossings.py --config "$work/bsm_eco4.toml" --constraints "$work/constraints"
 
 # A table that cannot be found is a failure, not a pass
 sed '/:name: crossings$/d' doc/integration.rst > "$work/no_table.rst"

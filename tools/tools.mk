@@ -153,9 +153,9 @@ HANDOFF := $(addprefix $(HANDOFF_DIR)/bsm_top,.v .def .gds .lef) \
     $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/bsm_top_$(corner).spef \
         $(foreach mode,$(MODES),$(HANDOFF_DIR)/bsm_top_$(mode)_$(corner).lib $(HANDOFF_DIR)/bsm_$(mode)_$(corner).sdc))
 
-# At the top level it also writes the views of the delivered release, ECO 3, in a folder of their own.
+# At the top level it also writes the views of the delivered release, ECO 4, in a folder of their own.
 ECO_HANDOFF ?= yes
-handoff: $(HANDOFF) $(if $(filter yes,$(ECO_HANDOFF)),eco3-handoff)
+handoff: $(HANDOFF) $(if $(filter yes,$(ECO_HANDOFF)),eco4-handoff)
 
 $(HANDOFF_DIR)/bsm_top.v: $(HANDOFF_DB:.odb=.v)
 $(HANDOFF_DIR)/bsm_top.def: $(HANDOFF_DB:.odb=.def)
@@ -214,7 +214,7 @@ signoff: $(BUILD)/final.gds $(HANDOFF)
 	python3 flow/check_crossings.py || status=1; \
 	$(MAKE) -f tests/handoff/Makefile check ECO_HANDOFF=no || status=1; \
 	$(MAKE) -f tests/handoff/Makefile selftest ECO_HANDOFF=no || status=1; \
-	$(MAKE) signoff-eco3 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) signoff-eco4 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 include $(TOOLS_DIR)equiv_place.mk
@@ -224,22 +224,28 @@ include $(TOOLS_DIR)equiv_1.3.mk
 # An ECO's patched RTL is synthesized as release 1.4's was. Its layout changes the final database of the
 # release before it in connections alone, routes the changed nets in a session that holds every other
 # wire as special wiring, and splices their routes back into the patched DEF. ECO 2 starts from release
-# 1.4 and ECO 3 from ECO 2.
+# 1.4, ECO 3 from ECO 2 and ECO 4 from ECO 3.
 ECO2 := build/eco2
 ECO3 := build/eco3
+ECO4 := build/eco4
 ECO_BASE_eco2 := $(BUILD)
 ECO_BASE_eco3 := $(ECO2)
+ECO_BASE_eco4 := $(ECO3)
 eco_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json)
-.PHONY: eco2-synth eco2 eco2-gds eco2-extract eco3-synth eco3 eco3-gds eco3-extract
+.PHONY: eco2-synth eco2 eco2-gds eco2-extract eco3-synth eco3 eco3-gds eco3-extract eco4-synth eco4 eco4-gds eco4-extract
 
 eco2-synth: $(ECO2)/synth/synth.v
 eco3-synth: $(ECO3)/synth/synth.v
+eco4-synth: $(ECO4)/synth/synth.v
 eco2: $(ECO2)/final.odb
 eco3: $(ECO3)/final.odb
+eco4: $(ECO4)/final.odb
 eco2-gds: $(ECO2)/final.gds
 eco3-gds: $(ECO3)/final.gds
+eco4-gds: $(ECO4)/final.gds
 eco2-extract: $(foreach corner,ss tt ff,$(ECO2)/final_$(corner).spef)
 eco3-extract: $(foreach corner,ss tt ff,$(ECO3)/final_$(corner).spef)
+eco4-extract: $(foreach corner,ss tt ff,$(ECO4)/final_$(corner).spef)
 
 define eco_layout
 $(1)/synth/synth.v: $(1)/design.json $$(call hashed,tools/synth.tcl constraints/bsm_func.sdc) $$(VIEWS)
@@ -273,6 +279,7 @@ endef
 
 $(eval $(call eco_layout,$(ECO2),$(ECO_BASE_eco2),eco2))
 $(eval $(call eco_layout,$(ECO3),$(ECO_BASE_eco3),eco3))
+$(eval $(call eco_layout,$(ECO4),$(ECO_BASE_eco4),eco4))
 
 # ECO 2 SIGN-OFF
 # The sign-off command on the ECO layout, then our own checks of it: the scan flush through the new
@@ -356,4 +363,54 @@ signoff-eco3: $(ECO3)/final.gds $(ECO3)/synth/synth.v $(ECO3)/used_spares_all.tx
 	python3 flow/pin_map.py $(ECO3)/final.def --check doc/integration.rst || status=1; \
 	$(MAKE) -f tests/handoff/Makefile check HANDOFF_DIR=$(ECO3)/handoff HANDOFF_DB=$(ECO3)/final.odb ECO_HANDOFF=no \
 	    OUT=$(CURDIR)/$(ECO3)/handoff_check || status=1; \
+	exit $$status
+
+# ECO 4 SIGN-OFF
+# The sign-off command on the ECO layout, then our own checks of it: the scan flush through every ECO's
+# spares, the new synchronizer's pair and edges in the clock report, recovery and removal at word_open's
+# new reset, the spares left, the clocking unit bench, and the four-state run of the patched RTL and
+# netlist. The synchronizer stands on spare flops, so the checks read the ECO's own constraints and
+# name the pair.
+ECO4_PAIR = $(shell cat $(ECO4)/pin_release_flops.txt)
+ECO4_CHECK_ENV = EXTRA_SDC=constraints/bsm_eco4.sdc SYNC_PAIRS="$(ECO4_PAIR)"
+SIGNOFF_ECO4_OUT := build/signoff/eco4
+.PHONY: signoff-eco4 eco4-handoff
+
+eco4-handoff: $(ECO4)/final.odb $(ECO4)/final.gds eco4-extract
+	$(MAKE) handoff HANDOFF_DIR=$(ECO4)/handoff HANDOFF_DB=$(ECO4)/final.odb ECO_HANDOFF=no
+
+$(ECO4)/pin_release_flops.txt: $(ECO4)/patched.def
+	@test -f $@
+
+$(ECO4)/used_spares_all.txt: $(ECO2)/used_spares.txt $(ECO3)/used_spares.txt $(ECO4)/used_spares.txt
+	cat $^ > $@
+
+signoff-eco4: $(ECO4)/final.gds $(ECO4)/synth/synth.v $(ECO4)/used_spares_all.txt $(ECO4)/pin_release_flops.txt eco4-extract \
+    eco4-handoff
+	@status=0; \
+	echo "== sign-off of bsm_eco4"; \
+	$(SIGNOFF) run signoff/bsm_eco4.toml -j $(THREADS) --out $(SIGNOFF_ECO4_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	echo "== own checks of the ECO 4 layout"; \
+	python3 flow/ir_rails.py $(SIGNOFF_ECO4_OUT)/ir || status=1; \
+	sh tests/scan/run.sh $(ECO4)/final.v $(ECO4)/used_spares_all.txt || status=1; \
+	sh tests/eco4/run.sh --four-state $(ECO4)/final.v || status=1; \
+	sh tests/eco4/run.sh || status=1; \
+	for corner in ss tt ff; do \
+	    env $(ECO4_CHECK_ENV) CLOCK_CORNER=$$corner CHECK_DB=$(ECO4)/final.odb CLOCK_STAGE=final CHECK_OUT=$(ECO4) \
+	        $(PNR_RUN) flow/clock_report.tcl > $(ECO4)/final_clocks_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^clock_report:\|^$(word 2,$(ECO4_PAIR)) " $(ECO4)/final_clocks_$$corner.log || tail -20 $(ECO4)/final_clocks_$$corner.log; \
+	    for flop in $(ECO4_PAIR); do \
+	        grep -h "^$$flop/CLK .*tuner_clk.* rising " $(ECO4)/final_sinks_$$corner.txt || { echo "no rising tuner_clk edge at $$flop/CLK"; status=1; }; \
+	    done; \
+	done; \
+	for corner in ss ff; do \
+	    env $(ECO4_CHECK_ENV) CLOCK_CORNER=$$corner CHECK_DB=$(ECO4)/final.odb CLOCK_STAGE=final CHECK_OUT=$(ECO4) \
+	        RESET_PINS=spare_4_sdfrtp_0/RESET_B \
+	        $(PNR_RUN) flow/reset_timing.tcl > $(ECO4)/final_resets_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FAIL\|^reset_timing:\|spare_" $(ECO4)/final_resets_$$corner.log || tail -20 $(ECO4)/final_resets_$$corner.log; \
+	done; \
+	python3 flow/check_spares.py $(ECO4)/final.def --islands $(BUILD)/spare_islands.txt --used $(ECO4)/used_spares_all.txt || status=1; \
+	python3 flow/pin_map.py $(ECO4)/final.def --check doc/integration.rst || status=1; \
+	$(MAKE) -f tests/handoff/Makefile check HANDOFF_DIR=$(ECO4)/handoff HANDOFF_DB=$(ECO4)/final.odb ECO_HANDOFF=no \
+	    OUT=$(CURDIR)/$(ECO4)/handoff_check || status=1; \
 	exit $$status

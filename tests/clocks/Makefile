@@ -44,6 +44,8 @@ limits: databases
 # port gate behind an inverter, registers on inverter leaves below an inverting hub, and a negative-edge
 # register on the tree as built, which is counted, and below that hub, where it sees the rising edge.
 # A register clocked through an AND gate cannot be traced and stays in the sink table.
+# A pair named by instance, as for a synchronizer drawn on spare flops, is found under any name.
+NAMED_PAIR := u_clock_reset.flat_sync_tuner_reset.first$$_DFF_PP0_ u_clock_reset.flat_sync_tuner_reset.second$$_DFF_PP0_
 layout: databases
 	$(call logged,$(PNR_RUN) $(HERE)/move_sink.tcl,$(OUT)/move_sink.log)
 	$(EXPECT) fail "FAIL clock_skew core_clk" "FAIL clock_insertion core_clk" "FAIL synchronizer_delay" -- \
@@ -52,6 +54,10 @@ layout: databases
 	$(EXPECT) fail "FAIL synchronizer_delay: no synchronizer found" "FAIL gray_spread: no Gray pointer" -- \
 	    $(call CLOCKS,renamed,build/checks/renamed.odb)
 	$(EXPECT) fail "FAIL reset_untimed: core_clk" -- $(call RESETS,renamed,build/checks/renamed.odb)
+	$(EXPECT) fail "PASS synchronizer_delay worst of 1" "FAIL gray_spread: no Gray pointer" -- \
+	    $(call CLOCKS,named_pair,build/checks/renamed.odb,SYNC_PAIRS='$(NAMED_PAIR)')
+	$(EXPECT) fail "Error: clock_report.tcl" -- \
+	    $(call CLOCKS,named_missing,build/checks/renamed.odb,SYNC_PAIRS='$(word 1,$(NAMED_PAIR)) no_such_flop')
 	$(call logged,$(PNR_RUN) $(HERE)/invert_gate.tcl,$(OUT)/invert_gate.log)
 	$(EXPECT) fail "FAIL clock_edge: u_fft.u_twiddle_ram.u_macro/clk0 is clocked by the falling edge" -- \
 	    $(call CLOCKS,inverted_gate,build/checks/inverted_gate.odb)

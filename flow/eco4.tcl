@@ -73,7 +73,7 @@ set mode [nearest_copy $mode_net $x $y]
 
 # PIN RELEASE SYNCHRONIZER
 # Both flops join the chain behind word_open, and the first takes the HI output of its island's tie
-# cell. Their clock is a branch of the input of word_open's tuner_clk leaf, which the level above drives
+# cell, which is then a used spare. Their clock is a branch of the input of word_open's tuner_clk leaf, which the level above drives
 # from 160 um away, through a spare buffer of their island in the place of a leaf buffer. 300 um more
 # wire on word_open's leaf gave its pins 198 ps of slew at tt, against a limit of 150 ps, and a branch
 # from the root's net through two spare buffers arrived 0.47 ns early at ss.
@@ -84,6 +84,7 @@ set tie [$block findInst spare_${island}_tie_0]
 set high [new_net eco4_pin_release_high]
 [$tie findITerm HI] connect $high
 move_pin [$first findITerm D] $high
+lappend used [$tie getName]
 
 set released [join_behind $second eco4_pin_release $word_open $first $first]
 move_pin [$second findITerm D] [net_of $first Q]

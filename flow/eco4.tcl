@@ -55,6 +55,7 @@ if {[[$word_open findITerm Q] getNet] ne [$block findNet eco3_word_open]} {
 set fifo_reset [net_of $word_open RESET_B]
 set pin_net [[$block findBTerm tuner_rst_n] getNet]
 set mode_net [[$block findBTerm scan_mode] getNet]
+set shift_net [[$block findBTerm scan_en] getNet]
 
 # The input buffer of tuner_rst_n stands at the west edge, and the synchronizer goes to the spares
 # nearest it, so that the pin's net grows by a few microns.
@@ -70,6 +71,7 @@ set bypass [take mux2 $x $y]
 set clear [take and2 $x $y]
 set pin_reset [nearest_copy $pin_net $x $y]
 set mode [nearest_copy $mode_net $x $y]
+set shift [nearest_copy $shift_net $x $y]
 
 # PIN RELEASE SYNCHRONIZER
 # Both flops join the chain behind word_open, and the first takes the HI output of its island's tie
@@ -89,6 +91,12 @@ lappend used [$tie getName]
 set released [join_behind $second eco4_pin_release $word_open $first $first]
 move_pin [$second findITerm D] [net_of $first Q]
 
+# word_open's flop is single strength and already drives the monitor 400 um away, so a spare buffer
+# beside it takes the chain out to the first flop. Both flops shift with the nearest copy of scan_en,
+# because word_open's own scan enable reached 0.85 ns of slew at ss with them on it.
+move_pin [$first findITerm SCE] $shift
+move_pin [$second findITerm SCE] $shift
+
 set leaf_buffer [driver_of [net_of $word_open CLK]]
 lassign [$first getLocation] x y
 set repeater [take buf $x $y]
@@ -98,6 +106,13 @@ set branch [new_net eco4_pin_release_clock]
 move_pin [$first findITerm CLK] $branch
 move_pin [$second findITerm CLK] $branch
 
+lassign [$word_open getLocation] x y
+set link [take buf $x $y]
+move_pin [$link findITerm A] [net_of $word_open Q]
+set chain [new_net eco4_pin_release_chain]
+[$link findITerm X] connect $chain
+move_pin [$first findITerm SCD] $chain
+
 # In scan_mode the release is the pin itself, as in every other reset synchronizer.
 move_pin [$bypass findITerm A0] $released
 move_pin [$bypass findITerm A1] $pin_reset
@@ -106,10 +121,16 @@ set pin_release [new_net eco4_pin_release_bypassed]
 [$bypass findITerm X] connect $pin_release
 
 # WORD OPEN RESET
+# The gate stands 230 um from word_open, and a spare buffer beside it drives the way.
 move_pin [$clear findITerm A] $fifo_reset
 move_pin [$clear findITerm B] $pin_release
+set gated [new_net eco4_open_reset_gated]
+[$clear findITerm X] connect $gated
+lassign [$clear getLocation] x y
+set driver [take buf $x $y]
+move_pin [$driver findITerm A] $gated
 set open_reset [new_net eco4_open_reset]
-[$clear findITerm X] connect $open_reset
+[$driver findITerm X] connect $open_reset
 move_pin [$word_open findITerm RESET_B] $open_reset
 
 # REVISION 0x04

@@ -44,8 +44,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Two new flops with their clock, reset, scan enable and chain nets, the bypass and the gate, and three
-# revision bits
+# Two new flops with their clock, reset, scan enable and chain nets, the bypass, the gate and their
+# repeaters, and three revision bits
 [[goal]]
 figure = "nets_rerouted"
 max = 25

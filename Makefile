@@ -115,7 +115,7 @@ check-spares: $(BUILD)/final.def
 	python3 flow/check_spares.py $(BUILD)/final.def --islands $(BUILD)/spare_islands.txt
 	sh tests/spares/run.sh $(BUILD)/final.def $(BUILD)/spare_islands.txt
 
-ci: unit selftests signoff-bench signoff-bench-delivered eco4-unit ci-flow
+ci: unit selftests signoff-bench signoff-bench-delivered eco3-unit eco4-unit ci-flow
 
 clean:
 	rm -rf build/*

@@ -13,6 +13,36 @@ Each figure here names the run that made it. Figures that involve the SRAM
 macros rest on their typical-only Liberty views and are estimates, and this
 applies to all power and IR-drop figures.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with ECO 4, made in the metal layers alone: mcon,
+met1 to met4 and their vias changed, and every base layer, via4 and met5 are
+release 1.6's (``runs/eco4.rst``). For integration:
+
+- ``ID`` reads 0x4253_4D04.
+- ``PARTIAL_WORDS`` no longer counts a word that ``tuner_rst_n`` discarded,
+  also after a pulse too short for the core to see. Release 1.6 counted it
+  when the tuner clock stopped within two tuner edges of such a pulse, or when
+  a longer pulse fell in the last three or so core cycles before the hold. A
+  ``tuner_rst_n`` that falls less than two core cycles after the hold now
+  keeps the hold's word from being counted.
+- ``tuner_rst_n`` reaches two more flops, the release of ``word_open`` in the
+  tuner domain, on ``spare_40_sdfrtp_0`` and ``spare_40_sdfrtp_1`` beside
+  the pin's input buffer. A parent that keeps the pin inactive during shift,
+  as the shift constraints assume, needs nothing more. The crossing table
+  below lists their bounds by instance.
+- Those flops take ``tuner_clk`` through a spare buffer on the net that feeds
+  the deserializer's leaf and join the scan chain after ``word_open``, so one
+  chain is two flops longer. They shift with the nearest copy of ``scan_en``.
+- The hand-off LEF's size and its 131 pins equal release 1.6's. Through the
+  Liberty models every port check moved by 23 ps or less at ss, tt and ff in
+  both modes, the most ``tuner_sync`` hold at ss, whose deserializer leaf is
+  fed by a net with one load more. The worst port slacks are 0.885, 0.403 and
+  0.226 ns in func and 0.966, 0.463 and 0.277 ns in shift (release 1.6: the
+  same, with 0.965 ns at ss in shift), by ``tests/handoff/compare_releases.py``
+  on the views of the two layouts.
+
 Release 1.6
 -----------
 

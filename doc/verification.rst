@@ -1274,17 +1274,78 @@ alone behaves alike, and a formal comparison of the two deserializers found
 them equal. It matters only for a tuner edge between the reset's arrival at
 ``word_open`` and ``word_active`` clearing.
 
-Not met, and listed: a ``tuner_rst_n`` pulse of about 5 ns in mid-word, which
-``u_sync_tuner_reset`` misses, followed by a clock stop within two tuner edges
-adds one to ``PARTIAL_WORDS`` for the word that the pulse dropped. A probe of
-the top-level bench showed it after 0, 1 and 2 edges, and not after 3, and
-the same probe passes on release 1.5's RTL. The pulse resets the deserializer
-but starts no clear, so ``word_open`` keeps the word until the deserializer
-runs again. The patched clocking section says so. Closing it needs
-``word_open`` reset through a synchronizer of its own from ``tuner_rst_n``:
-two more spare flops, a scan bypass and a gate, and the synchronizer bounds
-of the constraints, which find synchronizers by their RTL names, extended to
-spare instances. ECO 3 leaves it, and no project run covers the case.
+ECO 3 counted a word that ``tuner_rst_n`` had discarded: a pulse of about
+5 ns in mid-word, which ``u_sync_tuner_reset`` misses, followed by a clock
+stop within two tuner edges, or a longer pulse that fell in the last three or
+so core cycles before the hold. The pulse reset the deserializer but started
+no clear, so ``word_open`` kept the word. ECO 4 mends it (next section).
+
+ECO 4 checks
+------------
+
+ECO 4's test changes stand in ``eco/eco4_bench.patch``, which applies after
+ECO 3's patches and before ECO 4's function, and were written from the
+patched clocking section, Tuner clock monitor:
+
+- ``tuner_pulse``, a new run of the clocking unit bench, cuts 32 words with a
+  ``tuner_rst_n`` pulse that falls 1 ns after a core edge. The clock is
+  already stopped, 4 to 9 core cycles before the pulse (case A), or runs and
+  stops after 0, 1 or 2 more rising edges (B0 to B2). Each case gets a 5 ns
+  pulse, two of 2 to 10.9 ns, which end before the next core edge, and one of
+  100 ns, twice. The clock stays low 60 to 160 core cycles, and no word comes
+  for 40 edges after it returns. Each cut word must leave one hold, no
+  ``partial_word`` pulse, ``PARTIAL_WORDS`` and ``SAMPLES_ACCEPTED``
+  unchanged and the word not delivered.
+- ``tuner_reset`` now lets ``tuner_rst_n`` fall in half-cycle steps, a quarter
+  cycle off a core edge, from 14.25 to 24.75 core cycles after the last edge
+  of a stop in mid-word, and judges each fall from the hold's rising edge:
+  the word counts only if the pin fell after the second core edge that
+  follows the hold. The run fails unless falls land before the hold, inside
+  that window and after it.
+- The top-level ``reset_tuner`` runs add a 5 ns pulse in each of cases A and
+  B0 to B2 and read ``PARTIAL_WORDS`` through the host after each.
+- The function patch changes the ``ID`` that the top-level and four-state
+  benches expect to 0x4253_4D04.
+
+On release 1.6's RTL the unit bench fails in every short pulse of every case
+(6 of 6 each, ``PARTIAL_WORDS rose by 1, expected 0``), passes every long
+pulse, and in ``tuner_reset`` counts falls from 2.75 cycles before the hold
+to 1.75 after it. The top-level ``reset_tuner`` runs failed all four cases on
+release 1.6's RTL with seeds 1 and 2. On ECO 4's RTL all 320 unit runs pass on
+seeds 100 to 139, every seed finding the first counted fall at 2.25 cycles
+after the hold and the last uncounted at 1.75.
+
+``tests/eco4/run.sh`` runs the unit bench and the top-level and four-state
+benches on the patched copy, the unit bench with the new tests on release
+1.6's RTL, which must fail as above, and five faults of the mend. ``--unit``
+runs the unit parts alone, in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Fault
+     - What it changes, and what finds it
+   * - ``open_without_pin``
+     - ``word_open`` cleared by the write end's clear alone, as in release 1.6; ``tuner_pulse``
+   * - ``open_from_request``
+     - the synchronizer fed from the deserializer's reset request; the gap sweep, ``stops``, ``tuner_reset``
+   * - ``open_cleared_by_rx_reset``
+     - ``word_open`` also cleared by the deserializer's reset; as the one before, with the same errors
+   * - ``open_without_clear``
+     - ``word_open`` cleared by ``tuner_rst_n`` alone; short restarts between two stops
+   * - ``open_reset_unwired``
+     - ``bsm_top`` gives ``word_open`` the write end's clear in the place of the new reset; the top-level ``reset_tuner`` run alone
+
+The scan bypass of ``u_reset_tuner_open`` is not seen by any bench: tied off
+in a faulty copy, the unit bench and the top-level ``scan_mode`` and
+``reset_tuner`` runs still pass, because in ``scan_mode`` the write end's
+clear is the pin itself. In the layout the bypass keeps the chain's data off
+``word_open``'s reset during shift, which the scan flush may see; no faulty
+layout was tried. A release through the pin alone, without the two flops, is a
+matter of recovery and removal, which a zero-delay simulation cannot show. The
+top-level case is thin: one 5 ns pulse per case and seed, with no random
+widths and no long pulses.
 
 Status
 ------

@@ -335,3 +335,48 @@ and are estimates.
      - none
      - 0
      - 0 cells added, removed, resized or moved, 35 nets rerouted; 11 spares used
+   * - ECO 4 on ECO 3's final database, the synchronizer's flops on ``word_open``'s leaf (``eco4.rst``)
+     - not committed
+     - routed (15 nets), own clock report
+     -
+     -
+     -
+     - none: the changed nets were routed alone
+     - 0
+     - clock pin slew 198 ps at tt on all 18 pins of the leaf, against 150 ps
+   * - ECO 4, a spare buffer beside the leaf buffer, then one beside the flops as well
+     - not committed
+     - routed, own clock report
+     -
+     -
+     -
+     - none
+     - 0
+     - 183 ps at the flops' clock pins with one buffer; with two, ``tuner_clk`` skew 0.384 ns at ss, the flops late
+   * - ECO 4, two spare buffers of island 40 on the ``tuner_clk`` root's net
+     - not committed
+     - routed, own clock report
+     -
+     -
+     -
+     - none
+     - 0
+     - ``tuner_clk`` skew 0.465 ns at ss, the flops early
+   * - ECO 4, one spare buffer of island 40 on the leaf buffer's input net
+     - a10ad9e, 1a5fe64
+     - routed (17 nets), signed off twice
+     - +0.392 (sign-off)
+     - 0
+     - 0.144 (sign-off)
+     - none
+     - 0
+     - ``tuner_clk`` skew 0.112 ns at ss; the exception check failed on a bound's reason, then electrical at ss on three long links (1.221, 0.846 and 0.821 ns against 0.75)
+   * - ECO 4, repeaters on the long links and the nearest ``scan_en`` (``eco4.rst``)
+     - bbd88bb
+     - routed (21 nets), signed off
+     - +0.392 (sign-off)
+     - 0
+     - 0.144 (sign-off)
+     - none
+     - 0
+     - 0 cells added, removed, resized or moved, 24 nets rerouted; 7 spares and a tie cell used

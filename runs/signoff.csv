@@ -44,3 +44,18 @@ bsm_eco3,setup_slack_ns,0.392498
 bsm_eco3,synth_cells,33379
 bsm_eco3,timed_endpoints,32178
 bsm_eco3,wire_length_um,2.97062e+06
+bsm_eco4,bench_cycles,1.27777e+06
+bsm_eco4,bench_fft_cycles,11837
+bsm_eco4,cell_area_um2,481039
+bsm_eco4,core_area_um2,6.5115e+06
+bsm_eco4,die_area_um2,6.62212e+06
+bsm_eco4,excepted_endpoints,360
+bsm_eco4,exceptions,23
+bsm_eco4,hold_slack_ns,0.143867
+bsm_eco4,max_delays_ns,7.8
+bsm_eco4,period_ns,11.997
+bsm_eco4,power_mw,95.6515
+bsm_eco4,setup_slack_ns,0.392498
+bsm_eco4,synth_cells,33044
+bsm_eco4,timed_endpoints,32187
+bsm_eco4,wire_length_um,2.97209e+06

@@ -12,9 +12,9 @@ ECO 3's.
 ``bsm``'s figures are release 1.4's record. ``bsm_eco4``'s were recorded in a
 sign-off run of its own with ``--record`` on the build of commit bbd88bb and
 are committed in ebab13a. The release run came from a clean clone checked out
-at ebab13a, with an empty build folder: ``make signoff SIGNOFF_FLAGS="--
-release -j 8"`` built release 1.4 from the RTL, signed it off with our own
-checks, built ECO 2, ECO 3 and ECO 4 on it, signed off release 1.7 with the
+at ebab13a, with an empty build folder: ``make signoff
+SIGNOFF_FLAGS="--release -j 8"`` built release 1.4 from the RTL, signed it
+off with our own checks, built ECO 2, ECO 3 and ECO 4 on it, signed off release 1.7 with the
 ECO's own checks, and took 124 minutes 6 seconds with CI sharing the machine
 for its first 46 minutes. Every own check of both passed. The clean build's
 final DEFs of release 1.4, ECO 2, ECO 3 and ECO 4 equal, byte for byte, those
